@@ -1,0 +1,636 @@
+Corduroy-ROB plan
+=================
+
+Corduroy-ROB is the die-to-die activation multicast and reorder block of the training accelerator. A die carries
+two of them, one on each die-to-die edge, and each serves eight links to peer dies that run data-parallel
+replicas. In the transmit direction the block takes microbatch tensor chunks from the compute fabric on one
+512-bit AXI4-Stream and sends each chunk to the links named in its replica map. In the receive direction it
+deskews the eight lanes of each link, checks the flits, puts them back in sequence order per link, and delivers
+them on two 512-bit AXI4-Stream egress ports.
+
+The block is built in ASAP7 at a 1.475 GHz core clock, in two levels:
+
+* ``rob_port``, the port partition, hardened once and placed eight times (``u_port0`` to ``u_port7``), about
+  36,000 cells each
+* ``rob_top``, with the 16 SRAM macros, the shared logic and the eight partitions, about 38,000 cells of its own
+
+That is about 330,000 cells placed in all. The cell counts are estimates and will be replaced by the first
+synthesis. What the ports and registers do is specified in the interface document, and the chip-level view is
+in the integration notes.
+
+Function
+--------
+
+Link format and flow control
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A flit is 64 bytes, sent as two 256-bit words over eight 32-bit lanes, each lane with a 4-bit marker code. The
+flit carries a per-link sequence number, a stream, the sending replica, a last-flit bit, 56 bytes of payload and a
+CRC-32. The bit layout, the marker codes and the CRC are given in the interface document, section Link format.
+
+The peer at the other end of every link is the same block, so both directions use the same flow control. The
+reorder storage holds 256 flits per link, in slot ``sequence mod 256``, so a receiver can accept sequences from
+its next expected one up to 255 beyond it. This span is the window. Every alignment marker carries the sender's
+next expected sequence, and a framer sends a new flit only while its sequence is within the window its peer
+last reported. A receiver therefore never sees a flit it cannot store unless the peer misbehaves, and such a flit
+is dropped and counted.
+
+The window costs no throughput while the receiver keeps up. Markers are at most ``ALIGN_INTERVAL + 1`` words
+apart, which is at most 256 words or 128 flits with the largest setting. A sender is thus at most about
+130 flits ahead of the window it last heard, well short of 256. The window fills only when the egress side of
+the receiver is held off, which is its purpose.
+
+Flits lost on the link (a CRC error, a lane reset) leave a gap. The receiver reports a gap that lasts longer than
+``GAP_TIME``, and software then either resends the flit or skips its sequence. A resend keeps its original
+sequence, which is why flits can arrive out of order and why the reorder storage exists. The interface document
+gives the exact rules for the resend slot, stale resends and skips.
+
+Rates
+~~~~~
+
+The lanes run at 700 MHz ±300 ppm, so at most 700.21 MHz. Against the 1,475 MHz core clock a link carries at most
+700.21 / 1,475 = 0.475 words per core cycle in each direction. A flit is two words, so a link carries one flit
+every 4.21 core cycles, and eight links bring at most 8 × 0.2375 = 1.90 flits per cycle into the reorder storage.
+The same figure bounds what the eight transmit queues can drain.
+
+The egress side delivers two flits per cycle, one on each egress, while ports mapped to each egress have their
+next sequence resident. One port delivers at most one flit per cycle, because its SRAM pair is single ported.
+This lets the egress drain a backlog faster than the links fill it.
+
+The ingress accepts one beat per cycle while every port in the beat's map has a transmit credit. Since a port
+drains one flit per 4.21 cycles or more, one beat per cycle is sustained only while maps average no more than 1.9
+ports per beat and no port appears in more than one beat in 4.21. A broadcast to all eight ports runs at
+one beat per 4.21 cycles. The throughput workload therefore interleaves chunks on rotating one-port and two-port
+maps (1.5 ports per beat on average) with the PHY model raising ``tx_ready`` at the lane word rate.
+
+Port partition
+--------------
+
+The partition contains eight lane receivers (``u_lane0`` to ``u_lane7``), the deskew unit (``u_deskew``), the
+flit checker (``u_check``), the write queue (``u_wrq``), the transmit queue (``u_txq``) and the framer
+(``u_framer``). Every core-side output leaves a flop and every core-side input enters a flop, so the paths across
+the partition boundary are short and budgeted as in section Port budgets.
+
+Lane receive
+~~~~~~~~~~~~
+
+Each lane receiver (``rob_lane_rx``) has a clock mux at its root (``u_clk_mux``), a reset synchronizer
+(``u_rst_sync``), an input capture register on the lane clock, and an elastic buffer (``u_buffer``) of
+``EB_DEPTH`` entries of 36 bits. The lane writes every word it receives. The write pointer crosses to the core
+domain as a Gray code through a two-flop synchronizer, and the read pointer crosses back the same way, where it
+serves status only. The core reads the storage words through a mux selected by its read pointer and qualified by
+the synchronized write pointer. Gray pointers are ``log2(EB_DEPTH) + 1`` bits wide (5 bits at depth 16), and
+need a power of two, so depths 4, 8 and 16 are accepted.
+
+Overflow is detected in the core domain and treated like a framing error. Either reset resets both pointers of
+the buffer, each side seeing the other's reset through a synchronizer, and the buffer restarts only when both
+sides are out of reset.
+
+The tolerated skew follows from the synchronizer latency:
+
+* A word written on the latest lane is readable in the core domain only after its write pointer has passed two
+  core flops, up to three core cycles (2.0 ns) or about 1.4 lane words, and it is popped at the next edge. Every
+  buffer thus holds about two words at zero skew.
+* The overflow check sees the write pointer just as late, so an overflow can run up to two words before it is
+  seen. Those two words are held back as well.
+
+The tolerated lane skew is therefore ``EB_DEPTH`` minus 4 words: 12 words (17.1 ns) at depth 16, 4 words
+(5.7 ns) at depth 8, and none at depth 4. The planned depth is 16.
+
+Deskew
+~~~~~~
+
+After a lane reset, a core reset, an overflow or a framing error the port is out of alignment and hunts. Each
+lane reads its buffer until an alignment marker is at its head and stops there. When all eight hold one, they are
+popped together and the port is aligned. A lane that has held its marker longer than the tolerated skew gives it
+up and hunts again. Without that rule a marker lost on one lane would leave the other seven holding theirs until
+they overflow, and the port would then align one marker interval apart and fail every CRC.
+
+Once aligned, one 256-bit word with its 32 marker bits is popped in each core cycle in which all eight buffers
+hold a word. The receive path never stalls.
+
+Flit checker
+~~~~~~~~~~~~
+
+The checker joins a start word and the data word after it into a flit, checks the CRC with a pipelined XOR tree,
+and decodes the sequence, stream and replica fields. A flit with a bad CRC is dropped and counted. Marker codes are
+checked on every word, and framing errors are counted and take the port out of alignment. Good flits go to the
+write queue while the port is enabled. The peer window is decoded here from the markers.
+
+Write queue
+~~~~~~~~~~~
+
+The write queue is a shift register of four entries of 512 bits plus the sequence number. Each entry is
+announced once, in order, on ``wr_valid`` and ``wr_seq``. The head drives ``wr_data`` straight to the port's SRAM
+pair, and the top pops the head when it has written or dropped it.
+
+An entry stays in the queue from its announcement until the pop. With a boundary flop at each side and two
+register stages each way between the port and the scheduler, that is about eight cycles, including one cycle of
+write deferral (section Scheduler). This figure is an estimate until the top's stage count is fixed. At one flit
+per 4.21 cycles no more than two entries are occupied, and the crossing's jitter can bring one flit a cycle or
+two early. Four entries cover a residence of up to 4 × 4.21 = 16.8 cycles, about twice the estimate. The queue
+cannot overflow, and an assertion checks this.
+
+Transmit queue and framer
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The transmit queue holds four flits from the replicator and returns a credit on every pop. Beside it, a one-flit
+resend slot with its own credit takes resends. The framer tags each new flit with the port's next transmit
+sequence, keeps the sequence of a resend, computes the CRC, and sends the two words when ``tx_ready`` allows. It
+holds a new flit outside the peer's window, sends a resend ahead of queued flits, and sends idle words when it has
+nothing else. Every ``ALIGN_INTERVAL`` words it sends an alignment marker carrying ``rx_next_seq``, the
+scheduler's next expected sequence for this port.
+
+The queue depth covers the credit loop. A credit leaves the replicator with the beat, which passes two spine
+stages and the boundary flops to the queue, and the credit pulse comes back the same way, about ten cycles in all
+(an estimate). Four credits cover 4 × 4.21 = 16.8 cycles at the drain rate, so the queue keeps the link busy.
+
+Top
+---
+
+Replicator and spine
+~~~~~~~~~~~~~~~~~~~~
+
+A two-entry register slice takes the ingress beat at the middle of the north edge, so ``ing_tready`` comes from a
+flop and does not depend on ``ing_tdest`` in the same cycle. The beat at the head of the slice leaves when every
+port in its map has a credit, and goes out on a 512-bit spine east and west, two register stages each way, to the
+ports' ``txf_*`` inputs. The replicator (``u_replicator``) holds four queue credits and one resend credit per
+port.
+
+Software can also send a resend through the register block. ``RESEND_DATA`` holds the flit, and a write of
+``RESEND_CTRL`` asks the replicator to send it to one port's resend slot. This request takes the spine ahead of
+the slice head when the port has its resend credit. The path exists because a port whose queue is held by the
+window returns no queue credits. A normal beat to that port then waits at the slice head for ever, and an ingress
+resend beat behind it is blocked along with every other port.
+
+Reorder storage
+~~~~~~~~~~~~~~~
+
+Each port has a bank (``u_bank0`` to ``u_bank7``) of two ``fakeram7_256x256`` macros, ``u_sram_a`` for flit
+bits 255:0 and ``u_sram_b`` for bits 511:256, each behind the ``rob_sram`` wrapper. Slot ``s`` is address ``s`` in
+both. Each bank has a request register (address, chip enable, write enable) beside the macros, written only by the
+scheduler's command pipeline. Write data comes straight from the port's write queue.
+
+Scheduler
+~~~~~~~~~
+
+The scheduler (``u_scheduler``) sits at the middle and owns every bank cycle. It keeps each port's next expected
+sequence and an 8 × 256 resident bitmap, set through eight write ports and cleared through two read ports.
+
+Announcements from all ports pass the same number of register stages to the scheduler. The write or drop command
+for an announcement issues when it is at the head for its port. At issue the scheduler checks the window and the
+resident bit as they stand in that cycle, including bits set by earlier write commands and cleared by earlier
+reads. This is what catches a duplicate announced while its original is still in flight. The command writes the
+slot and sets its bit, or drops the flit as a duplicate or as out of window. Every command pops the write queue.
+
+Each egress has a round-robin arbiter over the ports that ``EGRESS_MAP`` gives it. A port is eligible when it is
+enabled, its next expected slot is resident, the egress has a credit, and it has no write that was already
+deferred once. A grant reads the slot, clears its bit, advances next expected and spends a credit.
+
+A bank takes a read or a write in a cycle, never both. A port's write command takes its bank in the issue cycle,
+unless the arbiter picks the same port for a read in that cycle. The read then goes and the write issues in the
+next cycle, and it is not deferred again. Every write thus waits at most one cycle, and the write queue
+depth above already counts that cycle. Giving writes the priority instead would cost throughput when flits arrive
+in phase on all ports of one egress. Once every 4.21 cycles no port would then be eligible, and the egress would
+fall to about 0.76 flits per cycle.
+
+Command timing
+~~~~~~~~~~~~~~
+
+Every bank sees the same number of registers between the scheduler and its request register, and between its
+SRAM and the egress register, whatever its distance from the middle. Inner columns get pad registers. Counting
+from a grant or a write issue in cycle 0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - edge
+     - stage
+   * - 1, 2
+     - Command stages. ``wr_pop`` is raised from stage 2.
+   * - 3
+     - Bank request register.
+   * - 4
+     - SRAM access. A write takes ``wr_data`` here, on the edge the partition shifts its write queue.
+   * - 5, 6
+     - Gather stages.
+   * - 7
+     - Merge at the middle.
+   * - 8
+     - Egress register, which writes the egress buffer.
+   * - 9
+     - The egress credit is usable again (for a flit that leaves at once).
+
+From the bank request register to the egress register is five cycles, which meets the latency target. A
+slot can be read no earlier than the cycle after its write issues, so its read reaches the SRAM one edge after the
+write.
+
+Read crossbar
+~~~~~~~~~~~~~
+
+Each half of the strip (west ports 0 to 3, east ports 4 to 7) has a 512-bit AND-OR gather bus per egress
+(``u_gather``). The banks of columns 0 and 1 (6 and 7 in the east) are ORed into gather register 1 at column 1
+(6). The banks of columns 2 and 3 (4 and 5) go into a pad gather register at column 3 (4), and gather register 2
+at column 3 (4) ORs the two. The merge register at the middle ORs the west and east buses of each egress. Every
+bank's data thus passes exactly two gather registers, with the port number and a valid bit beside it. Without the
+pad registers, port 0 granted in one cycle and port 2 in the next would meet in the same gather register and one
+flit would be lost.
+
+Egress buffers
+~~~~~~~~~~~~~~
+
+Each egress (``u_egress0``, ``u_egress1``) has a buffer of ten entries of 512 bits plus ``tid`` and ``tlast``,
+written from the egress register. The scheduler grants only against a credit of the egress. From the table above
+a credit spent in cycle 0 is usable again in cycle 9, so nine credits are in flight when the egress grants every
+cycle. Ten entries give those nine and one spare. With eight, an egress would grant only 8 times in 9 cycles, 1.78
+flits per cycle for the two.
+
+Completion counters
+~~~~~~~~~~~~~~~~~~~
+
+Each of the 16 replicas has a 32-bit counter. Every flit that leaves an egress adds one to the counter of its
+replica field, and two flits of one replica in the same cycle add two. A threshold per replica sets a sticky
+status bit, which can raise the interrupt.
+
+Register block
+~~~~~~~~~~~~~~
+
+The register block is an AHB-Lite slave on ``fab_clk`` at the east end. The bus side (``u_ahb``) is in the fabric
+domain, and the registers themselves (``u_regs``) are core flops. Each access crosses by a four-phase handshake
+through two-flop synchronizers both ways. A fabric reset therefore leaves the settings alone, and an access while
+the core domain is in reset ends with an ERROR response instead of waiting for an acknowledge that cannot come.
+The interrupt is a core-domain level that reaches ``ahb_irq`` through a separate synchronizer, so it does not wait
+for bus traffic.
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 20 12 12 18
+
+   * - clock
+     - SDC name
+     - source port
+     - period
+     - setup uncertainty
+     - levels
+   * - core
+     - ``core_clk``
+     - ``core_clk``
+     - 0.678 ns
+     - 20 ps
+     - both
+   * - lane receive
+     - ``p<P>_rx_clk<L>`` (top), ``rx_clk<L>`` (partition)
+     - ``pP_rx_clk[L]``, ``rx_clk[L]``
+     - 1.428 ns
+     - 40 ps
+     - 64 at top, 8 per partition
+   * - fabric
+     - ``fab_clk``
+     - ``fab_clk``
+     - 2.0 ns
+     - 60 ps
+     - top
+   * - test
+     - ``test_clk``
+     - ``test_clk``
+     - 4.0 ns
+     - 120 ps
+     - both, shift mode only
+
+The lane period is that of 700 MHz plus 300 ppm. Hold uncertainty is 8 ps on every clock. All pairs of different
+clocks are asynchronous.
+
+Resets
+~~~~~~
+
+``core_rst_n`` is synchronized once at the middle (``u_core_rst_sync``) and sent on a registered reset tree of
+equal depth (``u_reset_tree``) to every top bank and to each partition's ``core_rst``. Each partition registers
+``core_rst`` once more at its boundary. The top's own core flops take their reset from a branch with one extra
+stage, so every core flop of both levels leaves reset on the same core edge.
+
+Each lane reset is synchronized into its lane domain, and separately into the core domain, where it takes the port
+out of alignment and resets the read side of that lane's buffer. The core reset reaches each lane domain as a level
+through a two-flop synchronizer. ``fab_rst_n`` is synchronized in the fabric domain (``u_fab_rst_sync``) and resets
+only the bus side of the register block.
+
+Every functional flop has a synchronous, active-high reset, so every one can be a scan flop. ASAP7 has no scan flop
+with an asynchronous reset. Only the flops of the reset synchronizers are asynchronous, and they stay out of the
+scan chains.
+
+Modes and scan
+~~~~~~~~~~~~~~
+
+The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and ``scan_en`` are 1 by case analysis, a clock
+mux at every clock root selects ``test_clk``, and the shift constraints create ``test_clk`` alone. There is a mux
+at the top's core and fabric roots and at every lane root inside the partitions. The partition's core clock pin has
+none, because the top's mux already feeds it. Clock muxes and clock gates are kit cells behind the wrappers
+``rob_clk_mux`` and ``rob_clk_gate``.
+
+Each partition has 12 scan chains and the top 24. Sixteen top chains run through the partitions, two per
+partition, and eight hold the top's own flops. Chains are built per clock domain, with a lockup latch
+(``DLLx1``) wherever a chain crosses a domain or a level boundary.
+
+Crossings and Gray buses
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - crossing
+     - treatment
+   * - lane write pointer to core
+     - Gray code through ``rob_sync``. The storage words are a qualified crossing behind it.
+   * - core read pointer to lane
+     - Gray code through ``rob_sync``, status only.
+   * - lane reset to core, core reset to lane
+     - ``rob_rst_sync`` in the core domain, ``rob_sync`` in the lane domain.
+   * - register access, fabric to core and back
+     - Request and acknowledge levels through ``rob_sync``, with address and data held stable.
+   * - interrupt, core to fabric
+     - Level through ``rob_sync``.
+
+Each Gray pointer bit, in both directions, gets a 600 ps ``set_max_delay -ignore_clock_latency`` with
+``set_false_path -hold``. The storage words get the same bound. A word and its pointer are written on the same lane
+edge, and the core uses the word only two core edges after the first synchronizer flop sees the pointer, so the
+word has settled a cycle before it is read. A project script checks that the arrival spread across the bits of
+each bus stays within its limit. No multicycle path is planned.
+
+Port budgets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 24 24 20
+
+   * - ports
+     - input delay
+     - output delay
+     - clock
+   * - lane data and markers
+     - max 570 ps, min 100 ps, against the lane clock at its pin
+     -
+     - lane
+   * - transmit data, markers, valid
+     -
+     - max 305 ps, min 20 ps
+     - core
+   * - ``tx_ready``
+     - max 305 ps, min 20 ps
+     -
+     - core
+   * - ingress and egress
+     - max 340 ps, min 25 ps
+     - max 340 ps, min 25 ps
+     - core
+   * - AHB-Lite
+     - max 1.0 ns, min 100 ps
+     - max 1.0 ns, min 100 ps
+     - fabric
+
+The ``tx_ready`` budget is our assumption, the PHY's mirror of the transmit outputs. Every port is driven by
+``BUFx4_ASAP7_75t_L`` and loaded with 4 fF. Apart from the lane inputs, budgets count from the mean clock arrival at
+the port registers.
+
+The core-clock paths leave 678 − 20 − 340 = 318 ps inside the block for ingress and egress and 353 ps for the
+transmit outputs, so the registers at these ports sit next to their pins. The partition's north-edge ports are
+flop to flop with the top, over at most the SRAM height and the logic band. We split that cycle evenly after
+uncertainty, 329 ps on each side, in the partition's constraints. Hold across the boundary is checked in the flat
+timing of the top with the trees of both levels.
+
+Physical design
+---------------
+
+Floorplan
+~~~~~~~~~
+
+The outline is long and narrow, about 1,500 um by 215 um (7:1), between the PHY row to the south and the compute
+tiles to the north. It is fixed at RTL freeze. All sizes below are first estimates and will be replaced from the
+first synthesis.
+
+* The eight partitions sit in a row on the south edge, each under its PHY, with 10 um channels between them.
+  The width per partition is 1,500 / 8 − 10 ≈ 178 um. The south edge of each partition lies on the die edge, so its
+  PHY pins are the top's PHY ports.
+* Each partition must end at 68% utilization after scan, the clock tree, hold and timing repair. The scan swap
+  (about 0.29 to 0.36 um² per flop), lane hold cells and repair growth add about 30%, so we size the outline at
+  1.3 times the synthesized cell area over 0.68. With about 7,500 um² synthesized (36,000 cells at about
+  0.21 um²), that is 1.3 × 7,500 / 0.68 ≈ 14,300 um², or 178 × 81 um.
+* Above each partition its two SRAMs (33.25 by 84 um) stand upright with their pin edges facing a shared bank
+  channel of at most 12 um, which holds the bank request register and the first gather stage. The west macro is
+  placed R180 and the east one MX, so that ``rd_out`` is at the north end of each pin edge, toward the logic band,
+  and ``wd_in`` at the south end, toward the partition. A pair takes 2 × 33.25 + 12 = 78.5 um of the 188 um column,
+  and the rest of the column beside it takes top logic.
+* A logic band of about 40 um above the SRAM row carries the ingress spine, the gather buses and their register
+  stages. The scheduler, bitmap, egress buffers and counters sit over ports 3 and 4, and the register block at the
+  east end.
+* The height adds up as 81 um of partition, 84 um of SRAM, 40 um of band and about 10 um of halos and pin row,
+  215 um in all.
+* Ingress and egress pins are at the middle of the north edge, AHB-Lite at the east end and the test pins at the
+  west end.
+* The lane logic of each lane is placed in a region at its pins on the partition's south edge, with the Gray
+  synchronizers at the core side of the region. The flit checker and write queue are at the partition's north
+  edge under the SRAMs, the transmit queue and framer at the south edge beside the transmit pins.
+* Partitions route on M1 to M6 (supply too), the top on M1 to M7 for signals and M8 and M9 for power.
+
+Logic band
+~~~~~~~~~~
+
+The east-west wiring peaks beside the middle SRAM pairs at about 1,700 signals: 512 of the ingress spine,
+2 × 512 of the gather buses, control, and what the bank channel spills onto M6 (an estimate). The tracks
+available are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - layer and span
+     - pitch
+     - span
+     - tracks
+   * - M2 in the band
+     - 7 per 0.27 um row
+     - 40 um
+     - 1,037
+   * - M4 in the band
+     - 48 nm
+     - 40 um
+     - 833
+   * - M6 in the band
+     - 64 nm
+     - 40 um
+     - 625
+   * - M6 over the macros (M1 to M4 are blocked there)
+     - 64 nm
+     - 84 um
+     - 1,312
+   * - total
+     -
+     -
+     - 3,807
+
+After the router's 25% layer adjustment that leaves about 2,850 tracks, and after the M6 straps and the M2 used
+by local cell wiring about 2,500. The demand is about 68% of that. A 20 um band would give only about 1,700
+tracks, with no room left. The band height is confirmed at the first global route of
+the top.
+
+Clock trees
+~~~~~~~~~~~
+
+The core root is at the middle of the north edge, behind the top's clock mux. The top builds a balanced trunk on
+M7 and M6 with a non-default rule, splitting twice each way to eight taps, one per column. Each tap feeds the
+partition's clock pin, at the middle of its north edge, and the column's top registers and SRAMs. We budget about
+300 ps from the root to a partition pin and at most 300 ps inside the partition, 600 ps in all, which leaves 46 ps
+of the insertion limit.
+
+All eight partitions are the same hardened block, so their insertion is the same. The top tree treats each
+partition clock pin as a sink carrying that insertion, and balances the top leaves to the partition leaves. Each
+level then meets its own skew limit, and the skew across the hierarchy is at most the sum of the two.
+
+Each lane tree is local to its lane region, with the clock mux at its root. The lane inputs are timed against the clock at the pin, so the hold slack
+of a capture flop is its 100 ps minimum input delay minus its clock insertion, less the 8 ps uncertainty and its
+hold time. We aim at about 100 ps of lane insertion, with the 36 capture flops of each lane nearest the root, so
+that few hold buffers are needed. The setup side has 1,428 − 40 − 570 = 818 ps plus the insertion, which is ample.
+
+Power
+~~~~~
+
+Each partition has a grid up to M6, with supply pins on M6. The top runs M1 rails, straps on M2 and M6 where
+they are free, and M8 and M9 meshes fed from bump pads every 50 um on each rail. Each pad is given to sign-off as
+several source points on the straps under it, because a single point per pad concentrates the current and
+overstates the top's drop.
+
+The drops of the two levels add, so the 3% per rail is shared out as 1.0% inside a partition and 2.0% at the top.
+At 0.63 V that is 6.3 mV and 12.6 mV. The SRAMs count 8 mW each at full activity, 128 mW for the 16. The logic
+power comes from the activity of the workload run.
+
+Verification
+------------
+
+The specification comes first. The top-level testbench is self-checking, contains a reference model written from
+the interface document, and is written by someone other than the RTL's author. It tests the partitions where they
+stand in the top, on the RTL and on the netlists.
+
+Testbench runs
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - what it does
+   * - ``test=workload``
+     - Sustained traffic on rotating one-port and two-port maps with ``tx_ready`` at the lane word rate. Prints
+       ``FIGURE ingress_flits_per_cycle`` and ``FIGURE egress_flits_per_cycle`` (over a drain with every port
+       backlogged), and gives the activity for power.
+   * - ``test=broadcast``
+     - Broadcast beats at one per 4.21 cycles, and back-to-back beats to a port without credit.
+   * - ``test=order``
+     - Grants of all ports of both egresses back to back in every order, checked flit by flit, and in-phase
+       writes on all ports of one egress.
+   * - ``test=window``
+     - Egress backpressure until the window fills on every port, then the drain, with no flit lost or reordered.
+   * - ``test=skew``
+     - Lane skew at the tolerated limit.
+   * - ``test=marker_loss``
+     - One lane's marker lost during the hunt. Alignment must come at the next marker.
+   * - ``test=errors``
+     - CRC errors, framing errors and overflow, with their counters.
+   * - ``test=reorder``
+     - Resends out of order, duplicates including back-to-back ones, and out-of-window flits.
+   * - ``test=core_reset``
+     - Core reset alone in mid-traffic, with an AHB access during it and in the first cycle after it.
+   * - ``test=side_resets``
+     - A lane reset alone and a fabric reset alone in mid-traffic, each with an access right after.
+   * - ``test=registers``
+     - Register block, ``ahb_irq`` with the bus idle, next-expected rewrite with resident slots, skip accepted and
+       refused, link restart, and interleaved streams on one port.
+   * - ``test=resend``
+     - A register-block resend past a held flit, and a stale resend discarded.
+
+The elastic buffer has a separate unit testbench at depths 4 and 16, at the skew limit and one word beyond it. It is
+not a sign-off run.
+
+Other checks
+~~~~~~~~~~~~
+
+Sign-off covers the testbench on RTL and netlists, coverage, mutants, equivalence, clock-domain crossings,
+timing in both modes at the slow and fast corners, electrical rules, the layout and the power grid at each level.
+Project scripts cover the rest:
+
+* Gray bus delay and spread
+* core and lane skew and insertion across the hierarchy
+* flat timing of the top with all nine netlists
+* the five-cycle read latency
+* the SLVT share
+* floorplan and scan rules (utilization, keep-outs, pin sides, macro orientation, chains, routing layers)
+* a scan shift simulation through every chain
+* a short four-state simulation in which no control output is unknown after reset
+
+Protocol model
+~~~~~~~~~~~~~~
+
+The reorder and write command protocol is model-checked before the scheduler RTL is written, and its results
+follow.
+
+Targets
+-------
+
+Timing targets hold at the slow corner (SS, 0.63 V, 100 °C) with 5% OCV, and hold also at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - target
+     - limit
+     - checked by
+   * - setup and hold, ``func`` and ``shift``
+     - no violation
+     - sign-off timing
+   * - core clock skew
+     - 60 ps within a level, 120 ps across the hierarchy
+     - sign-off, skew script
+   * - core clock insertion from the top root
+     - 646 ps
+     - skew script
+   * - lane clock skew, per lane
+     - 60 ps
+     - skew script
+   * - lane clock insertion from the partition pin
+     - 380 ps
+     - skew script
+   * - Gray pointer bus, each bit, both directions
+     - 600 ps
+     - sign-off timing, Gray bus script
+   * - Gray pointer bus, arrival spread across its bits
+     - 120 ps
+     - Gray bus script
+   * - bank request register to egress register, no contention
+     - 5 core cycles
+     - latency script
+   * - SLVT cells
+     - 32% of cells (LVT unrestricted)
+     - SLVT script
+   * - partition utilization
+     - 68%
+     - floorplan check
+   * - top channels
+     - 12 um wide
+     - floorplan check
+   * - static IR drop per rail, SRAMs at 8 mW
+     - 3%
+     - sign-off power grid
+   * - egress throughput
+     - 2.0 flits per cycle
+     - ``test=workload``
+   * - ingress throughput
+     - 1.0 flits per cycle
+     - ``test=workload``
