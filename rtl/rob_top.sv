@@ -1,7 +1,5 @@
 // Top of the reorder block: partitions, reorder storage and the shared logic at the middle.
-module rob_top #(
-  parameter int EB_DEPTH = rob_pkg::EB_DEPTH_DEFAULT
-) (
+module rob_top (
   input  logic         core_clk,
   input  logic         core_rst_n,
   input  logic         ing_tvalid,
@@ -273,9 +271,7 @@ module rob_top #(
   assign scan_out[23:16] = 8'd0;
 
   // PARTITIONS
-  rob_port #(
-    .EB_DEPTH(EB_DEPTH)
-  ) u_port0 (
+  rob_port u_port0 (
     .core_clk(core_root_clk),
     .core_rst(port_rst[0]),
     .test_clk(test_clk),
@@ -316,9 +312,7 @@ module rob_top #(
     .sts_tx_seq(sts_tx_seq[0])
   );
 
-  rob_port #(
-    .EB_DEPTH(EB_DEPTH)
-  ) u_port1 (
+  rob_port u_port1 (
     .core_clk(core_root_clk),
     .core_rst(port_rst[1]),
     .test_clk(test_clk),
@@ -359,9 +353,7 @@ module rob_top #(
     .sts_tx_seq(sts_tx_seq[1])
   );
 
-  rob_port #(
-    .EB_DEPTH(EB_DEPTH)
-  ) u_port2 (
+  rob_port u_port2 (
     .core_clk(core_root_clk),
     .core_rst(port_rst[2]),
     .test_clk(test_clk),
@@ -402,9 +394,7 @@ module rob_top #(
     .sts_tx_seq(sts_tx_seq[2])
   );
 
-  rob_port #(
-    .EB_DEPTH(EB_DEPTH)
-  ) u_port3 (
+  rob_port u_port3 (
     .core_clk(core_root_clk),
     .core_rst(port_rst[3]),
     .test_clk(test_clk),
@@ -445,9 +435,7 @@ module rob_top #(
     .sts_tx_seq(sts_tx_seq[3])
   );
 
-  rob_port #(
-    .EB_DEPTH(EB_DEPTH)
-  ) u_port4 (
+  rob_port u_port4 (
     .core_clk(core_root_clk),
     .core_rst(port_rst[4]),
     .test_clk(test_clk),
@@ -488,9 +476,7 @@ module rob_top #(
     .sts_tx_seq(sts_tx_seq[4])
   );
 
-  rob_port #(
-    .EB_DEPTH(EB_DEPTH)
-  ) u_port5 (
+  rob_port u_port5 (
     .core_clk(core_root_clk),
     .core_rst(port_rst[5]),
     .test_clk(test_clk),
@@ -531,9 +517,7 @@ module rob_top #(
     .sts_tx_seq(sts_tx_seq[5])
   );
 
-  rob_port #(
-    .EB_DEPTH(EB_DEPTH)
-  ) u_port6 (
+  rob_port u_port6 (
     .core_clk(core_root_clk),
     .core_rst(port_rst[6]),
     .test_clk(test_clk),
@@ -574,9 +558,7 @@ module rob_top #(
     .sts_tx_seq(sts_tx_seq[6])
   );
 
-  rob_port #(
-    .EB_DEPTH(EB_DEPTH)
-  ) u_port7 (
+  rob_port u_port7 (
     .core_clk(core_root_clk),
     .core_rst(port_rst[7]),
     .test_clk(test_clk),
