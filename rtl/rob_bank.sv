@@ -64,8 +64,17 @@ module rob_bank (
   end
 
   // CHECKS
+  // Checks start once the reset has been seen, since flops hold no defined value before it.
+  logic checks_armed;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && checks_armed) begin
       bank_single_access: assert (!(cmd_read && cmd_write));
     end
   end

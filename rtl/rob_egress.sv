@@ -176,8 +176,17 @@ module rob_egress (
   end
 
   // CHECKS
+  // Checks start once the reset has been seen, since flops hold no defined value before it.
+  logic checks_armed;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && checks_armed) begin
       egress_no_overflow: assert (!(in_valid && !head_load && count_now == 4'(STORE)));
       egress_select_copies: assert (select_place[COPIES-1] == read_place && select_taken[COPIES-1] == taken
                                     && select_empty[COPIES-1] == (store_count == 4'd0) && select_single[COPIES-1] == (store_count == 4'd1));

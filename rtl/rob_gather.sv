@@ -106,8 +106,17 @@ module rob_gather (
     end
   end
 
+  // Checks start once the reset has been seen, since flops hold no defined value before it.
+  logic checks_armed;
+
   always_ff @(posedge clk) begin
-    if (!middle_rst) begin
+    if (middle_rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!middle_rst && checks_armed) begin
       gather_one_source_0: assert ((valid_by_egress[0] & (valid_by_egress[0] - 8'd1)) == 8'd0);
       gather_one_source_1: assert ((valid_by_egress[1] & (valid_by_egress[1] - 8'd1)) == 8'd0);
     end

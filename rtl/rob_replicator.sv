@@ -244,8 +244,17 @@ module rob_replicator (
   end
 
   // CHECKS
+  // Checks start once the reset has been seen, since flops hold no defined value before it.
+  logic checks_armed;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && checks_armed) begin
       for (int port = 0; port < 8; port++) begin
         queue_credit_bound: assert (!(queue_return[port] && !queue_take[port] && queue_count[port] == 3'(QUEUE_CREDITS)));
         queue_credit_spent: assert (!(queue_take[port] && queue_count[port] == 3'd0));

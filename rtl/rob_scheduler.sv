@@ -71,6 +71,15 @@ module rob_scheduler (
   // which arrives last, and the grant picks one.
   logic [7:0] skip_ready;
 
+  // Checks start once the reset has been seen, since flops hold no defined value before it.
+  logic checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   for (genvar port = 0; port < 8; port++) begin : g_queue
     logic [QUEUE_DEPTH-1:0][15:0] queue_seq;
     logic [QUEUE_DEPTH-1:0]       queue_resident;
@@ -202,7 +211,7 @@ module rob_scheduler (
     end
 
     always_ff @(posedge clk) begin
-      if (!rst) begin
+      if (!rst && checks_armed) begin
         announcement_no_overflow: assert (!(ann_valid[port] && !command[port] && queue_count == 3'(QUEUE_DEPTH)));
       end
     end
@@ -388,7 +397,7 @@ module rob_scheduler (
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && checks_armed) begin
       for (int port = 0; port < 8; port++) begin
         look_ahead_matches: assert (next_resident[port] == look_next[port]);
         lookup_copies_match: assert (lookup_next[port] == next_slot[port] && lookup_after[port] == next_slot[port] + 8'd1);
