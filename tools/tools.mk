@@ -1,0 +1,19 @@
+# TOOLS
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+THREADS ?= 4
+
+# SYNTHESIS
+# $(call synthesize,TOP,SDC,BLACK_BOXES,SOURCES,BUILD_DIR)
+# The SDC sources the sign-off helpers, so synthesis may read from /opt/signoff.
+synthesize = mkdir -p $(5) && \
+    SYNTH_TOP=$(1) SYNTH_SDC=$(2) SYNTH_BLACKBOX='$(3)' SYNTH_RTL='$(4)' SYNTH_OUT=$(5) \
+    THREADS=$(THREADS) TMPDIR=/tmp $(SYNTH) tools/synth.tcl > $(5)/synth.log 2>&1 \
+    || { tail -20 $(5)/synth.log; exit 1; }
+
+# LAYOUT
+# $(call layout,SCRIPT,LOG)
+layout = $(PNR) -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null \
+    || { tail -20 $(2); exit 1; }
