@@ -34,7 +34,7 @@ module rob_framer (
   logic skid_valid;
   logic [255:0] skid_data;
   logic [1:0] skid_code;
-  logic [1:0] tx_code;
+  logic [3:0] tx_code;
   logic in_flit;
   logic flit_from_slot;
   logic [15:0] flit_seq;
@@ -180,23 +180,24 @@ module rob_framer (
   end
 
   // PHY WORD REGISTER
-  // Link codes use only the two low marker bits, and every lane carries the same code.
+  // Every lane carries the same code. The two high code bits are always zero but still leave flops, so
+  // that every transmit output starts a timed path.
   assign take = tx_ready || !tx_valid;
-  assign tx_marker = {8{2'b00, tx_code}};
+  assign tx_marker = {8{tx_code}};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       tx_data <= '0;
-      tx_code <= MK_IDLE[1:0];
+      tx_code <= MK_IDLE;
       tx_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
       if (take && skid_valid) begin
         tx_data <= skid_data;
-        tx_code <= skid_code;
+        tx_code <= {2'b00, skid_code};
       end else if (take) begin
         tx_data <= next_data;
-        tx_code <= next_code;
+        tx_code <= {2'b00, next_code};
       end
       tx_valid <= 1'b1;
       skid_valid <= !take;
