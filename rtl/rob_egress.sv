@@ -121,6 +121,8 @@ module rob_egress (
   logic         head_clk;
   logic [511:0] head_next;
   logic [2:0]   port_next;
+  logic [7:0]   head_stream;
+  logic         head_last;
 
   always_comb begin
     for (int copy = 0; copy < COPIES; copy++) begin
@@ -144,23 +146,36 @@ module rob_egress (
     end
   end
 
+  // The head's id and last bits have their own reset, so that they are never unknown while tvalid is low.
+  // The gate also opens in reset for that.
   rob_clk_gate u_head_gate (
     .clk_in(clk),
-    .enable(head_load),
+    .enable(head_load | rst),
     .test_enable(scan_en),
     .clk_out(head_clk)
   );
 
   always_ff @(posedge head_clk) begin
     head_data <= head_next;
-    head_port <= port_next;
+  end
+
+  always_ff @(posedge head_clk) begin
+    if (rst) begin
+      head_port <= '0;
+      head_stream <= '0;
+      head_last <= 1'b0;
+    end else begin
+      head_port <= port_next;
+      head_stream <= head_next[rob_pkg::STREAM_LSB +: 8];
+      head_last <= head_next[rob_pkg::LAST_BIT];
+    end
   end
 
   // STREAM OUTPUTS
   assign tvalid = head_valid;
   assign tdata = head_data;
-  assign tid = {head_data[rob_pkg::STREAM_LSB +: 8], head_port};
-  assign tlast = head_data[rob_pkg::LAST_BIT];
+  assign tid = {head_stream, head_port};
+  assign tlast = head_last;
 
   // COMPLETION REPORT
   always_ff @(posedge clk) begin

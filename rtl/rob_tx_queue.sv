@@ -118,8 +118,17 @@ module rob_tx_queue (
   end
 
   // ASSERTIONS
-  no_queue_overflow: assert property (@(posedge clk) disable iff (rst)
+  // Checks start once the reset has been seen, since flops hold no defined value before it.
+  logic checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  no_queue_overflow: assert property (@(posedge clk) disable iff (rst || !checks_armed)
     !(in_valid && !in_resend && (used_count == 3'(TXQ_DEPTH))));
-  no_slot_overwrite: assert property (@(posedge clk) disable iff (rst) !(in_valid && in_resend && slot_loaded));
+  no_slot_overwrite: assert property (@(posedge clk) disable iff (rst || !checks_armed) !(in_valid && in_resend && slot_loaded));
 
 endmodule

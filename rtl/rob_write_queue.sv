@@ -50,7 +50,16 @@ module rob_write_queue (
   end
 
   // ASSERTIONS
-  no_overflow: assert property (@(posedge clk) disable iff (rst) !(push && !pop && (count == 3'(WRQ_DEPTH))));
-  no_underflow: assert property (@(posedge clk) disable iff (rst) !(pop && (count == 3'd0)));
+  // Checks start once the reset has been seen, since flops hold no defined value before it.
+  logic checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  no_overflow: assert property (@(posedge clk) disable iff (rst || !checks_armed) !(push && !pop && (count == 3'(WRQ_DEPTH))));
+  no_underflow: assert property (@(posedge clk) disable iff (rst || !checks_armed) !(pop && (count == 3'd0)));
 
 endmodule
