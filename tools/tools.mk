@@ -17,3 +17,7 @@ synthesize = mkdir -p $(5) && \
 # $(call layout,SCRIPT,LOG)
 layout = $(PNR) -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null \
     || { tail -20 $(2); exit 1; }
+
+# SIMULATION
+# $(call simulate,TOP,FILE_LIST): four-state run of a bench, kit cells from their Verilog models.
+simulate = $(SIM) sim -nospecify -f $(2) --top $(1) --seed 1
