@@ -39,6 +39,7 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.md5
 rob_top-synth: $(TOP_BUILD)/synth.v
 
 include flow/rob_top/rob_top.mk
+include checks/checks.mk
 
 # BOTH LEVELS
 synth: rob_port-synth rob_top-synth

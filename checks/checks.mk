@@ -1,0 +1,84 @@
+# IMPLEMENTATION CHECKS
+# Each check prints one line per item and ends with "CHECK <name> PASS" or "CHECK <name> FAIL".
+CHECK_BUILD := build/checks
+CHECK_PNR = $(PNR) -threads $(THREADS) -no_splash -exit
+CHECK_PYTHON := python3
+
+# INPUTS
+# The latest layout of each level as DEF, the latest one with a clock tree, and the netlists.
+latest_def = $(firstword $(wildcard $(addprefix build/$(1)/,final.def route.def cts.def scan.def place.def)) \
+    build/$(1)/floorplan.def)
+tree_def = $(firstword $(wildcard $(addprefix build/$(1)/,final.def route.def)) build/$(1)/cts.def)
+PORT_CHECK_DEF ?= $(call latest_def,rob_port)
+TOP_CHECK_DEF ?= $(call latest_def,rob_top)
+PORT_TREE_DEF ?= $(call tree_def,rob_port)
+TOP_TREE_DEF ?= $(call tree_def,rob_top)
+TOP_CHECK_NETLIST ?= $(firstword $(wildcard build/rob_top/final.v) build/rob_top/synth.v)
+PORT_SCAN_NETLIST ?= $(firstword $(wildcard build/rob_port/final.v) $(CHECK_BUILD)/rob_port/stitched.v)
+
+# A flat top reads both final netlists. SPEF entries are FILE for the top and INSTANCE=FILE for each
+# partition.
+FLAT_NETLISTS ?= build/rob_port/final.v build/rob_top/final.v
+FLAT_SPEF ?=
+
+# Clocks are ideal on a layout without a tree.
+clocks_of = $(if $(filter %/final.def %/route.def %/cts.def,$(1)),propagated,ideal)
+
+.PHONY: check-floorplan check-floorplan-rob_port check-floorplan-rob_top check-vt_share check-gray_bus \
+    check-gray_bus-flat check-clock_tree check-clock_tree-rob_port check-clock_tree-rob_top check-clock_tree-flat \
+    check-latency check-four_state check-scan_shift check-selftest
+
+# FLOORPLAN AND SCAN TARGETS
+check-floorplan: check-floorplan-rob_port check-floorplan-rob_top
+check-floorplan-rob_port:
+	CHECK_LEVEL=rob_port CHECK_DEF=$(PORT_CHECK_DEF) $(CHECK_PNR) checks/floorplan.tcl
+check-floorplan-rob_top:
+	CHECK_LEVEL=rob_top CHECK_DEF=$(TOP_CHECK_DEF) $(CHECK_PNR) checks/floorplan.tcl
+
+# GRAY POINTER BUSES
+check-gray_bus:
+	CHECK_LEVEL=rob_port CHECK_DEF=$(PORT_CHECK_DEF) CHECK_CLOCKS=$(call clocks_of,$(PORT_CHECK_DEF)) \
+	    $(CHECK_PNR) checks/gray_bus.tcl
+check-gray_bus-flat:
+	CHECK_LEVEL=rob_top CHECK_NETLIST='$(FLAT_NETLISTS)' CHECK_SPEF='$(FLAT_SPEF)' $(CHECK_PNR) checks/gray_bus.tcl
+
+# CLOCK TREES
+check-clock_tree: check-clock_tree-rob_port check-clock_tree-rob_top
+check-clock_tree-rob_port:
+	CHECK_LEVEL=rob_port CHECK_DEF=$(PORT_TREE_DEF) $(CHECK_PNR) checks/clock_tree.tcl
+check-clock_tree-rob_top:
+	CHECK_LEVEL=rob_top CHECK_DEF=$(TOP_TREE_DEF) $(CHECK_PNR) checks/clock_tree.tcl
+check-clock_tree-flat:
+	CHECK_LEVEL=rob_top CHECK_NETLIST='$(FLAT_NETLISTS)' CHECK_SPEF='$(FLAT_SPEF)' $(CHECK_PNR) checks/clock_tree.tcl
+
+# READ LATENCY
+check-latency:
+	$(CHECK_PYTHON) checks/latency.py $(TOP_CHECK_NETLIST)
+
+# THRESHOLD MIX
+check-vt_share:
+	$(CHECK_PYTHON) checks/vt_share.py $(PORT_CHECK_DEF)
+	$(CHECK_PYTHON) checks/vt_share.py $(TOP_CHECK_DEF)
+
+# SIMULATIONS
+# The tool layer's simulate function gives the simulator's command for a top module and a file list.
+FOUR_STATE_DIR := $(CHECK_BUILD)/four_state
+SCAN_SHIFT_DIR := $(CHECK_BUILD)/scan_shift
+check-four_state:
+	CHECK_SIMULATE='$(call simulate,rob_x_tb,$(FOUR_STATE_DIR)/files.f)' bash checks/four_state.sh $(FOUR_STATE_DIR)
+
+$(CHECK_BUILD)/rob_port/stitched.v: $(PORT_CHECK_DEF)
+	@mkdir -p $(@D)
+	CHECK_LEVEL=rob_port CHECK_DEF=$< CHECK_NETLIST_OUT=$@ $(CHECK_PNR) checks/write_netlist.tcl > $@.log
+check-scan_shift: $(PORT_SCAN_NETLIST)
+	CHECK_SIMULATE='$(call simulate,rob_scan_tb,$(SCAN_SHIFT_DIR)/files.f)' \
+	    bash checks/scan_shift.sh $(PORT_SCAN_NETLIST) $(SCAN_SHIFT_DIR)
+
+# SELF-TEST
+# Every check runs on a bad input and must fail on the item that the input breaks.
+SELFTEST_DIR := $(CHECK_BUILD)/selftest
+check-selftest:
+	CHECK_PNR='$(CHECK_PNR)' CHECK_PYTHON='$(CHECK_PYTHON)' SELFTEST_DIR=$(SELFTEST_DIR) \
+	FOUR_STATE_SIMULATE='$(call simulate,rob_x_tb,$(SELFTEST_DIR)/four_state/files.f)' \
+	SCAN_SHIFT_SIMULATE='$(call simulate,rob_scan_tb,$(SELFTEST_DIR)/scan_shift/files.f)' \
+	    bash checks/selftest.sh

@@ -1,0 +1,53 @@
+set -u
+mkdir -p "$SELFTEST_DIR"
+failed=()
+
+# expect_failure NAME PATTERN COMMAND...
+expect_failure() {
+    local name=$1 pattern=$2
+    shift 2
+    local log=$SELFTEST_DIR/$name.log
+    "$@" > "$log" 2>&1
+    local status=$?
+    if [ $status -ne 0 ] && grep -qE "$pattern" "$log" && grep -qE '^CHECK [a-z_]+ FAIL' "$log"; then
+        echo "$name PASS  failed as expected: $(grep -E "$pattern" "$log" | head -1 | cut -c1-110)"
+    else
+        echo "$name FAIL  exit $status, no line matching '$pattern' (log $log)"
+        failed+=("$name")
+    fi
+}
+
+# LAYOUT
+expect_failure floorplan_port '^pins_south +FAIL .*rx_data\[0\]' \
+    env CHECK_LEVEL=rob_port CHECK_DEF=tests/cases/floorplan_port_pin_north.def $CHECK_PNR checks/floorplan.tcl
+expect_failure floorplan_top '^sram_orientation +FAIL .*u_bank3/u_sram_a' \
+    env CHECK_LEVEL=rob_top CHECK_DEF=tests/cases/floorplan_top_sram_turned.def $CHECK_PNR checks/floorplan.tcl
+expect_failure floorplan_missing '^CHECK floorplan FAIL cannot run' \
+    env CHECK_LEVEL=rob_port CHECK_DEF=$SELFTEST_DIR/missing.def $CHECK_PNR checks/floorplan.tcl
+expect_failure vt_share '^slvt_share FAIL' $CHECK_PYTHON checks/vt_share.py tests/cases/vt_share_slvt.def
+
+# TIMING
+expect_failure gray_bus '^u_lane0 +FAIL .*spread' \
+    env CHECK_LEVEL=rob_port CHECK_NETLIST=tests/cases/gray_bus_skewed.v CHECK_TOP=gray_skewed \
+    CHECK_SDC=tests/cases/gray_bus_skewed.sdc CHECK_REPORT=$SELFTEST_DIR/gray_bus.rpt $CHECK_PNR checks/gray_bus.tcl
+expect_failure clock_tree '^core_skew +FAIL' \
+    env CHECK_LEVEL=rob_port CHECK_NETLIST=tests/cases/clock_tree_unbalanced.v CHECK_TOP=clock_unbalanced \
+    CHECK_SDC=tests/cases/clock_tree_unbalanced.sdc $CHECK_PNR checks/clock_tree.tcl
+
+# NETLIST
+expect_failure latency '^u_bank0 +FAIL .*egress0 6' \
+    $CHECK_PYTHON checks/latency.py --banks 1 tests/cases/latency_extra_stage.v
+
+# SIMULATION
+expect_failure four_state '^ahb_irq +FAIL' \
+    env CHECK_SIMULATE="$FOUR_STATE_SIMULATE" bash checks/four_state.sh "$SELFTEST_DIR/four_state" \
+    tests/cases/four_state_rob_top_z.sv
+expect_failure scan_shift '^chain1 +FAIL' \
+    env CHECK_SIMULATE="$SCAN_SHIFT_SIMULATE" bash checks/scan_shift.sh tests/cases/scan_shift_broken.v \
+    "$SELFTEST_DIR/scan_shift"
+
+if [ ${#failed[@]} -ne 0 ]; then
+    echo "CHECK selftest FAIL ${failed[*]}"
+    exit 1
+fi
+echo "CHECK selftest PASS"

@@ -1,0 +1,21 @@
+module clock_unbalanced (core_clk, rx_clk, d, q);
+  input core_clk;
+  input [0:0] rx_clk;
+  input d;
+  output [5:0] q;
+  wire late_clock0, late_clock1, late_clock2, late_clock3, late_clock4, late_clock5, late_clock6, late_clock7;
+  BUFx2_ASAP7_75t_R clock_delay0 (.A(core_clk), .Y(late_clock0));
+  BUFx2_ASAP7_75t_R clock_delay1 (.A(late_clock0), .Y(late_clock1));
+  BUFx2_ASAP7_75t_R clock_delay2 (.A(late_clock1), .Y(late_clock2));
+  BUFx2_ASAP7_75t_R clock_delay3 (.A(late_clock2), .Y(late_clock3));
+  BUFx2_ASAP7_75t_R clock_delay4 (.A(late_clock3), .Y(late_clock4));
+  BUFx2_ASAP7_75t_R clock_delay5 (.A(late_clock4), .Y(late_clock5));
+  BUFx2_ASAP7_75t_R clock_delay6 (.A(late_clock5), .Y(late_clock6));
+  BUFx2_ASAP7_75t_R clock_delay7 (.A(late_clock6), .Y(late_clock7));
+  DFFHQNx1_ASAP7_75t_R core_flop0 (.CLK(core_clk), .D(d), .QN(q[0]));
+  DFFHQNx1_ASAP7_75t_R core_flop1 (.CLK(core_clk), .D(d), .QN(q[1]));
+  DFFHQNx1_ASAP7_75t_R core_flop2 (.CLK(late_clock7), .D(d), .QN(q[2]));
+  DFFHQNx1_ASAP7_75t_R core_flop3 (.CLK(late_clock7), .D(d), .QN(q[3]));
+  DFFHQNx1_ASAP7_75t_R lane_flop0 (.CLK(rx_clk[0]), .D(d), .QN(q[4]));
+  DFFHQNx1_ASAP7_75t_R lane_flop1 (.CLK(rx_clk[0]), .D(d), .QN(q[5]));
+endmodule

@@ -1,0 +1,20 @@
+module rob_port (core_clk, core_rst, test_clk, test_mode, scan_en, scan_in, scan_out, rx_clk, rx_rst_n);
+  input core_clk;
+  input core_rst;
+  input test_clk;
+  input test_mode;
+  input scan_en;
+  input [1:0] scan_in;
+  output [1:0] scan_out;
+  input [7:0] rx_clk;
+  input [7:0] rx_rst_n;
+  wire a0, a1, a2, b0, b1, b2;
+  SDFHx1_ASAP7_75t_R chain0_flop0 (.CLK(core_clk), .D(core_rst), .SE(scan_en), .SI(scan_in[0]), .QN(a0));
+  SDFHx1_ASAP7_75t_L chain0_flop1 (.CLK(core_clk), .D(core_rst), .SE(scan_en), .SI(a0), .QN(a1));
+  SDFHx1_ASAP7_75t_SL chain0_flop2 (.CLK(core_clk), .D(core_rst), .SE(scan_en), .SI(a1), .QN(a2));
+  BUFx2_ASAP7_75t_R chain0_out (.A(a2), .Y(scan_out[0]));
+  SDFHx1_ASAP7_75t_R chain1_flop0 (.CLK(rx_clk[0]), .D(core_rst), .SE(scan_en), .SI(scan_in[1]), .QN(b0));
+  SDFHx1_ASAP7_75t_R chain1_flop1 (.CLK(rx_clk[0]), .D(core_rst), .SE(scan_en), .SI(b1), .QN(b1));
+  SDFHx1_ASAP7_75t_R chain1_flop2 (.CLK(rx_clk[0]), .D(core_rst), .SE(scan_en), .SI(b1), .QN(b2));
+  BUFx2_ASAP7_75t_R chain1_out (.A(b2), .Y(scan_out[1]));
+endmodule
