@@ -84,8 +84,8 @@ for every finding, and the table keeps the result. Rows whose covering test has 
      - A partition sized at 68% of its synthesized area ends at 81 to 93% after the scan swap, lane hold cells and
        repair growth.
      - serious
-     - The outline is set from the placed area, about 1.3 times the synthesized area (first estimate 178 by
-       81 um). Lane insertion is aimed low to avoid hold cells.
+     - The outline is set from the placed area, about 1.3 times the synthesized area (derived in the plan,
+       section Floorplan). Lane insertion is aimed low to avoid hold cells.
      - floorplan check, utilization in the run table, planned
    * - R11
      - A 20 um logic band gives about 1,690 tracks against 1,536 bus bits, control, and the bank channel's spill.

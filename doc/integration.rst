@@ -75,8 +75,10 @@ fabric side sees the core out of reset, so software polls ``ID`` until it reads 
 #. Enable the ports at both ends of each link (``PORT_ENABLE``).
 #. Wait for ``ALIGN_STATUS[15:8]`` at both ends before the sources send to the port.
 
-The last step matters because a port takes its peer window from markers whether or not the peer is enabled. A flit
-sent to a peer that is still disabled is dropped there and shows later as a gap.
+The last step matters because of a known weakness. A port takes its peer window from the markers of a peer that
+is still disabled, so the window can show valid at one end before the other end accepts flits. A flit sent then
+is dropped at the disabled end and shows later as a gap. Software therefore keeps the sources off until both ends
+show the window valid.
 
 Link restart after a core reset at one end
 ------------------------------------------
@@ -85,16 +87,27 @@ A core reset at one end of a link returns that end to sequence 0 with empty stor
 sequences, its stored flits and its peer window. Without a restart the far end holds every new flit (its sequence
 is far outside the window 0 that the reset end reports) and the link stops. The restart is:
 
-#. Stop the sources from sending to the port at the far end.
+#. Stop the sources at both ends from sending to the port.
 #. Disable the port at the far end. Its transmit queue and resend slot are flushed, with their credits returned,
    and its peer window becomes invalid. The reset end is already disabled.
-#. Write ``TX_NEXT_SEQ[p]`` and ``RX_NEXT_SEQ[p]`` to 0 at both ends. This also clears the port's resident slots.
-#. Enable the port at both ends, and wait for the peer window to be valid at both ends (``ALIGN_STATUS[15:8]``).
-   The framers hold new flits until a fresh alignment marker has given them the window.
-#. Let the sources resume. Chunks that were in flight on the link when the reset came are incomplete and must be
-   sent again.
+#. Write ``TX_NEXT_SEQ[p]`` and ``RX_NEXT_SEQ[p]`` to 0 at both ends. The ``RX_NEXT_SEQ`` write also clears the
+   port's resident slots.
+#. Wait before enabling either end. An end's receiving side must not be enabled while a flit that the other end
+   sent before its disable can still arrive, or before its own write queue has drained, because such a flit falls
+   in the new window and would be delivered as a new one. An end's framer must not be enabled while an alignment
+   marker that the other end sent before its ``RX_NEXT_SEQ`` write can still arrive, because the old window in it
+   can stop the link. Both sides of a port share one enable bit, so each end waits for both. The write queue
+   drains within about ten core cycles of the disable, so the wait is set by the link's one-way latency through
+   the PHYs, the lane buffers and the checker.
+#. Enable the port at both ends. The framers hold new flits until a fresh alignment marker has given them the
+   window.
+#. Wait for the peer window to be valid at both ends (``ALIGN_STATUS[15:8]``), for the reason given under Reset
+   sequencing, then let the sources resume. Chunks that were in flight on the link when the reset came are
+   incomplete and must be sent again as new flits.
 
-The other ports of the far end are not affected.
+After the restart, software resends only flits sent since the last ``TX_NEXT_SEQ`` load. A resend of an older
+sequence can leave the far end expecting a sequence that the framer has not reached, and the framer then holds
+every new flit. The other ports of the far end are not affected.
 
 Software rules
 --------------
@@ -116,14 +129,17 @@ block:
 A resend behind the peer's window is discarded and counted as a stale resend, so software can resend without first
 checking that the flit is still missing.
 
+Software resends or skips only while the link is quiet, with no flit of that port on the wire, in the write queue
+or in the command path. A flit still in flight could otherwise be taken for a later sequence.
+
 Gaps and skips
 ~~~~~~~~~~~~~~
 
 A gap bit in ``INT_STATUS[23:16]`` means the port has waited more than ``GAP_TIME`` cycles for its next expected
-flit while later flits are stored. Software reads ``RX_NEXT_SEQ[p]`` and then either has the far end resend that
-flit or, when it will never arrive, skips it:
+flit while later flits are stored. ``RX_NEXT_SEQ[p]`` reads the missing sequence. Software then either has the far
+end resend that flit or, when it will never arrive, skips it:
 
-#. Write ``SKIP`` with the port and the sequence read from ``RX_NEXT_SEQ[p]``.
+#. Write ``SKIP`` with the port and that sequence.
 #. Poll ``SKIP`` until busy drops.
 #. If refused, the flit arrived in the meantime or the sequence has moved on. Read ``RX_NEXT_SEQ[p]`` again before
    deciding.
@@ -139,8 +155,6 @@ Settings
 * ``RX_NEXT_SEQ`` and ``TX_NEXT_SEQ`` can be written only while the port is disabled, and otherwise get ERROR.
 * A completion bit cannot be cleared while its counter is still at or above its threshold. Load ``COMPLETION[r]``
   or raise ``THRESHOLD[r]`` first, then write 1 to the bit.
-* Write ``COMPLETION[r]`` only while replica ``r`` has no flits leaving, since flits that leave in the cycle of the
-  write are not counted.
 
 Scan and modes
 --------------

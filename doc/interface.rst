@@ -8,6 +8,9 @@ given here.
 Parameters
 ----------
 
+``rob_top`` has no parameters. ``rob_port`` has one, and the top instantiates the hardened partition without
+overriding it, so the block is built at the default.
+
 .. list-table::
    :header-rows: 1
    :widths: 15 15 70
@@ -17,9 +20,9 @@ Parameters
      - meaning
    * - ``EB_DEPTH``
      - 16
-     - Entries of each lane's elastic buffer. Accepted values are 4, 8 and 16, because the buffer pointers cross
-       as Gray codes and need a power of two. ``rob_top`` passes its value to every ``rob_port``. The depth
-       sets the lane skew the block tolerates (see the plan, section Lane receive), not its throughput.
+     - Entries of each lane's elastic buffer in ``rob_port``. Accepted values are 4, 8 and 16, because the write
+       pointer crosses as a Gray code and needs a power of two. The depth sets the lane skew the block tolerates
+       (see the plan, section Lane receive), not its throughput.
 
 Ports of rob_top
 ----------------
@@ -96,12 +99,13 @@ sampled on the rising edge of its clock. Inputs marked static hold one value for
      - 11
      - out
      - ``core_clk``
-     - ``{stream[7:0], port[2:0]}``. The stream is flit bits 23:16, the port is the link it arrived on.
+     - ``{stream[7:0], port[2:0]}``. The stream is flit bits 23:16, the port is the link it arrived on. From
+       flops that the core reset clears, so it is never unknown while ``tvalid`` is low.
    * - ``egr0_tlast``, ``egr1_tlast``
      - 1
      - out
      - ``core_clk``
-     - Flit bit 28.
+     - Flit bit 28. From a flop that the core reset clears.
    * - ``fab_clk``
      - 1
      - in
@@ -323,7 +327,8 @@ Every core-side output leaves a flop and every core-side input enters a flop.
      - 1
      - out
      - ``core_clk``
-     - High whenever the partition is out of core reset.
+     - Low while ``core_rst`` is high. Rises on the second core edge after ``core_rst`` falls and then stays
+       high.
    * - ``tx_ready``
      - 1
      - in
@@ -348,12 +353,12 @@ Every core-side output leaves a flop and every core-side input enters a flop.
      - 1
      - out
      - ``core_clk``
-     - One-cycle pulse for each transmit queue entry freed (sent or discarded).
+     - One-cycle pulse for each transmit queue entry freed (sent or discarded), timed as below.
    * - ``txf_resend_credit``
      - 1
      - out
      - ``core_clk``
-     - One-cycle pulse when the resend slot is freed (sent or discarded).
+     - One-cycle pulse when the resend slot is freed (sent or discarded), timed as below.
    * - ``wr_valid``
      - 1
      - out
@@ -451,6 +456,14 @@ the command issued. The bank's SRAMs sample ``wr_data`` on that same edge, so th
 shift. A new flit may enter the write queue on an edge where the head leaves, and write commands of one port may
 issue in consecutive cycles.
 
+A flit that the partition samples from ``txf_*`` on edge 0 is stored on edge 1 and has its body CRC on edge 2.
+It can be on ``tx_data`` as word 0 from edge 3 at the earliest. The framer computes each word one step ahead
+into a skid register, so its choice never waits for ``tx_ready``. A queue entry is freed on the edge where the
+framer takes word 1 of its flit into the word or skid register, which can be before the PHY takes word 1, and
+``txf_credit`` is high in the cycle after that edge. The resend slot returns ``txf_resend_credit`` the same way
+when its flit is taken or discarded as stale. Entries discarded while the port is disabled are freed one per
+cycle, each with its pulse.
+
 Link format
 -----------
 
@@ -539,10 +552,11 @@ number ``i``, bits 15:8 hold ``8'hA5`` and bits 31:16 hold the sender's receive 
 sequence on this link. For example, lane 3 of a marker with window ``0x1234`` carries ``0x1234A503``. The
 receiver takes the window from lane 0.
 
-A marker is sent only between flits. The transmitting port sends one as its first word after core reset, and then
-one after every ``ALIGN_INTERVAL`` words that are not markers. When a marker falls due between the two words of a
-flit it is sent right after word 1, so between two markers there are at least ``ALIGN_INTERVAL`` and at most
-``ALIGN_INTERVAL + 1`` other words. Values of ``ALIGN_INTERVAL`` below 16 act as 16.
+A marker is sent only between flits. The transmitting port sends one as its first word after core reset. After
+that a marker is due every ``ALIGN_INTERVAL`` words, counting the marker itself. When a marker falls due between
+the two words of a flit it is sent right after word 1, so between two markers there are at least
+``ALIGN_INTERVAL - 1`` and at most ``ALIGN_INTERVAL`` other words. Values of ``ALIGN_INTERVAL`` below 16 act as
+16.
 
 Framing errors
 ~~~~~~~~~~~~~~
@@ -563,10 +577,10 @@ Transmit rules
 Normal operation
 ~~~~~~~~~~~~~~~~
 
-``tx_valid`` is high in every cycle the port is out of core reset, because the port always has a word to offer:
-a flit word, a marker or an idle word. A word is transferred in each cycle with ``tx_valid`` and ``tx_ready``
-high, and ``tx_data`` and ``tx_marker`` hold until then. The two words of a flit are transferred in consecutive
-transfers, with no other word between them.
+``tx_valid`` is high in every cycle the port is out of core reset, because the port always has a word to offer: a
+flit word, a marker or an idle word. Its first word after the reset is an alignment marker. A word is transferred
+in each cycle with ``tx_valid`` and ``tx_ready`` high, and ``tx_data`` and ``tx_marker`` hold until then. The two
+words of a flit are transferred in consecutive transfers, with no other word between them.
 
 New flits wait in a four-entry transmit queue and are sent in order. The head flit gets the port's next transmit
 sequence (``TX_NEXT_SEQ``) when its word 0 is sent, and ``TX_NEXT_SEQ`` then advances by one modulo 2^16. The
@@ -624,11 +638,13 @@ of the buffer are out of reset. There is no valid signal on the lanes, and words
 in reset.
 
 After a lane reset, a core reset, an overflow or a framing error the port is out of alignment and hunts. Each lane
-reads its buffer until an alignment marker with correct lane and ``8'hA5`` fields is at its head, and stops there.
-When all eight lanes hold a marker, the eight are taken together, the port is aligned (``sts_aligned``) and the
-marker is processed like any other. Words read during the hunt are discarded and no error is counted. A lane that
-holds its marker longer than the tolerated skew drops it and hunts again, so a marker lost on one lane delays
-alignment to the next marker and no further.
+reads its buffer until a word with the ``MK_ALIGN`` code is at its head, and stops there. When all eight lanes hold
+one, the eight are taken together and their lane and ``8'hA5`` fields are checked. If they are right the port is
+aligned (``sts_aligned``) and the marker is processed like any other; if not, a framing error is counted and the hunt
+starts again. Other words read during the hunt are discarded without counting. An overflow during the hunt is
+counted. A lane that
+has held its marker for ``2 * EB_DEPTH - 4`` core cycles (28 at depth 16) drops it and hunts again, so a marker
+lost on one lane delays alignment to the next marker and no further.
 
 Once aligned, one word is taken in each core cycle in which all eight buffers hold a word. Each word is handled by its code:
 
@@ -636,9 +652,10 @@ Once aligned, one word is taken in each core cycle in which all eight buffers ho
 * ``MK_ALIGN`` updates the peer window (when the port is enabled)
 * ``MK_START`` and the ``MK_DATA`` word after it form a flit
 
-A flit with a bad CRC is dropped and counted (``sts_crc_err``), and the port stays aligned. A buffer overflow is
-counted as an overflow (``sts_overflow``, not as a framing error) and takes the port out of alignment. A good flit
-on an enabled port enters the write queue and is announced on ``wr_valid`` and ``wr_seq``.
+A flit with a bad CRC is dropped and counted (``sts_crc_err``), and the port stays aligned. A buffer overflows
+when the core side sees it holding ``EB_DEPTH`` entries. The overflow is counted once (``sts_overflow``, not as a
+framing error) and takes the port out of alignment. A good flit on an enabled port enters the write queue and is
+announced on ``wr_valid`` and ``wr_seq``.
 
 The top handles each announcement of port ``p`` with sequence ``s`` against the port's next expected sequence
 ``E``. It checks in this order, with the window and the resident bits as they stand in the cycle the command
@@ -652,12 +669,16 @@ issues, including bits set by earlier write commands and cleared by earlier read
      - outcome
    * - port disabled
      - Dropped, not counted.
-   * - ``(s - E) mod 2^16`` is 256 or more
-     - Dropped, counted as out of window.
    * - slot ``s mod 256`` resident
      - Dropped, counted as duplicate.
+   * - ``(s - E) mod 2^16`` is 256 or more
+     - Dropped, counted as out of window.
    * - otherwise
      - Written to slot ``s mod 256``, which becomes resident.
+
+Each announcement gets exactly one write or drop command, and every command pops the write queue. A disabled port
+has its waiting announcements dropped one per cycle. A grant of the port for a read defers the command by one
+cycle, whatever its outcome would be (see Concurrent requests).
 
 Each port's flits leave in sequence order starting from ``E``, each flit exactly once. A sequence is passed over
 only by an accepted skip or by a write of ``RX_NEXT_SEQ``.
@@ -697,7 +718,8 @@ Completion counters
 Each of the 16 replicas has a 32-bit counter, ``COMPLETION[r]``, which wraps. Every flit that leaves an egress
 (``tvalid`` and ``tready`` high) adds one to the counter of its replica field, so two flits of one replica in one
 cycle add two. While ``THRESHOLD[r]`` is not zero and ``COMPLETION[r]`` is at least ``THRESHOLD[r]``, status bit
-``r`` of ``INT_STATUS`` is set. The bit stays set after the condition ends, until it is cleared.
+``r`` of ``INT_STATUS`` is set. The comparison is registered, so the bit is set on the second core edge after the
+edge that brings the counter to its threshold. The bit stays set after the condition ends, until it is cleared.
 
 Register block
 --------------
@@ -710,19 +732,39 @@ starts in an address phase with ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]
 zero-wait OKAY. Bursts are handled beat by beat as single transfers.
 
 The registers are core-domain flops. Every accepted access crosses to the core domain by a four-phase request and
-acknowledge handshake, synchronized both ways, and ``ahb_hreadyout`` is low while the bridge waits. The number of
-wait states depends on the phase of the two clocks and is not fixed. A new request is raised only after the
-acknowledge of the previous one has dropped, which can add wait states to the next access.
+acknowledge handshake, synchronized both ways, and ``ahb_hreadyout`` is low while the bridge waits. A read raises
+its request in its address phase, and a write one cycle later with its data. A new request is raised only after
+the acknowledge of the previous one has dropped. The number of wait states therefore depends on the phase of the
+two clocks and on the access before, within these ranges (at the nominal clock periods):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - access
+     - wait states
+   * - read, previous handshake closed
+     - 3 or 4
+   * - write, previous handshake closed
+     - 4 or 5
+   * - read or write issued right after the previous access ended
+     - 5 or 6
+   * - first access after a fabric reset
+     - 8 or 9
+   * - ERROR answered at once
+     - 1, followed by the second ERROR cycle
 
 An access gets the two-cycle ERROR response, and has no effect, when:
 
 * ``ahb_hsize`` is not 2, or ``ahb_haddr[1:0]`` is not zero (answered at once, without crossing)
 * the core domain is in reset as seen from the fabric domain (answered at once, without waiting)
-* it writes ``RX_NEXT_SEQ[p]`` or ``TX_NEXT_SEQ[p]`` while port ``p`` is enabled
+* it writes ``RX_NEXT_SEQ[p]`` or ``TX_NEXT_SEQ[p]`` while port ``p`` is enabled (answered after the crossing)
 
-The fabric domain sees the core reset through a two-flop synchronizer. The first access after that view drops
-works normally. Unmapped addresses read zero and ignore writes, read-only registers ignore writes, and unused bits
-read zero. All of these answer OKAY.
+The fabric domain sees the core reset of the register block through a two-flop synchronizer, so an access gets
+ERROR until the second fabric edge after that reset ends. The first access after that works normally.
+
+Unmapped addresses read zero and ignore writes, read-only registers ignore writes, and unused bits read zero. All
+of these answer OKAY.
 
 ``ahb_irq`` is ``|(INT_STATUS & INT_ENABLE)``, formed in the core domain and passed through a separate two-flop
 synchronizer. It rises without any bus traffic.
@@ -907,8 +949,8 @@ Registers
      - complete
      - RW1C
      - 0
-     - Bit ``r`` set while replica ``r`` has reached its threshold, and kept until a 1 is written to it. A write
-       of 1 while the condition still holds leaves the bit set.
+     - Bit ``r`` set while replica ``r`` has reached its threshold (see Completion counters), and kept until
+       a 1 is written to it. A write of 1 while the condition still holds leaves the bit set.
    * - 23:16
      - gap
      - RO
@@ -970,11 +1012,11 @@ Registers
      - 0
      - A skip is in progress.
 
-A write starts a skip, sets busy and clears accepted and refused. The top applies the skip in a single cycle. It
-is accepted, and the port's next expected sequence advances by one, only if ``seq`` equals the next expected
-sequence, its slot is not resident, and no write command for the port issues in that cycle. Otherwise it is
-refused. Busy drops when accepted or refused is set. The port's enable does not matter. A write while busy is
-ignored.
+A write starts a skip, sets busy and clears accepted and refused. The top applies the skip in a single cycle. It is
+accepted, and the port's next expected sequence advances by one, only if ``seq`` equals the next expected sequence,
+its slot is not resident, and no write command for the port issues in that cycle. A drop command in that cycle does
+not refuse it. Otherwise it is refused. Busy drops when accepted or refused is set. The port's enable does not matter.
+A write while busy is ignored.
 
 ``GAP_TIME`` (``0x01C``)
 
@@ -1031,7 +1073,7 @@ ignored.
      - RO, write clears
      - 0
      - Beats consumed with an empty map, and resend beats dropped for a map that does not name exactly one port.
-       Any write clears it.
+       Saturates at ``0xFFFFFFFF``. Any write clears it.
 
 ``RESEND_CTRL`` (``0x028``)
 
@@ -1091,7 +1133,7 @@ takes the spine ahead of the ingress slice.
      - RW
      - 0
      - Flit bits ``32i+31:32i``. Word 0 carries the sequence that is kept. The framer overwrites word 15 with
-       the CRC.
+       the CRC. Writes are ignored while ``RESEND_CTRL`` is busy.
 
 ``RX_NEXT_SEQ[p]`` (``0x080 + 4p``)
 
@@ -1108,8 +1150,9 @@ takes the spine ahead of the ingress slice.
      - seq
      - RW
      - 0
-     - Reads port ``p``'s next expected sequence. A write, allowed only while the port is disabled, sets it and
-       clears every resident bit of the port.
+     - Reads port ``p``'s next expected sequence as the scheduler holds it, a few core cycles late. A write,
+       allowed only while the port is disabled, sets it and clears every resident bit of the port. It reaches the
+       peer in the window field of alignment markers.
 
 ``TX_NEXT_SEQ[p]`` (``0x0A0 + 4p``)
 
@@ -1246,7 +1289,8 @@ Each clock domain has its own reset. No port accepts a transfer while the logic 
        ``ahb_hresp`` OKAY. An access in flight is abandoned without a response. The core side completes its half
        of the handshake, so a write already seen by the core takes effect. Registers keep their values and
        traffic goes on.
-     - The first access works normally, after waiting for the acknowledge of an abandoned access to drop.
+     - The first access works normally, after the bridge has waited out the acknowledge of an abandoned access
+       (see Bus behaviour for its wait states).
 
 Concurrent requests
 -------------------
@@ -1260,28 +1304,30 @@ Where two requests can meet on one address or resource, the outcome is as follow
    * - case
      - outcome
    * - A read and a write for the same bank in one cycle
-     - Never happens. When the egress arbiter picks a port in the cycle its write command would issue, the read
-       goes and the write issues in the next cycle. A write is deferred at most once, and a port with a
-       deferred write is not eligible for a read.
+     - Never happens. When the egress arbiter picks a port in the cycle its write or drop command would issue,
+       the read goes and the command issues in the next cycle. A command is deferred at most once, and a port
+       with a deferred command is not eligible for a read.
    * - In-phase writes on all ports of one egress
      - Only the port picked for the read has its write deferred, by one cycle. No write waits longer, no write
        queue overflows, and the egress keeps delivering one flit per cycle.
    * - A write and a read of one slot
-     - A slot can be read no earlier than the cycle after its write command issues. A write needs the resident
-       bit clear and a read needs it set, so the two cannot meet on one bit.
+     - A slot can be read no earlier than the cycle after its write command issues. A grant clears the resident
+       bit in its own cycle, so a write to the same slot (sequence ``s + 256``) can issue in the next cycle and
+       reaches the bank one edge after the read.
    * - Two flits of one replica leave in one cycle
      - The counter adds two.
    * - A ``COMPLETION[r]`` write in a cycle when flits of replica ``r`` leave
-     - The written value is loaded and those flits are not added.
+     - The written value is loaded and those flits are added to it.
    * - An error counter or ``EMPTY_MAP`` is cleared in a cycle with an event
-     - The counter reads 0 and the event is not counted.
+     - The event is kept, and the counter reads 1.
    * - A duplicate announced while its original's write is in flight
      - The original's write command sets the resident bit as it issues, so the duplicate's later command sees it
        and is dropped as a duplicate. If the original has already been read, the duplicate is behind the next
        expected sequence and is dropped as out of window.
    * - A write of ``RX_NEXT_SEQ[p]`` while slots of port ``p`` are resident
      - Allowed only with the port disabled (else ERROR, no effect). The port's row is cleared, so none of those
-       flits is delivered. Flits already granted before the port was disabled still leave their egress.
+       flits is delivered. Writes still in the command stages reach the bank, but their slots are never read.
+       Flits granted before the write still leave their egress.
    * - A skip while its slot is being written
      - Refused, because the slot is resident or a write command for the port issues in that cycle. The flit is
        delivered normally.
@@ -1302,8 +1348,8 @@ Where two requests can meet on one address or resource, the outcome is as follow
        1. After an ``EGRESS_MAP`` change, granted flits leave by the egress that granted them and new grants
        follow the new map, so the order of one port's flits across the two egresses is free. ``ALIGN_INTERVAL``,
        ``GAP_TIME`` and ``THRESHOLD`` are compared each cycle with their current values.
-   * - ``RESEND_DATA`` written while ``RESEND_CTRL`` is busy
-     - Free. The flit may carry the old or the new word.
+   * - ``RESEND_DATA`` or ``RESEND_CTRL`` written while ``RESEND_CTRL`` is busy
+     - Ignored. The pending resend carries the data it had when go was written.
    * - A resend behind a held flit
      - The resend is sent at the next flit boundary, ahead of the held flit, when it is within the window.
    * - A resend held in the slot (256 or more ahead)

@@ -10,13 +10,15 @@ them on two 512-bit AXI4-Stream egress ports.
 
 The block is built in ASAP7 at a 1.475 GHz core clock, in two levels:
 
-* ``rob_port``, the port partition, hardened once and placed eight times (``u_port0`` to ``u_port7``), about
-  36,000 cells each
-* ``rob_top``, with the 16 SRAM macros, the shared logic and the eight partitions, about 38,000 cells of its own
+* ``rob_port``, the port partition, hardened once and placed eight times (``u_port0`` to ``u_port7``), 38,271
+  cells each at the first synthesis
+* ``rob_top``, with the 16 SRAM macros, the shared logic and the eight partitions, about 82,000 cells of its own
+  at the first synthesis
 
-That is about 330,000 cells placed in all. The cell counts are estimates and will be replaced by the first
-synthesis. What the ports and registers do is specified in the interface document, and the chip-level view is
-in the integration notes.
+We had estimated 36,000 cells for the partition and 38,000 for the top's own logic. The top came out at more
+than twice its estimate. The register block alone takes about 16,000 cells, and the resident bitmap, the gather
+buses and the egress buffers make up most of the rest. That is about 388,000 cells placed in all. What the ports
+and registers do is specified in the interface document, and the chip-level view is in the integration notes.
 
 Function
 --------
@@ -76,15 +78,20 @@ Lane receive
 
 Each lane receiver (``rob_lane_rx``) has a clock mux at its root (``u_clk_mux``), a reset synchronizer
 (``u_rst_sync``), an input capture register on the lane clock, and an elastic buffer (``u_buffer``) of
-``EB_DEPTH`` entries of 36 bits. The lane writes every word it receives. The write pointer crosses to the core
-domain as a Gray code through a two-flop synchronizer, and the read pointer crosses back the same way, where it
-serves status only. The core reads the storage words through a mux selected by its read pointer and qualified by
-the synchronized write pointer. Gray pointers are ``log2(EB_DEPTH) + 1`` bits wide (5 bits at depth 16), and
-need a power of two, so depths 4, 8 and 16 are accepted.
+``EB_DEPTH`` entries of 36 bits, each entry behind its own clock gate. The lane writes every word it receives. The
+write pointer crosses to the core domain as a Gray code through a two-flop synchronizer. The core reads the
+storage words through a mux selected by its read pointer and qualified by the synchronized write pointer. The
+read pointer stays in the core domain, since nothing on the lane side uses it. The Gray pointer is
+``log2(EB_DEPTH) + 1`` bits wide (5 bits at depth 16) and needs a power of two, so depths 4, 8 and 16 are
+accepted. ``EB_DEPTH`` is a parameter of ``rob_port`` only, and the hardened partition is built at 16.
 
-Overflow is detected in the core domain and treated like a framing error. Either reset resets both pointers of
-the buffer, each side seeing the other's reset through a synchronizer, and the buffer restarts only when both
-sides are out of reset.
+The core reset reaches the lane side as a level through a two-flop synchronizer, and the lane side holds its write
+pointer while either reset is asserted. The lane side's held level goes back to the core side the same way, and
+the core side holds its read pointer while either its own reset or that level is asserted. Either reset thus
+resets both pointers, and a core reset alone cannot release the read pointer while the synchronized write pointer
+still shows the old stream. The buffer restarts only when both sides are out of reset.
+
+Overflow is detected in the core domain and takes the port out of alignment like a framing error.
 
 The tolerated skew follows from the synchronizer latency:
 
@@ -104,7 +111,10 @@ After a lane reset, a core reset, an overflow or a framing error the port is out
 lane reads its buffer until an alignment marker is at its head and stops there. When all eight hold one, they are
 popped together and the port is aligned. A lane that has held its marker longer than the tolerated skew gives it
 up and hunts again. Without that rule a marker lost on one lane would leave the other seven holding theirs until
-they overflow, and the port would then align one marker interval apart and fail every CRC.
+they overflow, and the port would then align one marker interval apart and fail every CRC. The hold limit is
+``2 × EB_DEPTH − 4`` core cycles, 28 at depth 16. That is about 13.3 lane words, just over the tolerated skew of
+12 words and short of the roughly 2.1 × ``EB_DEPTH`` core cycles after which the lane would overwrite the
+marker.
 
 Once aligned, one 256-bit word with its 32 marker bits is popped in each core cycle in which all eight buffers
 hold a word. The receive path never stalls.
@@ -142,8 +152,11 @@ nothing else. Every ``ALIGN_INTERVAL`` words it sends an alignment marker carryi
 scheduler's next expected sequence for this port.
 
 The queue depth covers the credit loop. A credit leaves the replicator with the beat, which passes two spine
-stages and the boundary flops to the queue, and the credit pulse comes back the same way, about ten cycles in all
-(an estimate). Four credits cover 4 × 4.21 = 16.8 cycles at the drain rate, so the queue keeps the link busy.
+stages and the partition's input register to the queue. The entry is stored, gets its body CRC and is sent as two
+words, and the credit pulse comes back through the partition's output flop and two stages. A credit spent in
+cycle 0 is usable again in cycle 10 when the flit is sent at once. Four credits cover 4 × 4.21 = 16.8 cycles at
+the drain rate, so the queue keeps the link busy. The exact credit timing at the partition boundary is in the
+interface document, section Ports of rob_port.
 
 Top
 ---
@@ -188,8 +201,9 @@ enabled, its next expected slot is resident, the egress has a credit, and it has
 deferred once. A grant reads the slot, clears its bit, advances next expected and spends a credit.
 
 A bank takes a read or a write in a cycle, never both. A port's write command takes its bank in the issue cycle,
-unless the arbiter picks the same port for a read in that cycle. The read then goes and the write issues in the
-next cycle, and it is not deferred again. Every write thus waits at most one cycle, and the write queue
+unless the arbiter picks the same port for a read in that cycle. The read then goes and the command issues in the
+next cycle, and it is not deferred again. A drop command is deferred the same way, so the arbiter does not depend
+on the outcome of the checks in the same cycle. Every write thus waits at most one cycle, and the write queue
 depth above already counts that cycle. Giving writes the priority instead would cost throughput when flits arrive
 in phase on all ports of one egress. Once every 4.21 cycles no port would then be eligible, and the egress would
 fall to about 0.76 flits per cycle.
@@ -316,8 +330,8 @@ equal depth (``u_reset_tree``) to every top bank and to each partition's ``core_
 stage, so every core flop of both levels leaves reset on the same core edge.
 
 Each lane reset is synchronized into its lane domain, and separately into the core domain, where it takes the port
-out of alignment and resets the read side of that lane's buffer. The core reset reaches each lane domain as a level
-through a two-flop synchronizer. ``fab_rst_n`` is synchronized in the fabric domain (``u_fab_rst_sync``) and resets
+out of alignment and resets the read side of that lane's buffer. How the buffer combines the two resets is given
+in section Lane receive. ``fab_rst_n`` is synchronized in the fabric domain (``u_fab_rst_sync``) and resets
 only the bus side of the register block.
 
 Every functional flop has a synchronous, active-high reset, so every one can be a scan flop. ASAP7 has no scan flop
@@ -348,20 +362,26 @@ Crossings and Gray buses
      - treatment
    * - lane write pointer to core
      - Gray code through ``rob_sync``. The storage words are a qualified crossing behind it.
-   * - core read pointer to lane
-     - Gray code through ``rob_sync``, status only.
-   * - lane reset to core, core reset to lane
-     - ``rob_rst_sync`` in the core domain, ``rob_sync`` in the lane domain.
+   * - lane reset to core
+     - ``rob_rst_sync`` in the core domain.
+   * - core reset to lane, lane held level back to core
+     - Levels through ``rob_sync``.
    * - register access, fabric to core and back
-     - Request and acknowledge levels through ``rob_sync``, with address and data held stable.
+     - Request and acknowledge levels through ``rob_sync``. Address, write flag and write data are held stable
+       under the request, and read data and error under the acknowledge.
    * - interrupt, core to fabric
      - Level through ``rob_sync``.
 
-Each Gray pointer bit, in both directions, gets a 600 ps ``set_max_delay -ignore_clock_latency`` with
-``set_false_path -hold``. The storage words get the same bound. A word and its pointer are written on the same lane
-edge, and the core uses the word only two core edges after the first synchronizer flop sees the pointer, so the
-word has settled a cycle before it is read. A project script checks that the arrival spread across the bits of
-each bus stays within its limit. No multicycle path is planned.
+Each bit of a Gray write pointer gets a 600 ps ``set_max_delay -ignore_clock_latency`` with
+``set_false_path -hold``. The storage words and the two reset levels of each buffer get the same bound. A word and
+its pointer are written on the same lane edge, and the core uses the word only two core edges after the first
+synchronizer flop sees the pointer, so the word has settled a cycle before it is read. A project script checks
+that the arrival spread across the bits of each bus stays within its limit.
+
+The register block samples the request fields one flop ahead of the synchronized request, so the paths from the
+fabric domain into the core-side registers are bounded to one core period (678 ps). The acknowledge, read data and
+error flag into the fabric domain are bounded to one fabric period (2 ns). Both drop the hold check. No multicycle
+path is planned.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -412,26 +432,28 @@ Floorplan
 ~~~~~~~~~
 
 The outline is long and narrow, about 1,500 um by 215 um (7:1), between the PHY row to the south and the compute
-tiles to the north. It is fixed at RTL freeze. All sizes below are first estimates and will be replaced from the
-first synthesis.
+tiles to the north. It is fixed at RTL freeze. The partition outline below comes from the first synthesis of the
+partition, and the other sizes are still estimates.
 
 * The eight partitions sit in a row on the south edge, each under its PHY, with 10 um channels between them.
   The width per partition is 1,500 / 8 − 10 ≈ 178 um. The south edge of each partition lies on the die edge, so its
   PHY pins are the top's PHY ports.
 * Each partition must end at 68% utilization after scan, the clock tree, hold and timing repair. The scan swap
   (about 0.29 to 0.36 um² per flop), lane hold cells and repair growth add about 30%, so we size the outline at
-  1.3 times the synthesized cell area over 0.68. With about 7,500 um² synthesized (36,000 cells at about
-  0.21 um²), that is 1.3 × 7,500 / 0.68 ≈ 14,300 um², or 178 × 81 um.
+  1.3 times the synthesized cell area over 0.68. The first synthesis gave 6,442 um² (38,271 cells), so the rows
+  need 1.3 × 6,442 / 0.68 ≈ 12,316 um². The width stays at 3,296 sites (178.0 um), which gives 257 rows of
+  0.27 um. With two free rows at each edge the outline is 261 rows, 178.0 × 70.47 um.
 * Above each partition its two SRAMs (33.25 by 84 um) stand upright with their pin edges facing a shared bank
   channel of at most 12 um, which holds the bank request register and the first gather stage. The west macro is
   placed R180 and the east one MX, so that ``rd_out`` is at the north end of each pin edge, toward the logic band,
   and ``wd_in`` at the south end, toward the partition. A pair takes 2 × 33.25 + 12 = 78.5 um of the 188 um column,
   and the rest of the column beside it takes top logic.
-* A logic band of about 40 um above the SRAM row carries the ingress spine, the gather buses and their register
+* A logic band of at least 40 um above the SRAM row carries the ingress spine, the gather buses and their register
   stages. The scheduler, bitmap, egress buffers and counters sit over ports 3 and 4, and the register block at the
   east end.
-* The height adds up as 81 um of partition, 84 um of SRAM, 40 um of band and about 10 um of halos and pin row,
-  215 um in all.
+* The height adds up as 70.47 um of partition, 84 um of SRAM and about 60 um for the logic band, the gap below
+  the macros where the write data wires turn into the bank channel, the halos and the pin row, 215 um in all. The
+  band thus gets about 50 um.
 * Ingress and egress pins are at the middle of the north edge, AHB-Lite at the east end and the test pins at the
   west end.
 * The lane logic of each lane is placed in a region at its pins on the partition's south edge, with the Gray
@@ -577,8 +599,17 @@ Project scripts cover the rest:
 Protocol model
 ~~~~~~~~~~~~~~
 
-The reorder and write command protocol is model-checked before the scheduler RTL is written, and its results
-follow.
+The link protocol and the scheduler pipeline were model-checked before the scheduler RTL was written, at a
+window of 4 with sequences modulo 16, as the protocol model document describes. The link model reached
+1,960,714 states and the pipeline model 390,637, with no error and liveness proved in both. The rules the models
+settled are part of the interface document.
+
+Assertions
+~~~~~~~~~~
+
+The RTL carries assertions on its queues, credits and command issue (for example that no write queue overflows
+and that no write is deferred twice). Each is armed only once its unit has seen the reset, so nothing is checked
+before the first reset.
 
 Targets
 -------
@@ -607,10 +638,10 @@ Timing targets hold at the slow corner (SS, 0.63 V, 100 °C) with 5% OCV, and ho
    * - lane clock insertion from the partition pin
      - 380 ps
      - skew script
-   * - Gray pointer bus, each bit, both directions
+   * - Gray write pointer bus, each bit
      - 600 ps
      - sign-off timing, Gray bus script
-   * - Gray pointer bus, arrival spread across its bits
+   * - Gray write pointer bus, arrival spread across its bits
      - 120 ps
      - Gray bus script
    * - bank request register to egress register, no contention

@@ -1,7 +1,7 @@
 Protocol models
 ===============
 
-The reorder and write command protocol is checked in two Murphi models before the scheduler RTL is written. The
+The reorder and write command protocol was checked in two Murphi models before the scheduler RTL was written. The
 message model (``model/rob_link.m``) follows one link from the peer's framer to the egress, with a lossy wire,
 window reports, resends, skips and a link restart. The pipeline model (``model/rob_sched.m``) steps the scheduler
 cycle by cycle, with its tables, the command stages to the banks, the read path and the egress credits. Both are
@@ -80,7 +80,8 @@ The models had to settle the points below. Each is a rule of the specification.
   The arbiter then does not depend on the window and resident checks of the same cycle. The deferred
   announcement issues in the next cycle and is checked against the tables as they stand in that cycle.
 - A skip is refused as "being written" only when a write (not a drop) of the same sequence issues for that port in
-  the same cycle.
+  the same cycle. The design refuses it for a write of any sequence of that port in that cycle, which adds
+  refusals that software retries but accepts no skip that the model refuses.
 - A grant clears the resident bit in its cycle. A write of sequence s + 4 into the same slot can issue in the next
   cycle, and it reaches the bank one edge after the read.
 - A next-expected write clears the row. Writes still in the command stages land in the bank, but their flits are
@@ -90,9 +91,8 @@ The models had to settle the points below. Each is a rule of the specification.
 - After a link restart the receiving port is enabled only once the write queue has drained and no flit sent before
   the peer's disable can still arrive. The peer's framer is enabled only once no window report sent before the
   receiving port's next-expected write can still arrive. The write queue drains within about ten core cycles of
-  the disable. The wire, lane buffers and checker add well under a microsecond. The register path is slower than
-  both, so the integration notes only need to order the steps (both ends disabled, both sequences written, then
-  both ends enabled).
+  the disable, and the lane buffers and checker add well under a microsecond to the link latency. The
+  integration notes give both waits in the restart procedure.
 - Software resends only flits sent since the last ``TX_NEXT_SEQ`` load.
 
 Results

@@ -46,6 +46,7 @@ module rob_regs
   input  logic [127:0] sts_peer_window,
   input  logic [7:0]   sts_peer_window_valid,
   input  logic [127:0] sts_tx_seq,
+  input  logic [127:0] next_expected,
 
   input  logic [7:0]   dup_event,
   input  logic [7:0]   oow_event,
@@ -66,6 +67,7 @@ module rob_regs
   logic [127:0] peer_window;
   logic [7:0]   peer_window_valid;
   logic [127:0] tx_seq;
+  logic [127:0] rx_next;
   logic [7:0]   gap_present;
   logic [ERR_KINDS-1:0] port_events [PORTS];
   logic         empty_map_seen;
@@ -81,6 +83,7 @@ module rob_regs
       peer_window <= '0;
       peer_window_valid <= '0;
       tx_seq <= '0;
+      rx_next <= '0;
       gap_present <= '0;
       empty_map_seen <= 1'b0;
       egress0_done <= 1'b0;
@@ -93,6 +96,7 @@ module rob_regs
       peer_window <= sts_peer_window;
       peer_window_valid <= sts_peer_window_valid;
       tx_seq <= sts_tx_seq;
+      rx_next <= next_expected;
       gap_present <= gap_cond;
       empty_map_seen <= empty_map_event;
       egress0_done <= egr0_done;
@@ -233,7 +237,6 @@ module rob_regs
   // PORT CONTROL
 
   logic [7:0]  align_interval;
-  logic [15:0] rx_next_seq [PORTS];
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -255,7 +258,6 @@ module rob_regs
     end
   end
 
-  // Next expected reads back as last written, since the scheduler advances its own copy.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       nexp_wr_valid <= 1'b0;
@@ -263,15 +265,11 @@ module rob_regs
       nexp_wr_value <= '0;
       cfg_tx_seq_load <= '0;
       cfg_tx_seq <= '0;
-      for (int p = 0; p < PORTS; p++) begin
-        rx_next_seq[p] <= '0;
-      end
     end else begin
       nexp_wr_valid <= write_rx_next_seq;
       if (write_rx_next_seq) begin
         nexp_wr_port <= word_port;
         nexp_wr_value <= access_wdata[15:0];
-        rx_next_seq[word_port] <= access_wdata[15:0];
       end
 
       for (int p = 0; p < PORTS; p++) begin
@@ -461,7 +459,7 @@ module rob_regs
     end else if (in_resend_data) begin
       read_data = rsd_data[32*word_index +: 32];
     end else if (in_rx_next_seq) begin
-      read_data = {16'd0, rx_next_seq[word_port]};
+      read_data = {16'd0, rx_next[16*word_port +: 16]};
     end else if (in_tx_next_seq) begin
       read_data = {16'd0, tx_seq[16*word_port +: 16]};
     end else if (in_peer_window) begin

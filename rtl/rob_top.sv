@@ -640,6 +640,7 @@ module rob_top (
   logic [7:0][15:0] east_sts_peer_window;
   logic [7:0]    east_sts_peer_window_valid;
   logic [7:0][15:0] east_sts_tx_seq;
+  logic [7:0][15:0] east_next_expected;
 
   rob_regs u_regs (
     .core_clk(core_root_clk),
@@ -678,6 +679,7 @@ module rob_top (
     .sts_peer_window(east_sts_peer_window),
     .sts_peer_window_valid(east_sts_peer_window_valid),
     .sts_tx_seq(east_sts_tx_seq),
+    .next_expected(east_next_expected),
     .dup_event(east_dup_event),
     .oow_event(east_oow_event),
     .empty_map_event(east_empty_map_event),
@@ -878,6 +880,7 @@ module rob_top (
     east_sts_peer_window <= status_peer_window[1];
     east_sts_peer_window_valid <= status_peer_window_valid[1];
     east_sts_tx_seq <= status_tx_seq[1];
+    east_next_expected <= rx_next_seq;
   end
 
   // EVENTS TO THE EAST END
