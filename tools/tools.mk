@@ -21,3 +21,4 @@ layout = $(PNR) -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null 
 # SIMULATION
 # $(call simulate,TOP,FILE_LIST): four-state run of a bench, kit cells from their Verilog models.
 simulate = $(SIM) sim -nospecify -f $(2) --top $(1) --seed 1
+include tools/equiv.mk
