@@ -1,0 +1,103 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+read_db $build_dir/floorplan.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name Core -power VDD -ground VSS
+
+# CORE GRID
+define_pdn_grid -name core -voltage_domains Core -starts_with POWER -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset 1.5
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset 1.5
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
+    -pitch $m7_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
+    -pitch $mesh_pitch -offset [expr {$mesh_offset - $mesh_width / 2}]
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
+    -pitch $mesh_pitch -offset [expr {$mesh_offset - $mesh_width / 2}]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $v6_cut_pitch
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $v7_cut_pitch
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $v8_cut_pitch
+
+# PARTITION GRID
+# Each partition brings its own grid up to M6. The top's M7 straps cross its M6 supply pins.
+define_pdn_grid -name partition -macro -cells $port_master -voltage_domains Core
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch $v6_cut_pitch
+
+# SRAM GRID
+# The macros' supply pins run east to west on M4. M5 straps over each macro join them to the M6 straps.
+define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains Core
+add_pdn_stripe -grid sram -layer M5 -width $m5_width -spacing $m5_spacing -pitch $sram_m5_pitch -offset 1.0
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch $v6_cut_pitch
+
+pdngen -failed_via_report $reports_dir/pdn_failed_vias.rpt
+
+# CHECKS
+set_layer_rc -layer M8 -resistance $m8_resistance
+set_layer_rc -layer M9 -resistance $m9_resistance
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# BUMP SOURCES
+# Each point must lie on an M9 strap of its own net, or sign-off would feed the grid somewhere else.
+proc strap_boxes {block net_name layer_name} {
+    set boxes {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                continue
+            }
+            if {[[$box getTechLayer] getName] eq $layer_name} {
+                lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    return $boxes
+}
+
+set bumps [open $reports_dir/bumps.toml w]
+puts $bumps "\[power\]"
+foreach net {VDD VSS} offset [list 0 [expr {$bump_pitch / 2}]] {
+    set boxes [strap_boxes $block $net M9]
+    set points {}
+    for {set x [expr {$bump_x0 + $offset}]} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
+        for {set y $bump_y0} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
+            foreach step $bump_points {
+                set point_y [expr {$y + $step}]
+                set px [expr {round($x * $dbu)}]
+                set py [expr {round($point_y * $dbu)}]
+                set found 0
+                foreach box $boxes {
+                    lassign $box x1 y1 x2 y2
+                    if {$px >= $x1 && $px <= $x2 && $py >= $y1 && $py <= $y2} {
+                        set found 1
+                        break
+                    }
+                }
+                if {!$found} {
+                    error "bump point $x $point_y is not on an M9 strap of $net"
+                }
+                lappend points [format {["M9", %.3f, %.3f]} $x $point_y]
+            }
+        }
+    }
+    puts $bumps "sources.$net = \[\n  [join $points ",\n  "]\n\]"
+    puts "bump sources on $net: [llength $points]"
+}
+close $bumps
+
+# SAVE
+write_db $build_dir/pdn.odb
+write_def $build_dir/pdn.def

@@ -1,0 +1,142 @@
+# INPUTS
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build_dir $::env(TOP_BUILD)
+set reports_dir $build_dir/reports
+file mkdir $reports_dir
+set port_views $::env(PORT_VIEWS)
+set_thread_count $::env(THREADS)
+set sdc_file constraints/rob_top.func.sdc
+
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach vt {L R SL} {
+    lappend cell_lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set sram_master fakeram7_256x256
+set sram_lef $platform/lef/$sram_master.lef
+set sram_lib $platform/lib/NLDM/$sram_master.lib
+set port_master rob_port
+set port_lef $port_views/rob_port.lef
+
+# Slow corner, all three thresholds, as synthesis maps them.
+set slow_libs {}
+foreach vt {LVT RVT SLVT} {
+    lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+    lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+    lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+    lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+    lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+set port_slow_lib $port_views/rob_port_slow.lib
+
+# FLOORPLAN
+# Die, partition outline, channel and partition x positions are shared with the partition flow.
+source [file join [file dirname [info script]] .. outline.tcl]
+set site asap7sc7p5t
+
+# Partition origins are put on a 0.432 um grid, the least common multiple of the site width and the M3 and
+# M5 pitches (0.054, 0.036, 0.048), so that every copy's pins fall on the top's own tracks.
+set port_grid 0.432
+
+# Rows stop 0.54 um (two rows) below the north edge, so that the core grid's M5 straps end short of the
+# north pins. The south edge has no margin because the partitions sit on it.
+set core_top_margin 0.54
+
+# SRAM row. The two macros of a bank stand upright (84 um) over the middle of their partition with their
+# pin edges 11.88 um apart (220 sites, under the 12 um channel limit). The channel holds the bank request
+# register. The first gather stage sits between the two banks it gathers, where both read paths are
+# equally long, and the hold buffers of the macro inputs find room at the channel's south end.
+set sram_width 33.25
+set sram_height 84.0
+set bank_channel 11.88
+
+# 17.28 um (64 rows) between the partition's north edge and the macros. The spine's second stage reaches
+# the four partitions of its half along this strip (512 wires), and the write data wires, whose pins
+# spread under the macros, turn in it toward the bank channel. With 8.64 um its horizontal tracks
+# overflowed at the first global route. The logic band above the macros is then
+# 215 - (70.47 + 17.28 + 84) = 43.25 um for the 1,700 east-west wires at the middle, which need about
+# 38 um on M2, M4 and M6 after layer adjustment and the M6 straps.
+set sram_gap 17.28
+
+# Rows are cut 1.08 um (20 sites) from every macro and block on the sides and 0.54 um (2 rows) above and
+# below, so that no cell sits on a pin edge. The bank channel keeps 9.72 um of rows.
+set macro_halo_x 1.08
+set macro_halo_y 0.54
+
+set tap_master TAPCELL_ASAP7_75t_L
+# Tap distance of the kit's own rows (latch-up rule of 25 um).
+set tap_distance 25
+
+# Pin sides. Ingress and egress sit at the middle of the north edge, the AHB at its east end and test at
+# its west end. PHY pins are copied from the partitions.
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set middle_half_span 200.0
+set ingress_half_span 60.0
+set ahb_span 120.0
+set test_span 100.0
+
+# PDN
+# Rails on M1 and M2 follow the rows. M5 straps join them to the M6 straps, since M2 and M6 both run east
+# to west. M7 straps carry the grid up to the M8 and M9 meshes and pick up the partitions' M6 pins.
+# The top's cells fill about 15% of the rows, so the M5, M6 and M7 straps stand 10.8 um apart, five
+# times the kit's own pitch: every M2 to M5 via stack blocks M3 and M4 tracks, and the band's east-west
+# wires need M6.
+set rail_width 0.018
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 10.8
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 10.8
+set m7_width 0.544
+set m7_pitch 10.8
+
+# Over the SRAMs the M5 straps stand 4.32 um apart, so that each macro's M4 supply pins meet at least
+# seven pairs of them.
+set sram_m5_pitch 4.32
+
+# M8 and M9 carry a VDD and a VSS strap every 10 um, so that every 50 um bump lands on a strap of its own
+# net in both directions (bumps of the two rails are 25 um apart in x).
+set mesh_width 1.6
+set mesh_pitch 10.0
+set mesh_offset 2.5
+
+# V6 and V7 arrays at the default 0.034 um cut spacing break the 0.045 um rule, and V8 arrays need
+# 0.114 um to pass the GDS check of the wires.
+set v6_cut_pitch 0.08
+set v7_cut_pitch 0.08
+set v8_cut_pitch 0.114
+
+# M8 and M9 have no resistance in the kit's tables. The values are those of the extraction rules.
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# Bump pads are 16 um wide and 50 um apart on each rail, with the two rails 25 um apart in x. Each pad
+# feeds the sign-off IR analysis at five points, 3 um apart, along the M9 strap under it.
+set bump_pitch 50.0
+set bump_x0 12.5
+set bump_y0 32.5
+set bump_points {-6 -3 0 3 6}
+
+# PLACE
+# The top's cells take about 15% of the free rows. A target density of 0.55 keeps the scheduler and the
+# fenced groups compact.
+set place_density 0.55
+
+# Fences, as boxes {x1 y1 x2 y2} in um with the instance names they hold. A fence keeps its cells inside
+# and every other cell out. Start places alone were undone by global placement.
+set band_bottom [expr {$port_height + $sram_gap + $sram_height}]
+
+# The register block and its AHB bridge at the east end, over port 7. Its settings and status links to
+# the middle are pipelined for that distance.
+set east_names {{u_regs\W} {u_ahb\W}}
+set east_box [list [expr {$die_width - 200}] $band_bottom $die_width $die_height]
+
+# Each bank channel holds its own bank's request register alone, so that no other logic crowds the
+# wires to the macros' pins. The read flags stay free, since they steer 1,024 gather gates.
+set bank_names {u_bank%d\W+req_}
+
+set dont_use_cells {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* SDF*_ASAP7_75t_* ICG*_ASAP7_75t_* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}
+set routing_layers M2-M7
+set layer_adjustment 0.25
