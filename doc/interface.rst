@@ -759,6 +759,7 @@ An access gets the two-cycle ERROR response, and has no effect, when:
 * ``ahb_hsize`` is not 2, or ``ahb_haddr[1:0]`` is not zero (answered at once, without crossing)
 * the core domain is in reset as seen from the fabric domain (answered at once, without waiting)
 * it writes ``RX_NEXT_SEQ[p]`` or ``TX_NEXT_SEQ[p]`` while port ``p`` is enabled (answered after the crossing)
+* it starts while the bus side is still held by the fabric reset synchronizer (answered at once)
 
 The fabric domain sees the core reset of the register block through a two-flop synchronizer, so an access gets
 ERROR until the second fabric edge after that reset ends. The first access after that works normally.
@@ -1285,12 +1286,13 @@ Each clock domain has its own reset. No port accepts a transfer while the logic 
      - The buffer restarts once both of its sides are out of reset. The port aligns at the next complete
        alignment marker. Flits the peer sent in the meantime are lost and show as a gap.
    * - fabric (``fab_rst_n``)
-     - Only the bus side of the register block is reset. It takes no transfer, with ``ahb_hreadyout`` high and
-       ``ahb_hresp`` OKAY. An access in flight is abandoned without a response. The core side completes its half
-       of the handshake, so a write already seen by the core takes effect. Registers keep their values and
-       traffic goes on.
-     - The first access works normally, after the bridge has waited out the acknowledge of an abandoned access
-       (see Bus behaviour for its wait states).
+     - Only the bus side of the register block is reset. It drives ``ahb_hreadyout`` high, and answers any
+       transfer that starts while it is held with the two-cycle ERROR. An access in flight is abandoned without a
+       response. The core side completes its half of the handshake, so a write already seen by the core takes
+       effect. Registers keep their values and traffic goes on.
+     - The bus side leaves reset on the second ``fab_clk`` edge after ``fab_rst_n`` rises, so an access that
+       starts in the first cycle after ``fab_rst_n`` rises gets ERROR. The next access works normally, after the
+       bridge has waited out the acknowledge of an abandoned access (see Bus behaviour for its wait states).
 
 Concurrent requests
 -------------------

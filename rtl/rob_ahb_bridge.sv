@@ -88,14 +88,26 @@ module rob_ahb_bridge (
 
   // TRANSFER CONTROL
 
+  // A transfer that starts while the reset synchronizer still holds the bridge, in the two fab_clk edges after
+  // fab_rst_n rises, is answered with ERROR, so that no access is taken and silently dropped.
   always_ff @(posedge fab_clk) begin
     if (fab_rst) begin
-      phase <= PHASE_IDLE;
       pending_addr <= '0;
       pending_write <= 1'b0;
-      ahb_hreadyout <= 1'b1;
-      ahb_hresp <= 1'b0;
       ahb_hrdata <= '0;
+      if (phase == PHASE_ERROR) begin
+        phase <= PHASE_ERROR_END;
+        ahb_hreadyout <= 1'b1;
+        ahb_hresp <= 1'b1;
+      end else if (transfer) begin
+        phase <= PHASE_ERROR;
+        ahb_hreadyout <= 1'b0;
+        ahb_hresp <= 1'b1;
+      end else begin
+        phase <= PHASE_IDLE;
+        ahb_hreadyout <= 1'b1;
+        ahb_hresp <= 1'b0;
+      end
     end else begin
       case (phase)
         PHASE_IDLE, PHASE_ERROR_END: begin
