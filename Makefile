@@ -40,6 +40,7 @@ rob_top-synth: $(TOP_BUILD)/synth.v
 
 include flow/rob_top/rob_top.mk
 include checks/checks.mk
+include tests/tests.mk
 
 # BOTH LEVELS
 synth: rob_port-synth rob_top-synth
@@ -52,10 +53,6 @@ views: rob_port-views
 model:
 	$(MAKE) -C model
 
-# TESTS
-test:
-	@echo "no tests yet"
-	@false
 
 clean:
 	rm -rf build/rob_port build/rob_top

@@ -43,42 +43,322 @@
       "target_ns": 2.0
     },
     {
-      "port": "p0_rx_clk",
+      "port": "p0_rx_clk[0]",
       "period_ns": 1.428,
       "target_ns": 1.428
     },
     {
-      "port": "p1_rx_clk",
+      "port": "p0_rx_clk[1]",
       "period_ns": 1.428,
       "target_ns": 1.428
     },
     {
-      "port": "p2_rx_clk",
+      "port": "p0_rx_clk[2]",
       "period_ns": 1.428,
       "target_ns": 1.428
     },
     {
-      "port": "p3_rx_clk",
+      "port": "p0_rx_clk[3]",
       "period_ns": 1.428,
       "target_ns": 1.428
     },
     {
-      "port": "p4_rx_clk",
+      "port": "p0_rx_clk[4]",
       "period_ns": 1.428,
       "target_ns": 1.428
     },
     {
-      "port": "p5_rx_clk",
+      "port": "p0_rx_clk[5]",
       "period_ns": 1.428,
       "target_ns": 1.428
     },
     {
-      "port": "p6_rx_clk",
+      "port": "p0_rx_clk[6]",
       "period_ns": 1.428,
       "target_ns": 1.428
     },
     {
-      "port": "p7_rx_clk",
+      "port": "p0_rx_clk[7]",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    },
+    {
+      "port": "p1_rx_clk[0]",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    },
+    {
+      "port": "p1_rx_clk[1]",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    },
+    {
+      "port": "p1_rx_clk[2]",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    },
+    {
+      "port": "p1_rx_clk[3]",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    },
+    {
+      "port": "p1_rx_clk[4]",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    },
+    {
+      "port": "p1_rx_clk[5]",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    },
+    {
+      "port": "p1_rx_clk[6]",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    },
+    {
+      "port": "p1_rx_clk[7]",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    },
+    {
+      "port": "p2_rx_clk[0]",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    },
+    {
+      "port": "p2_rx_clk[1]",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    },
+    {
+      "port": "p2_rx_clk[2]",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    },
+    {
+      "port": "p2_rx_clk[3]",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    },
+    {
+      "port": "p2_rx_clk[4]",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    },
+    {
+      "port": "p2_rx_clk[5]",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    },
+    {
+      "port": "p2_rx_clk[6]",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    },
+    {
+      "port": "p2_rx_clk[7]",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    },
+    {
+      "port": "p3_rx_clk[0]",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    },
+    {
+      "port": "p3_rx_clk[1]",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    },
+    {
+      "port": "p3_rx_clk[2]",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    },
+    {
+      "port": "p3_rx_clk[3]",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    },
+    {
+      "port": "p3_rx_clk[4]",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    },
+    {
+      "port": "p3_rx_clk[5]",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    },
+    {
+      "port": "p3_rx_clk[6]",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    },
+    {
+      "port": "p3_rx_clk[7]",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    },
+    {
+      "port": "p4_rx_clk[0]",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    },
+    {
+      "port": "p4_rx_clk[1]",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    },
+    {
+      "port": "p4_rx_clk[2]",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    },
+    {
+      "port": "p4_rx_clk[3]",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    },
+    {
+      "port": "p4_rx_clk[4]",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    },
+    {
+      "port": "p4_rx_clk[5]",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    },
+    {
+      "port": "p4_rx_clk[6]",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    },
+    {
+      "port": "p4_rx_clk[7]",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    },
+    {
+      "port": "p5_rx_clk[0]",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    },
+    {
+      "port": "p5_rx_clk[1]",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    },
+    {
+      "port": "p5_rx_clk[2]",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    },
+    {
+      "port": "p5_rx_clk[3]",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    },
+    {
+      "port": "p5_rx_clk[4]",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    },
+    {
+      "port": "p5_rx_clk[5]",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    },
+    {
+      "port": "p5_rx_clk[6]",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    },
+    {
+      "port": "p5_rx_clk[7]",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    },
+    {
+      "port": "p6_rx_clk[0]",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    },
+    {
+      "port": "p6_rx_clk[1]",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    },
+    {
+      "port": "p6_rx_clk[2]",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    },
+    {
+      "port": "p6_rx_clk[3]",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    },
+    {
+      "port": "p6_rx_clk[4]",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    },
+    {
+      "port": "p6_rx_clk[5]",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    },
+    {
+      "port": "p6_rx_clk[6]",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    },
+    {
+      "port": "p6_rx_clk[7]",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    },
+    {
+      "port": "p7_rx_clk[0]",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    },
+    {
+      "port": "p7_rx_clk[1]",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    },
+    {
+      "port": "p7_rx_clk[2]",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    },
+    {
+      "port": "p7_rx_clk[3]",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    },
+    {
+      "port": "p7_rx_clk[4]",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    },
+    {
+      "port": "p7_rx_clk[5]",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    },
+    {
+      "port": "p7_rx_clk[6]",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    },
+    {
+      "port": "p7_rx_clk[7]",
       "period_ns": 1.428,
       "target_ns": 1.428
     },

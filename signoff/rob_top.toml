@@ -10,6 +10,12 @@ gds = "build/rob_top/final.gds"
 name = "fakeram7_256x256"
 model = ["sim/fakeram7_256x256.sv"]
 
+[[macro]]
+name = "rob_port"
+lef = "build/rob_port/views/rob_port.lef"
+gds = "build/rob_port/final.gds"
+lib = { slow = "build/rob_port/views/rob_port_slow.lib", typical = "build/rob_port/views/rob_port_typical.lib", fast = "build/rob_port/views/rob_port_fast.lib" }
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rob_top.func.sdc"]
@@ -17,3 +23,28 @@ sdc = ["constraints/rob_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/rob_top.shift.sdc"]
+
+[[timing.port]]
+name = ["p*_tx_ready"]
+modes = ["func"]
+input_ns = [0.020, 0.305]
+
+[[timing.port]]
+name = ["scan_in*"]
+input_ns = [0.1, 1.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.1, 2.4]
+output_ns = [0.0, 2.4]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own chains are stitched after placement; the RTL ties scan_out[23:16] low"

@@ -1,0 +1,34 @@
+# TESTS
+# make test is the continuous-integration entry. Each step is a target of its own, so that one can be
+# rerun alone; tests/run_steps.sh runs them in order and reads signoff/pending.
+SIGNOFF := signoff
+SIGNOFF_JOBS ?= 8
+
+TEST_STEPS := test-function-rob_port test-function-rob_top test-elastic-buffer check-selftest \
+    test-flow test-early-rob_port test-early-rob_top check-floorplan-rob_port check-floorplan-rob_top \
+    check-vt_share check-latency check-gray_bus equiv-rob_port equiv-rob_top
+
+.PHONY: test $(TEST_STEPS)
+test:
+	tests/run_steps.sh $(TEST_STEPS)
+
+# BENCH AND SPECIFICATION
+test-function-rob_port:
+	$(SIGNOFF) run signoff/rob_port.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci.rob_port
+test-function-rob_top:
+	$(SIGNOFF) run signoff/rob_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci.rob_top
+
+# UNIT BENCH
+test-elastic-buffer:
+	EB_BUILD=$(abspath build/test/eb) sh tests/eb/run.sh
+
+# FLOW AT FULL SIZE
+test-flow: place
+
+# CONSTRAINTS ON THE LAYOUT
+test-early-rob_port: rob_port-place
+	$(SIGNOFF) run signoff/rob_port.toml --early $(call latest_def,rob_port) -j $(SIGNOFF_JOBS) \
+	    --out build/signoff/ci.rob_port.early
+test-early-rob_top: rob_top-place
+	$(SIGNOFF) run signoff/rob_top.toml --early $(call latest_def,rob_top) -j $(SIGNOFF_JOBS) \
+	    --out build/signoff/ci.rob_top.early
