@@ -327,8 +327,10 @@ module rob_regs
       end else if (rsd_taken) begin
         rsd_valid <= 1'b0;
       end
-      if (write_resend_data && !rsd_valid) begin
-        rsd_data[32*word_index +: 32] <= access_wdata;
+      for (int slice = 0; slice < 16; slice++) begin
+        if (write_resend_data && !rsd_valid && word_index == 4'(slice)) begin
+          rsd_data[32*slice +: 32] <= access_wdata;
+        end
       end
     end
   end
@@ -457,7 +459,11 @@ module rob_regs
     if (in_lane_up) begin
       read_data = lane_up[32*access_addr[2] +: 32];
     end else if (in_resend_data) begin
-      read_data = rsd_data[32*word_index +: 32];
+      for (int slice = 0; slice < 16; slice++) begin
+        if (word_index == 4'(slice)) begin
+          read_data = rsd_data[32*slice +: 32];
+        end
+      end
     end else if (in_rx_next_seq) begin
       read_data = {16'd0, rx_next[16*word_port +: 16]};
     end else if (in_tx_next_seq) begin
