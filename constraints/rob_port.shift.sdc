@@ -33,8 +33,13 @@ set test_outside [at_mean_arrival test_clk]
 # from the pin to the first or from the last flop of a chain.
 set_input_delay {*}$test_outside -max 2400 [get_ports scan_in[*]]
 set_input_delay {*}$test_outside -min 100 [get_ports scan_in[*]]
-set_output_delay {*}$test_outside -max 2400 [get_ports scan_out[*]]
 set_output_delay {*}$test_outside -min 0 [get_ports scan_out[*]]
+
+# Each chain ends in a lockup latch that is open while the clock is low, so the last bit leaves on the
+# falling edge and reaches the next partition's capturing rising edge half a period later. Of those
+# 2000 ps less 120 ps uncertainty, the latch, its clock and the wire to the pin keep 680 ps, and the top's
+# wiring with the next partition's own input path gets the remaining 1200 ps.
+set_output_delay {*}$test_outside -max 1200 [get_ports scan_out[*]]
 
 # FUNCTIONAL PORTS
 # Functional ports carry nothing during shift. They keep the same 60% default on test_clk, so that no
@@ -54,3 +59,12 @@ set_output_delay {*}$test_outside -min 0 $functional_outputs
 set lane_resets [get_ports rx_rst_n[*]]
 set_max_delay 600 -ignore_clock_latency -from $lane_resets
 set_false_path -hold -from $lane_resets
+
+# SYNCHRONIZERS
+# scan_en is held high here, so every scan flop takes SI and the D pins of the synchronizers' first
+# stages capture nothing. Their D paths still come from the other clock root, whose test_clk arrives
+# through a different tree, and the library checks hold on D whatever the scan enable. That hold is
+# dropped for these first stages alone, as in functional mode.
+for {set lane 0} {$lane < 8} {incr lane} {
+    set_false_path -hold -to [get_pins u_lane$lane/u_buffer/*/stage1*/D]
+}

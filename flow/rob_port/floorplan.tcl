@@ -113,12 +113,11 @@ place_pins -ver_layers $pin_layers -hor_layers M4
 # PLACEMENT GUIDANCE
 # Each unit's cells start spread over the area that the data flow gives it, and global placement goes on
 # from there. Cells of no unit start spread over the whole core.
-proc seed_cells {block name cells box} {
+proc seed_cells {block name insts box} {
     set dbu [$block getDbUnitsPerMicron]
     lassign $box x1 y1 x2 y2
     set area 0.0
-    foreach cell $cells {
-        set inst [sta::sta_to_db_inst $cell]
+    foreach inst $insts {
         set master [$inst getMaster]
         set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
         set x [expr {$x1 + rand() * ($x2 - $x1 - [$master getWidth] / double($dbu))}]
@@ -128,25 +127,54 @@ proc seed_cells {block name cells box} {
     }
     set density [expr {$area / ($x2 - $x1) / ($y2 - $y1)}]
     return [format "%-10s %6d cells %8.1f um2  box %6.1f %5.1f %6.1f %5.1f  density %.2f" \
-        $name [llength $cells] $area $x1 $y1 $x2 $y2 $density]
+        $name [llength $insts] $area $x1 $y1 $x2 $y2 $density]
+}
+
+proc insts_of {patterns} {
+    lmap cell [get_cells $patterns] {sta::sta_to_db_inst $cell}
 }
 
 expr {srand(1)}
 set guidance {}
 set core_box [list 0 $core_margin $port_width $core_top]
 set free_cells {}
-foreach cell [get_cells *] {
-    set inst [sta::sta_to_db_inst $cell]
-    if {[$inst isFixed] || [string match {u_*/*} [get_full_name $cell]]} {
+foreach inst [insts_of *] {
+    if {[$inst isFixed] || [regexp {^u_\w+\\?/} [$inst getName]]} {
         continue
     }
-    lappend free_cells $cell
+    lappend free_cells $inst
 }
 lappend guidance [seed_cells $block glue $free_cells $core_box]
+
+# LANE READ MUXES
+# Synthesis moved the first levels of each lane's read mux into u_deskew. Left there, every one of the
+# lane's 576 entry outputs crosses the top of the lane region, and global routing overflowed along it. A
+# deskew gate with two or more inputs from one lane and none from another goes into that lane instead.
+set read_mux {}
+foreach inst [insts_of u_deskew/*] {
+    if {[$inst isFixed] || [string match SDF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set lanes {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+            continue
+        }
+        if {[regexp {^u_lane(\d)} [[[$net getFirstOutput] getInst] getName] -> lane]} {
+            lappend lanes $lane
+        }
+    }
+    if {[llength $lanes] >= 2 && [llength [lsort -unique $lanes]] == 1} {
+        dict lappend read_mux [lindex $lanes 0] $inst
+    }
+}
+
 for {set lane 0} {$lane < 8} {incr lane} {
     set x1 [expr {$lane_west + $lane * $lane_pitch}]
     set box [list $x1 $core_margin [expr {$x1 + $lane_pitch}] $lane_top]
-    lappend guidance [seed_cells $block lane$lane [get_cells u_lane$lane/*] $box]
+    set lane_cells [concat [insts_of u_lane$lane/*] [dict get $read_mux $lane]]
+    lappend guidance [seed_cells $block lane$lane $lane_cells $box]
 
     # The lanes are also held in inclusive regions over their columns, which the placer treats as fences.
     # Clock and repair buffers added later join no group and are legalized outside, so each stage that
@@ -155,14 +183,20 @@ for {set lane 0} {$lane < 8} {incr lane} {
     $region setRegionType INCLUSIVE
     odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
     set group [odb::dbGroup_create $region lane$lane]
-    foreach cell [get_cells u_lane$lane/*] {
-        $group addInst [sta::sta_to_db_inst $cell]
+    foreach inst $lane_cells {
+        $group addInst $inst
     }
 }
-lappend guidance [seed_cells $block deskew [get_cells u_deskew/*] $deskew_box]
-lappend guidance [seed_cells $block check [get_cells {u_check/* u_wrq/*}] $check_box]
-lappend guidance [seed_cells $block txq [get_cells u_txq/*] $transmit_queue_box]
-lappend guidance [seed_cells $block framer [get_cells u_framer/*] $framer_box]
+set deskew_cells [lmap inst [insts_of u_deskew/*] {
+    if {[$inst getGroup] ne "NULL"} {
+        continue
+    }
+    set inst
+}]
+lappend guidance [seed_cells $block deskew $deskew_cells $deskew_box]
+lappend guidance [seed_cells $block check [insts_of {u_check/* u_wrq/*}] $check_box]
+lappend guidance [seed_cells $block txq [insts_of u_txq/*] $transmit_queue_box]
+lappend guidance [seed_cells $block framer [insts_of u_framer/*] $framer_box]
 
 # REPORT
 set report [open $reports_dir/floorplan.rpt w]

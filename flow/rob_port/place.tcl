@@ -17,45 +17,7 @@ source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# LANE GROUPS
-# Buffers that repair adds join no group, and the legalizer keeps them out of the lane regions. A new cell
-# whose every neighbour belongs to one lane joins that lane's group, over a few passes for buffer chains.
-proc join_lane_groups {block} {
-    set joined 0
-    for {set pass 0} {$pass < 4} {incr pass} {
-        set before $joined
-        foreach inst [$block getInsts] {
-            if {[$inst getGroup] ne "NULL" || [$inst isFixed]} {
-                continue
-            }
-            set groups {}
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-                    continue
-                }
-                if {[llength [$net getBTerms]]} {
-                    lappend groups none
-                }
-                foreach other [$net getITerms] {
-                    set group [[$other getInst] getGroup]
-                    if {[$other getInst] ne $inst} {
-                        lappend groups [expr {$group eq "NULL" ? "none" : [$group getName]}]
-                    }
-                }
-            }
-            set groups [lsort -unique $groups]
-            if {[llength $groups] == 1 && $groups ne "none"} {
-                [$block findGroup $groups] addInst $inst
-                incr joined
-            }
-        }
-        if {$joined == $before} {
-            break
-        }
-    }
-    return $joined
-}
+source [file join [file dirname [info script]] groups.tcl]
 set block [ord::get_db_block]
 
 # GLOBAL PLACEMENT

@@ -60,8 +60,8 @@ set transmit_flit_span {126.0 177.0}
 # deskew between them. The transmit queue takes the east column under the transmit flit pins and the
 # framer its south end, beside the transmit pins.
 set core_top [expr {$port_height - $core_margin}]
-set lane_top 31.0
-set deskew_box {1.0 31.0 106.0 37.0}
+set lane_top 34.0
+set deskew_box {1.0 34.0 106.0 37.0}
 set check_box [list 1.0 37.0 106.0 $core_top]
 set transmit_queue_box [list 106.0 22.0 177.0 $core_top]
 set framer_box [list 106.0 $core_margin 177.0 22.0]
@@ -85,3 +85,35 @@ set place_density 0.62
 set dont_use_cells {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* ICG*_ASAP7_75t_* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}
 set signal_layers M2-M6
 set clock_layers M4-M6
+
+# CLOCK TREE
+# Skew is held to half of what the partition may spend, because the registers at the north edge must sit
+# within 5% of the core period (34 ps) of the mean arrival.
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 30
+set clock_gate_cell ICGx4_ASAP7_75t_L
+set lane_clock_driver BUFx16f_ASAP7_75t_L
+set lane_register_driver BUFx6f_ASAP7_75t_L
+set lane_clock_leaf BUFx12f_ASAP7_75t_L
+set lane_clock_mux AO22x2_ASAP7_75t_SL
+set port_buffer BUFx2_ASAP7_75t_L
+
+# The tree is built at the slow corner, and sign-off allows 60 ps at the clock pins at the typical one.
+set clock_sink_slew 55
+set clock_cluster_diameter 15
+
+# TIMING REPAIR
+# Hold inside the partition reads a few ps worse in flat timing of the top, so it keeps 10 ps in hand.
+set setup_margin 0
+set hold_margin 10
+
+# ROUTING
+set route_setup_gate 25
+
+# FINISH
+# Fillers of all three thresholds, since the placer fills each gap with the threshold of its neighbours.
+set fill_cells {}
+foreach vt {L R SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

@@ -10,7 +10,7 @@ foreach lef $cell_lefs {
 foreach lib [dict get $libs $corner] {
     read_liberty $lib
 }
-read_db $build_dir/place.odb
+read_db $build_dir/final.odb
 
 # CONSTRAINTS
 # The port drivers are left out, so that the model's arcs take the slew that the top really drives.
@@ -22,9 +22,13 @@ close $source
 set copy [open $views_dir/rob_port_views.sdc w]
 puts $copy [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell}] \n]
 close $copy
-read_sdc $views_dir/rob_port_views.sdc
 source $platform/setRC.tcl
-estimate_parasitics -placement
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+
+# Read on the extracted wires, so that the port budgets count from the tree's real mean arrival.
+set ::clock_tree_built 1
+read_sdc $views_dir/rob_port_views.sdc
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 # VIEWS
 write_timing_model -library_name rob_port_$corner $views_dir/rob_port_$corner.lib
