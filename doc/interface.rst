@@ -744,13 +744,15 @@ two clocks and on the access before, within these ranges (at the nominal clock p
    * - access
      - wait states
    * - read, previous handshake closed
-     - 3 or 4
+     - 4 or 5
    * - write, previous handshake closed
      - 4 or 5
-   * - read or write issued right after the previous access ended
+   * - read issued right after the previous access ended
+     - 6 or 7
+   * - write issued right after the previous access ended
      - 5 or 6
    * - first access after a fabric reset
-     - 8 or 9
+     - 8 or 9, a read one more
    * - ERROR answered at once
      - 1, followed by the second ERROR cycle
 

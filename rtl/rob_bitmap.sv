@@ -9,10 +9,14 @@ module rob_bitmap (
   input  logic [7:0]      row_clear,
   input  logic [7:0][7:0] next_slot,
   input  logic [7:0][7:0] after_slot,
+  input  logic [7:0][7:0] two_slot,
+  input  logic [7:0][7:0] three_slot,
   input  logic [7:0][7:0] arrival_slot,
   input  logic [7:0][7:0] head_slot,
-  output logic [7:0]      look_next,
-  output logic [7:0]      look_after,
+  output logic [7:0]      look_next,    // read by assertions only
+  output logic [7:0]      look_after,   // read by assertions only
+  output logic [7:0]      look_two,
+  output logic [7:0]      look_three,
   output logic [7:0]      look_arrival,
   output logic [7:0]      look_head,    // read by assertions only
   output logic [7:0]      row_any
@@ -67,6 +71,8 @@ module rob_bitmap (
     // LOOKUPS
     assign look_next[port] = lookup(row[port], next_slot[port]);
     assign look_after[port] = lookup(row[port], after_slot[port]);
+    assign look_two[port] = lookup(row[port], two_slot[port]);
+    assign look_three[port] = lookup(row[port], three_slot[port]);
     assign look_arrival[port] = lookup(row[port], arrival_slot[port]);
     assign look_head[port] = row[port][head_slot[port]];
     assign row_any[port] = |row[port];

@@ -71,10 +71,7 @@ module rob_regs
   logic [7:0]   gap_present;
   logic [ERR_KINDS-1:0] port_events [PORTS];
   logic         empty_map_seen;
-  logic         egress0_done;
-  logic [3:0]   egress0_replica;
-  logic         egress1_done;
-  logic [3:0]   egress1_replica;
+  logic [1:0]   completion_step [REPLICAS];   // flits of each replica that left
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -86,10 +83,6 @@ module rob_regs
       rx_next <= '0;
       gap_present <= '0;
       empty_map_seen <= 1'b0;
-      egress0_done <= 1'b0;
-      egress0_replica <= '0;
-      egress1_done <= 1'b0;
-      egress1_replica <= '0;
     end else begin
       aligned <= sts_aligned;
       lane_up <= sts_lane_up;
@@ -99,10 +92,17 @@ module rob_regs
       rx_next <= next_expected;
       gap_present <= gap_cond;
       empty_map_seen <= empty_map_event;
-      egress0_done <= egr0_done;
-      egress0_replica <= egr0_replica;
-      egress1_done <= egr1_done;
-      egress1_replica <= egr1_replica;
+    end
+  end
+
+  // The replica is decoded before the register, so the counters see a ready step.
+  for (genvar r = 0; r < REPLICAS; r++) begin : g_steps
+    always_ff @(posedge core_clk) begin
+      if (core_rst) begin
+        completion_step[r] <= '0;
+      end else begin
+        completion_step[r] <= 2'(egr0_done && (egr0_replica == 4'(r))) + 2'(egr1_done && (egr1_replica == 4'(r)));
+      end
     end
   end
 
@@ -129,6 +129,7 @@ module rob_regs
   logic [31:0] access_wdata;
   logic        fields_sampled;
   logic        access;
+  logic [1:0]  read_stage;   // a read in its second or third cycle
   logic        write_strobe;
 
   rob_sync u_req_sync (
@@ -154,7 +155,7 @@ module rob_regs
     end
   end
 
-  assign access = req_seen && !ack && fields_sampled;
+  assign access = req_seen && !ack && (read_stage == 2'b00) && fields_sampled;
   assign write_strobe = access && access_write;
 
   // ADDRESS DECODE
@@ -371,29 +372,39 @@ module rob_regs
 
   logic [31:0]         completion [REPLICAS];
   logic [31:0]         threshold [REPLICAS];
+  logic [REPLICAS-1:0] threshold_set;
+  logic [REPLICAS-1:0] upper_above;      // compare of the counter with its threshold, by halves
+  logic [REPLICAS-1:0] upper_equal;
+  logic [REPLICAS-1:0] lower_at_least;
   logic [REPLICAS-1:0] reached;
 
   // A load and a flit in the same cycle give the written value plus that flit.
   for (genvar r = 0; r < REPLICAS; r++) begin : g_completion
-    logic [1:0]  step;
     logic [31:0] base;
 
-    assign step = 2'(egress0_done && (egress0_replica == 4'(r))) + 2'(egress1_done && (egress1_replica == 4'(r)));
     assign base = write_completion[r] ? access_wdata : completion[r];
 
     always_ff @(posedge core_clk) begin
       if (core_rst) begin
         completion[r] <= '0;
         threshold[r] <= '0;
-        reached[r] <= 1'b0;
+        threshold_set[r] <= 1'b0;
+        upper_above[r] <= 1'b0;
+        upper_equal[r] <= 1'b0;
+        lower_at_least[r] <= 1'b0;
       end else begin
-        completion[r] <= base + 32'(step);
+        completion[r] <= base + 32'(completion_step[r]);
         if (write_threshold[r]) begin
           threshold[r] <= access_wdata;
         end
-        reached[r] <= (threshold[r] != '0) && (completion[r] >= threshold[r]);
+        threshold_set[r] <= threshold[r] != '0;
+        upper_above[r] <= completion[r][31:16] > threshold[r][31:16];
+        upper_equal[r] <= completion[r][31:16] == threshold[r][31:16];
+        lower_at_least[r] <= completion[r][15:0] >= threshold[r][15:0];
       end
     end
+
+    assign reached[r] = threshold_set[r] && (upper_above[r] || (upper_equal[r] && lower_at_least[r]));
   end
 
   // GAP TIMERS
@@ -451,58 +462,118 @@ module rob_regs
   end
 
   // READ MUX
+  // A read takes three core cycles, so that the address decode, the wide
+  // index muxes and the final OR each have a cycle of their own. The first
+  // cycle registers one-hot selects that already carry their register group.
+  localparam int MISC_WORDS = 11;   // ID to RESEND_CTRL, in misc_hot from bit 0 up
 
-  logic [31:0] read_data;
+  logic                read_start;
+  logic [15:0]         resend_hot;
+  logic [15:0]         completion_hot;
+  logic [15:0]         threshold_hot;
+  logic [ERR_KINDS-1:0] error_hot [PORTS];
+  logic [7:0]          rx_next_hot;
+  logic [7:0]          tx_seq_hot;
+  logic [7:0]          peer_window_hot;
+  logic [1:0]          lane_up_hot;
+  logic [MISC_WORDS-1:0] misc_hot;
+  logic [31:0]         misc_data [MISC_WORDS];
+  logic [31:0]         resend_word;
+  logic [31:0]         count_word;
+  logic [15:0]         error_word;
+  logic [31:0]         small_word;
+
+  assign read_start = access && !access_write;
+
+  always_ff @(posedge core_clk) begin
+    if (read_start) begin
+      for (int index = 0; index < 16; index++) begin
+        resend_hot[index] <= in_resend_data && (word_index == 4'(index));
+        completion_hot[index] <= in_completion && (word_index == 4'(index));
+        threshold_hot[index] <= in_threshold && (word_index == 4'(index));
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        for (int k = 0; k < ERR_KINDS; k++) begin
+          error_hot[p][k] <= in_errors && (error_port == 3'(p)) && (error_kind == 3'(k));
+        end
+        rx_next_hot[p] <= in_rx_next_seq && (word_port == 3'(p));
+        tx_seq_hot[p] <= in_tx_next_seq && (word_port == 3'(p));
+        peer_window_hot[p] <= in_peer_window && (word_port == 3'(p));
+      end
+      lane_up_hot <= {in_lane_up && access_addr[2], in_lane_up && !access_addr[2]};
+      misc_hot <= {word == REG_RESEND_CTRL[11:2], word == REG_EMPTY_MAP[11:2], word == REG_ALIGN_STATUS[11:2],
+                   word == REG_GAP_TIME[11:2], word == REG_SKIP[11:2], word == REG_INT_ENABLE[11:2],
+                   word == REG_INT_STATUS[11:2], word == REG_ALIGN_INTERVAL[11:2], word == REG_EGRESS_MAP[11:2],
+                   word == REG_PORT_ENABLE[11:2], word == REG_ID[11:2]};
+    end
+  end
+
+  assign misc_data[0] = ID_VALUE;
+  assign misc_data[1] = {24'd0, cfg_port_enable};
+  assign misc_data[2] = {24'd0, cfg_egress_map};
+  assign misc_data[3] = {24'd0, align_interval};
+  assign misc_data[4] = {8'd0, int_status};
+  assign misc_data[5] = {8'd0, int_enable};
+  assign misc_data[6] = {skip_busy, skip_was_refused, skip_accepted, 29'd0};
+  assign misc_data[7] = {16'd0, gap_time};
+  assign misc_data[8] = {16'd0, peer_window_valid, aligned};
+  assign misc_data[9] = empty_map_count;
+  assign misc_data[10] = {rsd_valid, 28'd0, rsd_port};
+
+  // SECOND AND THIRD READ CYCLES
+  logic [31:0] resend_next;
+  logic [31:0] count_next;
+  logic [15:0] error_next;
+  logic [31:0] small_next;
 
   always_comb begin
-    read_data = '0;
-    if (in_lane_up) begin
-      read_data = lane_up[32*access_addr[2] +: 32];
-    end else if (in_resend_data) begin
-      for (int slice = 0; slice < 16; slice++) begin
-        if (word_index == 4'(slice)) begin
-          read_data = rsd_data[32*slice +: 32];
-        end
+    resend_next = '0;
+    count_next = '0;
+    for (int index = 0; index < 16; index++) begin
+      resend_next = resend_next | ({32{resend_hot[index]}} & rsd_data[32*index +: 32]);
+      count_next = count_next | ({32{completion_hot[index]}} & completion[index])
+                              | ({32{threshold_hot[index]}} & threshold[index]);
+    end
+    error_next = '0;
+    small_next = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 0; k < ERR_KINDS; k++) begin
+        error_next = error_next | ({16{error_hot[p][k]}} & error_count[p][k]);
       end
-    end else if (in_rx_next_seq) begin
-      read_data = {16'd0, rx_next[16*word_port +: 16]};
-    end else if (in_tx_next_seq) begin
-      read_data = {16'd0, tx_seq[16*word_port +: 16]};
-    end else if (in_peer_window) begin
-      read_data = {15'd0, peer_window_valid[word_port], peer_window[16*word_port +: 16]};
-    end else if (in_errors) begin
-      read_data = {16'd0, error_count[error_port][error_kind]};
-    end else if (in_completion) begin
-      read_data = completion[word_index];
-    end else if (in_threshold) begin
-      read_data = threshold[word_index];
-    end else begin
-      case (word)
-        REG_ID[11:2]: read_data = ID_VALUE;
-        REG_PORT_ENABLE[11:2]: read_data = {24'd0, cfg_port_enable};
-        REG_EGRESS_MAP[11:2]: read_data = {24'd0, cfg_egress_map};
-        REG_ALIGN_INTERVAL[11:2]: read_data = {24'd0, align_interval};
-        REG_INT_STATUS[11:2]: read_data = {8'd0, int_status};
-        REG_INT_ENABLE[11:2]: read_data = {8'd0, int_enable};
-        REG_SKIP[11:2]: read_data = {skip_busy, skip_was_refused, skip_accepted, 29'd0};
-        REG_GAP_TIME[11:2]: read_data = {16'd0, gap_time};
-        REG_ALIGN_STATUS[11:2]: read_data = {16'd0, peer_window_valid, aligned};
-        REG_EMPTY_MAP[11:2]: read_data = empty_map_count;
-        REG_RESEND_CTRL[11:2]: read_data = {rsd_valid, 28'd0, rsd_port};
-        default: read_data = '0;
-      endcase
+      small_next = small_next | {16'd0, {16{rx_next_hot[p]}} & rx_next[16*p +: 16]}
+                              | {16'd0, {16{tx_seq_hot[p]}} & tx_seq[16*p +: 16]}
+                              | {15'd0, peer_window_hot[p] & peer_window_valid[p], {16{peer_window_hot[p]}} & peer_window[16*p +: 16]};
+    end
+    for (int half = 0; half < 2; half++) begin
+      small_next = small_next | ({32{lane_up_hot[half]}} & lane_up[32*half +: 32]);
+    end
+    for (int index = 0; index < MISC_WORDS; index++) begin
+      small_next = small_next | ({32{misc_hot[index]}} & misc_data[index]);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (read_stage[0]) begin
+      resend_word <= resend_next;
+      count_word <= count_next;
+      error_word <= error_next;
+      small_word <= small_next;
     end
   end
 
   // ACKNOWLEDGE
-
+  // A write is acknowledged after its access cycle, a read two cycles later.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
+      read_stage <= 2'b00;
       ack <= 1'b0;
-    end else if (access) begin
-      ack <= 1'b1;
-    end else if (!req_seen) begin
-      ack <= 1'b0;
+    end else begin
+      read_stage <= {read_stage[0], read_start};
+      if ((access && access_write) || read_stage[1]) begin
+        ack <= 1'b1;
+      end else if (!req_seen) begin
+        ack <= 1'b0;
+      end
     end
   end
 
@@ -510,8 +581,12 @@ module rob_regs
   // rises, and a core reset in that window must not change an answer that is already given.
   always_ff @(posedge core_clk) begin
     if (access) begin
-      ack_rdata <= access_write ? 32'd0 : read_data;
       ack_error <= access_write && refused;
+    end
+    if (access && access_write) begin
+      ack_rdata <= 32'd0;
+    end else if (read_stage[1]) begin
+      ack_rdata <= resend_word | count_word | {16'd0, error_word} | small_word;
     end
   end
 

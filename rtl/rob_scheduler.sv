@@ -32,21 +32,26 @@ module rob_scheduler (
   logic [7:0][15:0] head_seq;
   logic [7:0][7:0]  head_slot;
   logic [7:0][7:0]  next_slot;
+  logic [7:0][7:0]  after_slot;
   logic [7:0][7:0]  arrival_slot;
   logic [7:0]       next_resident;   // look-ahead copy of the slot at next_expected
+  logic [7:0]       after_resident;  // look-ahead copy of the slot at next_expected + 1
   logic [7:0]       head_resident;   // look-ahead copy of the slot of the head
   logic [7:0]       head_window;     // look-ahead window check of the head
-  logic [7:0][7:0]  lookup_next;     // copies of next_expected[7:0] for the lookups
-  logic [7:0][7:0]  lookup_after;
+  logic [7:0][7:0]  lookup_two;      // copies of next_expected[7:0] + 2 and + 3 for the lookups
+  logic [7:0][7:0]  lookup_three;
   logic [7:0]       deferred;
-  logic [7:0]       look_next;
-  logic [7:0]       look_after;
+  logic [7:0]       look_next;       // read by assertions only
+  logic [7:0]       look_after;      // read by assertions only
+  logic [7:0]       look_two;
+  logic [7:0]       look_three;
   logic [7:0]       look_arrival;
   logic [7:0]       look_head;
   logic [7:0]       row_any;
   logic [7:0]       command;
   logic [7:0]       write_issue;
   logic [7:0]       write_allowed;
+  logic [7:0]       write_ready;     // the head write goes unless the port is granted
   logic [7:0]       grant;
   logic [7:0]       grant_egress0;
   logic [7:0]       grant_egress1;
@@ -59,6 +64,7 @@ module rob_scheduler (
   always_comb begin
     for (int port = 0; port < 8; port++) begin
       next_slot[port] = next_expected[port][7:0];
+      after_slot[port] = next_expected[port][7:0] + 8'd1;
       arrival_slot[port] = ann_seq[port][7:0];
     end
   end
@@ -100,7 +106,7 @@ module rob_scheduler (
     assign head_resident[port] = queue_resident[read_index];
     assign second_seq = queue_seq[read_index + 2'd1];
     assign second_valid = (queue_count >= 3'd2);
-    assign written = head_valid[port] & write_allowed[port];
+    assign written = write_ready[port];
 
     // POINTERS
     always_ff @(posedge clk) begin
@@ -226,12 +232,16 @@ module rob_scheduler (
     .clear_valid(grant),
     .clear_slot(next_slot),
     .row_clear(row_clear),
-    .next_slot(lookup_next),
-    .after_slot(lookup_after),
+    .next_slot(next_slot),
+    .after_slot(after_slot),
+    .two_slot(lookup_two),
+    .three_slot(lookup_three),
     .arrival_slot(arrival_slot),
     .head_slot(head_slot),
     .look_next(look_next),
     .look_after(look_after),
+    .look_two(look_two),
+    .look_three(look_three),
     .look_arrival(look_arrival),
     .look_head(look_head),
     .row_any(row_any)
@@ -241,11 +251,13 @@ module rob_scheduler (
   // The window and resident bits are the look-ahead copies, which stand as
   // the bitmap and next_expected do in the issue cycle.
   assign write_allowed = port_enable & head_window & ~head_resident;
+  assign write_ready = head_valid & write_allowed;
 
   // EGRESS CREDITS
-  // The credit return arrives late from the egress handshake, so it only
-  // picks between two precomputed counts.
+  // The credit return arrives late from the egress handshake, so the count
+  // takes it one cycle later and only the ready flag sees it at once.
   logic [1:0][3:0] credit_count;
+  logic [1:0]      credit_returned;  // return of the last cycle, not yet counted
   logic [1:0]      credit_ready;
   logic [1:0]      credit_spend;
 
@@ -257,16 +269,16 @@ module rob_scheduler (
       for (int egress = 0; egress < 2; egress++) begin
         credit_count[egress] <= 4'(rob_pkg::EGRESS_DEPTH);
       end
+      credit_returned <= 2'b00;
       credit_ready <= 2'b11;
     end else begin
       for (int egress = 0; egress < 2; egress++) begin
-        logic [3:0] count_spent;
-        count_spent = credit_count[egress] - {3'd0, credit_spend[egress]};
-        credit_count[egress] <= egress_return[egress] ? count_spent + 4'd1 : count_spent;
-        credit_ready[egress] <= egress_return[egress]
-                              | (credit_count[egress] >= 4'd2)
-                              | ((credit_count[egress] == 4'd1) & !credit_spend[egress]);
+        logic [3:0] count_left;
+        count_left = credit_count[egress] + {3'd0, credit_returned[egress]} - {3'd0, credit_spend[egress]};
+        credit_count[egress] <= count_left;
+        credit_ready[egress] <= egress_return[egress] | (count_left != 4'd0);
       end
+      credit_returned <= egress_return;
     end
   end
 
@@ -335,10 +347,12 @@ module rob_scheduler (
   assign cmd_egress = grant_egress1;
 
   // SKIP AND NEXT EXPECTED WRITE
+  // A port with a skip ready has no resident slot at next_expected, so it is
+  // never granted, and write_ready stands for its write issue.
   always_comb begin
     for (int port = 0; port < 8; port++) begin
       skip_ready[port] = skip_valid[port] & (skip_seq == next_expected[port]) & !next_resident[port];
-      skip_accept[port] = skip_ready[port] & !write_issue[port];
+      skip_accept[port] = skip_ready[port] & !write_ready[port];
     end
   end
 
@@ -355,28 +369,50 @@ module rob_scheduler (
   end
 
   // NEXT EXPECTED
-  // next_resident follows the bitmap one cycle ahead. A write issued now
-  // counts from the next cycle, which is the earliest its slot may be read.
+  // next_resident and after_resident follow the bitmap one cycle ahead. A
+  // write issued now counts from the next cycle, which is the earliest its
+  // slot may be read. The slots two and three ahead are looked up a cycle
+  // early with that cycle's write added, so an advance only moves registered
+  // bits and never waits for a lookup.
+  logic [7:0] ahead_two;     // slot lookup_two as it stands after the last edge
+  logic [7:0] ahead_three;
+  logic [7:0] advanced;      // next_expected moved on the last edge
+
   always_ff @(posedge clk) begin
     if (rst) begin
       next_expected <= '0;
       next_resident <= '0;
-      lookup_next <= '0;
-      lookup_after <= {8{8'd1}};
+      after_resident <= '0;
+      ahead_two <= '0;
+      ahead_three <= '0;
+      advanced <= '0;
+      lookup_two <= {8{8'd2}};
+      lookup_three <= {8{8'd3}};
     end else begin
       for (int port = 0; port < 8; port++) begin
         if (next_write[port]) begin
           next_expected[port] <= nexp_wr_value;
           next_resident[port] <= 1'b0;
-          lookup_next[port] <= nexp_wr_value[7:0];
-          lookup_after[port] <= nexp_wr_value[7:0] + 8'd1;
-        end else if (advance[port]) begin
-          next_expected[port] <= next_expected[port] + 16'd1;
-          next_resident[port] <= look_after[port];
-          lookup_next[port] <= next_slot[port] + 8'd1;
-          lookup_after[port] <= next_slot[port] + 8'd2;
+          after_resident[port] <= 1'b0;
+          ahead_two[port] <= 1'b0;
+          ahead_three[port] <= 1'b0;
+          advanced[port] <= 1'b0;
+          lookup_two[port] <= nexp_wr_value[7:0] + 8'd2;
+          lookup_three[port] <= nexp_wr_value[7:0] + 8'd3;
         end else begin
-          next_resident[port] <= look_next[port] | (write_issue[port] & (head_slot[port] == next_slot[port]));
+          ahead_two[port] <= look_two[port] | (write_issue[port] & (head_slot[port] == lookup_two[port]));
+          ahead_three[port] <= look_three[port] | (write_issue[port] & (head_slot[port] == lookup_three[port]));
+          advanced[port] <= advance[port];
+          if (advance[port]) begin
+            next_expected[port] <= next_expected[port] + 16'd1;
+            next_resident[port] <= after_resident[port];
+            after_resident[port] <= advanced[port] ? ahead_three[port] : ahead_two[port];
+            lookup_two[port] <= lookup_two[port] + 8'd1;
+            lookup_three[port] <= lookup_three[port] + 8'd1;
+          end else begin
+            next_resident[port] <= next_resident[port] | (write_ready[port] & (head_slot[port] == next_slot[port]));
+            after_resident[port] <= after_resident[port] | (write_ready[port] & (head_slot[port] == after_slot[port]));
+          end
         end
       end
     end
@@ -399,8 +435,8 @@ module rob_scheduler (
   always_ff @(posedge clk) begin
     if (!rst && checks_armed) begin
       for (int port = 0; port < 8; port++) begin
-        look_ahead_matches: assert (next_resident[port] == look_next[port]);
-        lookup_copies_match: assert (lookup_next[port] == next_slot[port] && lookup_after[port] == next_slot[port] + 8'd1);
+        look_ahead_matches: assert (next_resident[port] == look_next[port] && after_resident[port] == look_after[port]);
+        lookup_copies_match: assert (lookup_two[port] == next_slot[port] + 8'd2 && lookup_three[port] == next_slot[port] + 8'd3);
         head_resident_matches: assert (!head_valid[port] || head_resident[port] == look_head[port]);
         written_while_disabled: assert (!(next_write[port] && port_enable[port]));
         head_window_matches: assert (!head_valid[port] || !port_enable[port] || head_window[port] == ((head_seq[port] - next_expected[port]) < 16'd256));

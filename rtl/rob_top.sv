@@ -641,6 +641,7 @@ module rob_top (
   logic [7:0]    east_sts_peer_window_valid;
   logic [7:0][15:0] east_sts_tx_seq;
   logic [7:0][15:0] east_next_expected;
+  logic [7:0][15:0] next_expected_link;   // first stage from the scheduler
 
   rob_regs u_regs (
     .core_clk(core_root_clk),
@@ -717,10 +718,12 @@ module rob_top (
 
   // SETTINGS FROM THE EAST END
   // Two stages carry the register block outputs to the middle, and a third
-  // stage per column takes the partition settings the rest of the way.
+  // stage per column takes the partition settings the rest of the way. The
+  // align interval has one stage more, because its register sits deep in the
+  // east end and no command depends on its timing.
   logic [1:0][7:0]  link_port_enable;
   logic [1:0][7:0]  link_egress_map;
-  logic [1:0][7:0]  link_align_interval;
+  logic [2:0][7:0]  link_align_interval;
   logic [1:0][7:0]  link_tx_seq_load;
   logic [1:0][15:0] link_tx_seq;
   logic [1:0][7:0]  link_nexp_wr_valid;   // decoded to one bit per port
@@ -776,6 +779,7 @@ module rob_top (
 
   always_ff @(posedge core_root_clk) begin
     link_align_interval[1] <= link_align_interval[0];
+    link_align_interval[2] <= link_align_interval[1];
     link_tx_seq[1] <= link_tx_seq[0];
     link_nexp_wr_value[1] <= link_nexp_wr_value[0];
     link_skip_seq[1] <= link_skip_seq[0];
@@ -796,7 +800,7 @@ module rob_top (
 
   always_ff @(posedge core_root_clk) begin
     for (int port = 0; port < 8; port++) begin
-      port_align_interval[port] <= link_align_interval[1];
+      port_align_interval[port] <= link_align_interval[2];
       port_tx_seq[port] <= link_tx_seq[1];
     end
   end
@@ -880,7 +884,7 @@ module rob_top (
     east_sts_peer_window <= status_peer_window[1];
     east_sts_peer_window_valid <= status_peer_window_valid[1];
     east_sts_tx_seq <= status_tx_seq[1];
-    east_next_expected <= rx_next_seq;
+    east_next_expected <= next_expected_link;
   end
 
   // EVENTS TO THE EAST END
@@ -1073,8 +1077,8 @@ module rob_top (
   );
 
   // NEXT EXPECTED TO THE PARTITIONS
-  logic [7:0][15:0] next_expected_link;
-
+  // The register block reads its copy from the first stage, which stays near
+  // the middle, and not from the stage at the partitions.
   always_ff @(posedge core_root_clk) begin
     next_expected_link <= next_expected;
     rx_next_seq <= next_expected_link;
