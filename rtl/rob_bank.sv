@@ -1,6 +1,7 @@
 // Reorder storage of one port: request register beside two 256x256 macros.
 module rob_bank (
   input  logic         clk,
+  input  logic         check_hold,    // root core reset, read by assertions only
   input  logic         rst,
   input  logic         cmd_read,
   input  logic         cmd_write,
@@ -64,17 +65,19 @@ module rob_bank (
   end
 
   // CHECKS
-  // Checks start once the reset has been seen, since flops hold no defined value before it.
+  // Checks start once the root reset has been held and released. The root reset is asserted
+  // asynchronously, so it is defined from the first instant, while every flop here, this one included,
+  // may start at any value.
   logic checks_armed;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (check_hold) begin
       checks_armed <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst && checks_armed) begin
+    if (!rst && !check_hold && checks_armed) begin
       bank_single_access: assert (!(cmd_read && cmd_write));
     end
   end

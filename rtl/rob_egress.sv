@@ -1,6 +1,7 @@
 // Egress buffer of ten flits with the stream outputs taken from its head.
 module rob_egress (
   input  logic         clk,
+  input  logic         check_hold,    // root core reset, read by assertions only
   input  logic         rst,
   input  logic         scan_en,
   input  logic         in_valid,
@@ -191,17 +192,19 @@ module rob_egress (
   end
 
   // CHECKS
-  // Checks start once the reset has been seen, since flops hold no defined value before it.
+  // Checks start once the root reset has been held and released. The root reset is asserted
+  // asynchronously, so it is defined from the first instant, while every flop here, this one included,
+  // may start at any value.
   logic checks_armed;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (check_hold) begin
       checks_armed <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst && checks_armed) begin
+    if (!rst && !check_hold && checks_armed) begin
       egress_no_overflow: assert (!(in_valid && !head_load && count_now == 4'(STORE)));
       egress_select_copies: assert (select_place[COPIES-1] == read_place && select_taken[COPIES-1] == taken
                                     && select_empty[COPIES-1] == (store_count == 4'd0) && select_single[COPIES-1] == (store_count == 4'd1));

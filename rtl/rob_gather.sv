@@ -1,6 +1,7 @@
 // Read crossbar: AND-OR gather buses per half and egress, merged at the middle.
 module rob_gather (
   input  logic                  clk,
+  input  logic                  check_hold,       // root core reset, read by assertions only
   input  logic                  middle_rst,
   input  logic [7:0]            column_rst,
   input  logic [7:0][511:0]     bank_data,
@@ -106,17 +107,19 @@ module rob_gather (
     end
   end
 
-  // Checks start once the reset has been seen, since flops hold no defined value before it.
+  // Checks start once the root reset has been held and released. The root reset is asserted
+  // asynchronously, so it is defined from the first instant, while every flop here, this one included,
+  // may start at any value.
   logic checks_armed;
 
   always_ff @(posedge clk) begin
-    if (middle_rst) begin
+    if (check_hold) begin
       checks_armed <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!middle_rst && checks_armed) begin
+    if (!middle_rst && !check_hold && checks_armed) begin
       gather_one_source_0: assert ((valid_by_egress[0] & (valid_by_egress[0] - 8'd1)) == 8'd0);
       gather_one_source_1: assert ((valid_by_egress[1] & (valid_by_egress[1] - 8'd1)) == 8'd0);
     end

@@ -1,6 +1,7 @@
 // Ingress slice, per-port credits and the 512-bit spine to the partitions.
 module rob_replicator (
   input  logic              clk,
+  input  logic              check_hold,       // root core reset, read by assertions only
   input  logic              rst,
   input  logic [1:0]        spine_rst,        // west and east second stages
   input  logic              scan_en,
@@ -244,17 +245,19 @@ module rob_replicator (
   end
 
   // CHECKS
-  // Checks start once the reset has been seen, since flops hold no defined value before it.
+  // Checks start once the root reset has been held and released. The root reset is asserted
+  // asynchronously, so it is defined from the first instant, while every flop here, this one included,
+  // may start at any value.
   logic checks_armed;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (check_hold) begin
       checks_armed <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst && checks_armed) begin
+    if (!rst && !check_hold && checks_armed) begin
       for (int port = 0; port < 8; port++) begin
         queue_credit_bound: assert (!(queue_return[port] && !queue_take[port] && queue_count[port] == 3'(QUEUE_CREDITS)));
         queue_credit_spent: assert (!(queue_take[port] && queue_count[port] == 3'd0));

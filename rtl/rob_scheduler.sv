@@ -1,6 +1,7 @@
 // Write and read command issue for the reorder storage, with the egress arbiters.
 module rob_scheduler (
   input  logic             clk,
+  input  logic             check_hold,        // root core reset, read by assertions only
   input  logic             rst,
   input  logic [7:0]       port_enable,
   input  logic [7:0]       egress_map,
@@ -77,11 +78,13 @@ module rob_scheduler (
   // which arrives last, and the grant picks one.
   logic [7:0] skip_ready;
 
-  // Checks start once the reset has been seen, since flops hold no defined value before it.
+  // Checks start once the root reset has been held and released. The root reset is asserted
+  // asynchronously, so it is defined from the first instant, while every flop here, this one included,
+  // may start at any value.
   logic checks_armed;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (check_hold) begin
       checks_armed <= 1'b1;
     end
   end
@@ -217,7 +220,7 @@ module rob_scheduler (
     end
 
     always_ff @(posedge clk) begin
-      if (!rst && checks_armed) begin
+      if (!rst && !check_hold && checks_armed) begin
         announcement_no_overflow: assert (!(ann_valid[port] && !command[port] && queue_count == 3'(QUEUE_DEPTH)));
       end
     end
@@ -433,7 +436,7 @@ module rob_scheduler (
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (!rst && checks_armed) begin
+    if (!rst && !check_hold && checks_armed) begin
       for (int port = 0; port < 8; port++) begin
         look_ahead_matches: assert (next_resident[port] == look_next[port] && after_resident[port] == look_after[port]);
         lookup_copies_match: assert (lookup_two[port] == next_slot[port] + 8'd2 && lookup_three[port] == next_slot[port] + 8'd3);
