@@ -1,7 +1,7 @@
 // Reorder storage of one port: request register beside two 256x256 macros.
 module rob_bank (
   input  logic         clk,
-  input  logic         check_hold,    // root core reset, read by assertions only
+  input  logic         check_hold,    // core reset pin, read by assertions only
   input  logic         rst,
   input  logic         cmd_read,
   input  logic         cmd_write,
@@ -65,9 +65,8 @@ module rob_bank (
   end
 
   // CHECKS
-  // Checks start once the root reset has been held and released. The root reset is asserted
-  // asynchronously, so it is defined from the first instant, while every flop here, this one included,
-  // may start at any value.
+  // Checks start once the core reset pin has been held and released. The pin is defined from the first
+  // instant, while every flop here, this one included, may start at any value.
   logic checks_armed;
 
   always_ff @(posedge clk) begin

@@ -1,7 +1,7 @@
 // Egress buffer of ten flits with the stream outputs taken from its head.
 module rob_egress (
   input  logic         clk,
-  input  logic         check_hold,    // root core reset, read by assertions only
+  input  logic         check_hold,    // core reset pin, read by assertions only
   input  logic         rst,
   input  logic         scan_en,
   input  logic         in_valid,
@@ -192,9 +192,8 @@ module rob_egress (
   end
 
   // CHECKS
-  // Checks start once the root reset has been held and released. The root reset is asserted
-  // asynchronously, so it is defined from the first instant, while every flop here, this one included,
-  // may start at any value.
+  // Checks start once the core reset pin has been held and released. The pin is defined from the first
+  // instant, while every flop here, this one included, may start at any value.
   logic checks_armed;
 
   always_ff @(posedge clk) begin

@@ -1,7 +1,7 @@
 // Read crossbar: AND-OR gather buses per half and egress, merged at the middle.
 module rob_gather (
   input  logic                  clk,
-  input  logic                  check_hold,       // root core reset, read by assertions only
+  input  logic                  check_hold,       // core reset pin, read by assertions only
   input  logic                  middle_rst,
   input  logic [7:0]            column_rst,
   input  logic [7:0][511:0]     bank_data,
@@ -107,9 +107,8 @@ module rob_gather (
     end
   end
 
-  // Checks start once the root reset has been held and released. The root reset is asserted
-  // asynchronously, so it is defined from the first instant, while every flop here, this one included,
-  // may start at any value.
+  // Checks start once the core reset pin has been held and released. The pin is defined from the first
+  // instant, while every flop here, this one included, may start at any value.
   logic checks_armed;
 
   always_ff @(posedge clk) begin

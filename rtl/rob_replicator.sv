@@ -1,7 +1,7 @@
 // Ingress slice, per-port credits and the 512-bit spine to the partitions.
 module rob_replicator (
   input  logic              clk,
-  input  logic              check_hold,       // root core reset, read by assertions only
+  input  logic              check_hold,       // core reset pin, read by assertions only
   input  logic              rst,
   input  logic [1:0]        spine_rst,        // west and east second stages
   input  logic              scan_en,
@@ -245,9 +245,8 @@ module rob_replicator (
   end
 
   // CHECKS
-  // Checks start once the root reset has been held and released. The root reset is asserted
-  // asynchronously, so it is defined from the first instant, while every flop here, this one included,
-  // may start at any value.
+  // Checks start once the core reset pin has been held and released. The pin is defined from the first
+  // instant, while every flop here, this one included, may start at any value.
   logic checks_armed;
 
   always_ff @(posedge clk) begin

@@ -1,7 +1,7 @@
 // Write and read command issue for the reorder storage, with the egress arbiters.
 module rob_scheduler (
   input  logic             clk,
-  input  logic             check_hold,        // root core reset, read by assertions only
+  input  logic             check_hold,        // core reset pin, read by assertions only
   input  logic             rst,
   input  logic [7:0]       port_enable,
   input  logic [7:0]       egress_map,
@@ -78,9 +78,8 @@ module rob_scheduler (
   // which arrives last, and the grant picks one.
   logic [7:0] skip_ready;
 
-  // Checks start once the root reset has been held and released. The root reset is asserted
-  // asynchronously, so it is defined from the first instant, while every flop here, this one included,
-  // may start at any value.
+  // Checks start once the core reset pin has been held and released. The pin is defined from the first
+  // instant, while every flop here, this one included, may start at any value.
   logic checks_armed;
 
   always_ff @(posedge clk) begin

@@ -987,7 +987,7 @@ module rob_top (
 
   rob_replicator u_replicator (
     .clk(core_root_clk),
-    .check_hold(core_rst_root),
+    .check_hold(!core_rst_n),
     .rst(middle_rst[1]),
     .spine_rst({column_rst[6], column_rst[1]}),
     .scan_en(scan_en),
@@ -1052,7 +1052,7 @@ module rob_top (
 
   rob_scheduler u_scheduler (
     .clk(core_root_clk),
-    .check_hold(core_rst_root),
+    .check_hold(!core_rst_n),
     .rst(middle_rst[0]),
     .port_enable(link_port_enable[1]),
     .egress_map(link_egress_map[1]),
@@ -1114,7 +1114,7 @@ module rob_top (
 
   rob_bank u_bank0 (
     .clk(core_root_clk),
-    .check_hold(core_rst_root),
+    .check_hold(!core_rst_n),
     .rst(column_rst[0]),
     .cmd_read(bank_read[0]),
     .cmd_write(bank_write[0]),
@@ -1127,7 +1127,7 @@ module rob_top (
 
   rob_bank u_bank1 (
     .clk(core_root_clk),
-    .check_hold(core_rst_root),
+    .check_hold(!core_rst_n),
     .rst(column_rst[1]),
     .cmd_read(bank_read[1]),
     .cmd_write(bank_write[1]),
@@ -1140,7 +1140,7 @@ module rob_top (
 
   rob_bank u_bank2 (
     .clk(core_root_clk),
-    .check_hold(core_rst_root),
+    .check_hold(!core_rst_n),
     .rst(column_rst[2]),
     .cmd_read(bank_read[2]),
     .cmd_write(bank_write[2]),
@@ -1153,7 +1153,7 @@ module rob_top (
 
   rob_bank u_bank3 (
     .clk(core_root_clk),
-    .check_hold(core_rst_root),
+    .check_hold(!core_rst_n),
     .rst(column_rst[3]),
     .cmd_read(bank_read[3]),
     .cmd_write(bank_write[3]),
@@ -1166,7 +1166,7 @@ module rob_top (
 
   rob_bank u_bank4 (
     .clk(core_root_clk),
-    .check_hold(core_rst_root),
+    .check_hold(!core_rst_n),
     .rst(column_rst[4]),
     .cmd_read(bank_read[4]),
     .cmd_write(bank_write[4]),
@@ -1179,7 +1179,7 @@ module rob_top (
 
   rob_bank u_bank5 (
     .clk(core_root_clk),
-    .check_hold(core_rst_root),
+    .check_hold(!core_rst_n),
     .rst(column_rst[5]),
     .cmd_read(bank_read[5]),
     .cmd_write(bank_write[5]),
@@ -1192,7 +1192,7 @@ module rob_top (
 
   rob_bank u_bank6 (
     .clk(core_root_clk),
-    .check_hold(core_rst_root),
+    .check_hold(!core_rst_n),
     .rst(column_rst[6]),
     .cmd_read(bank_read[6]),
     .cmd_write(bank_write[6]),
@@ -1205,7 +1205,7 @@ module rob_top (
 
   rob_bank u_bank7 (
     .clk(core_root_clk),
-    .check_hold(core_rst_root),
+    .check_hold(!core_rst_n),
     .rst(column_rst[7]),
     .cmd_read(bank_read[7]),
     .cmd_write(bank_write[7]),
@@ -1223,7 +1223,7 @@ module rob_top (
 
   rob_gather u_gather (
     .clk(core_root_clk),
-    .check_hold(core_rst_root),
+    .check_hold(!core_rst_n),
     .middle_rst(middle_rst[2]),
     .column_rst(column_rst),
     .bank_data(bank_data),
@@ -1236,7 +1236,7 @@ module rob_top (
   // EGRESS
   rob_egress u_egress0 (
     .clk(core_root_clk),
-    .check_hold(core_rst_root),
+    .check_hold(!core_rst_n),
     .rst(middle_rst[12]),
     .scan_en(scan_en),
     .in_valid(merge_valid[0]),
@@ -1254,7 +1254,7 @@ module rob_top (
 
   rob_egress u_egress1 (
     .clk(core_root_clk),
-    .check_hold(core_rst_root),
+    .check_hold(!core_rst_n),
     .rst(middle_rst[13]),
     .scan_en(scan_en),
     .in_valid(merge_valid[1]),
