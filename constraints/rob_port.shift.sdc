@@ -64,7 +64,8 @@ set_false_path -hold -from $lane_resets
 # scan_en is held high here, so every scan flop takes SI and the D pins of the synchronizers' first
 # stages capture nothing. Their D paths still come from the other clock root, whose test_clk arrives
 # through a different tree, and the library checks hold on D whatever the scan enable. That hold is
-# dropped for these first stages alone, as in functional mode.
+# dropped for these first stages alone, as in functional mode. The scan-shift check shifts every chain
+# through these stages with scan_en high and sees no bit lost.
 for {set lane 0} {$lane < 8} {incr lane} {
     set_false_path -hold -to [get_pins u_lane$lane/u_buffer/*/stage1*/D]
 }

@@ -32,3 +32,17 @@ test-early-rob_port: rob_port-place
 test-early-rob_top: rob_top-place
 	$(SIGNOFF) run signoff/rob_top.toml --early $(call latest_def,rob_top) -j $(SIGNOFF_JOBS) \
 	    --out build/signoff/ci.rob_top.early
+
+# FULL SIGN-OFF
+# Every level from its sources to GDS, the sign-off command at each level, partition first, and the
+# project's own checks on the final layouts. One level at a time, since each run takes much memory.
+.PHONY: signoff signoff-rob_port signoff-rob_top signoff-checks
+signoff: signoff-rob_port signoff-rob_top signoff-checks
+signoff-rob_port: rob_port-finish rob_port-views
+	$(SIGNOFF) run signoff/rob_port.toml -j $(SIGNOFF_JOBS)
+signoff-rob_top: signoff-rob_port rob_top-finish
+	$(SIGNOFF) run signoff/rob_top.toml -j $(SIGNOFF_JOBS)
+signoff-checks: signoff-rob_top
+	tests/run_steps.sh check-floorplan-rob_port check-floorplan-rob_top check-gray_bus check-gray_bus-flat \
+	    check-clock_tree-rob_port check-clock_tree-rob_top check-clock_tree-flat check-latency check-vt_share \
+	    check-four_state check-scan_shift equiv-rob_port equiv-rob_top
