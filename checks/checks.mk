@@ -55,6 +55,14 @@ check-clock_tree-flat:
 check-latency:
 	$(CHECK_PYTHON) checks/latency.py $(TOP_CHECK_NETLIST)
 
+# FLOW STAGES
+# Negative slack and router markers of each level's latest stage, as its summary reports them.
+.PHONY: check-stage_slack-rob_port check-stage_slack-rob_top
+check-stage_slack-rob_port:
+	$(CHECK_PYTHON) checks/stage_slack.py rob_port
+check-stage_slack-rob_top:
+	$(CHECK_PYTHON) checks/stage_slack.py rob_top
+
 # THRESHOLD MIX
 check-vt_share:
 	$(CHECK_PYTHON) checks/vt_share.py $(PORT_CHECK_DEF)

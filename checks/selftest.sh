@@ -34,6 +34,10 @@ expect_failure clock_tree '^core_skew +FAIL' \
     env CHECK_LEVEL=rob_port CHECK_NETLIST=tests/cases/clock_tree_unbalanced.v CHECK_TOP=clock_unbalanced \
     CHECK_SDC=tests/cases/clock_tree_unbalanced.sdc $CHECK_PNR checks/clock_tree.tcl
 
+# FLOW STAGES
+expect_failure stage_slack '^FAIL +rob_port final fast hold' \
+    $CHECK_PYTHON checks/stage_slack.py rob_port tests/cases/stage_slack
+
 # NETLIST
 expect_failure latency '^u_bank0 +FAIL .*egress0 6' \
     $CHECK_PYTHON checks/latency.py --banks 1 tests/cases/latency_extra_stage.v

@@ -4,7 +4,7 @@ Corduroy-ROB design review
 Before design work began, the plan was reviewed against the requirements by reviewers who had no part in it. They
 worked concrete cases through it step by step, recomputed its budgets, and reported only faults they could show
 with a failing case (R1 to R14). A second review of the revised plan added six cases (C1 to C6). The plan was fixed
-for every finding, and the table keeps the result. Rows whose covering test has not run yet are marked planned.
+for every finding, and the table keeps the result. The last column gives each covering test's result at the commit that the README names.
 
 .. list-table::
    :header-rows: 1
@@ -22,21 +22,21 @@ for every finding, and the table keeps the result. Rows whose covering test has 
      - serious
      - Rates restated. One beat per cycle needs maps of at most 1.9 ports per beat on average. Maps are taken per
        beat, and the workload uses rotating one-port and two-port maps with ``tx_ready`` at the lane word rate.
-     - ``test=workload`` (ingress figure at least 1.0), ``test=broadcast``, planned
+     - ``test=workload`` (ingress figure 1.000), ``test=broadcast`` (one beat per 4.27 cycles): pass
    * - R2
      - ``ing_tready`` depended on ``ing_tdest`` in the same cycle. The 340 ps input and 340 ps output budgets
        together exceed the cycle less uncertainty before any logic.
      - serious
      - Two-entry register slice at the ingress, with ``ing_tready`` from a flop and the credit check on the
        registered beat.
-     - sign-off port budgets, ``test=broadcast``, planned
+     - ``test=broadcast``: pass. Sign-off port budgets at the top: not yet run on a routed top
    * - R3
      - With a gather register every two columns, port 0 granted in one cycle and port 2 in the next reach the same
        gather register together. One flit is lost while two resident bits, credits and completions are spent.
      - serious
      - Every bank passes the same number of command and gather registers, with pad registers in the inner
        columns.
-     - ``test=order``, latency script, planned
+     - ``test=order``: pass. Latency check on the top netlist: 5 stages for every bank: pass
    * - R4
      - The link had no flow control. With egress 0 held off for 2 µs while port 2 receives at full rate, the 256
        slots fill by cycle 1,078, the next flit falls outside the window and is dropped, and the port waits for it
@@ -44,34 +44,34 @@ for every finding, and the table keeps the result. Rows whose covering test has 
      - serious
      - Window flow control through the alignment markers. Gap status and skip cover a flit that will not arrive,
        and a resend keeps its sequence.
-     - ``test=window``, protocol model, planned
+     - ``test=window``: pass. Protocol model: no error
    * - R5
      - Eight egress entries against a nine-cycle credit loop give 8 grants in 9 cycles, 1.78 flits per cycle for
        both egresses.
      - serious
      - Ten entries per egress, the loop plus one.
-     - ``test=workload`` (egress figure of 2.0), ``test=window``, planned
+     - ``test=workload`` (egress figure 2.000), ``test=window``: pass
    * - R6
      - A core reset alone in mid-traffic resets the read pointer while the lane keeps writing. The core sees more
        words than the buffer holds, reads stale ones, and every flit fails its CRC. A lane reset alone is the
        mirror case.
      - serious
      - Either reset resets both pointers, and the buffer restarts when both sides are out of reset.
-     - ``test=core_reset``, ``test=side_resets``, planned
+     - ``test=core_reset``, ``test=side_resets``: pass
    * - R7
      - The pointer round trip is about 4.3 lane words, so at depth 4 the buffer fills with no skew at all, and the
        tolerance claimed at depth 16 was two words too high.
      - serious
      - The lane writes every word. Overflow is detected in the core domain and treated as a framing error. The
        tolerated skew is ``EB_DEPTH`` minus 4 words.
-     - elastic-buffer unit test, ``test=skew``, planned
+     - elastic-buffer unit test at depths 4 and 16, ``test=skew``: pass
    * - R8
      - One lane misses its marker during the hunt. The other seven hold theirs, overflow, and later pop together
        with the missing lane's next marker. Every code is legal, so the port stays aligned and fails every CRC.
      - serious
      - A lane that holds its marker longer than the tolerated skew gives it up and hunts again. Codes that differ
        between lanes are a framing error.
-     - ``test=marker_loss``, planned
+     - ``test=marker_loss``: pass
    * - R9
      - Next expected was rewritten while slots were resident, and an old flit left under a new sequence. A fabric
        reset alone pushed default settings to ports in use. A duplicate announced two cycles after its original
@@ -79,73 +79,88 @@ for every finding, and the table keeps the result. Rows whose covering test has 
      - serious
      - Window and resident checks are made when the command issues, counting earlier writes. A rewrite of next
        expected clears the port's row. The control registers are core flops.
-     - ``test=registers``, ``test=side_resets``, ``test=reorder``, protocol model, planned
+     - ``test=registers``, ``test=side_resets``, ``test=reorder``: pass. Protocol model: no error
    * - R10
      - A partition sized at 68% of its synthesized area ends at 81 to 93% after the scan swap, lane hold cells and
        repair growth.
      - serious
      - The outline is set from the placed area, about 1.3 times the synthesized area (derived in the plan,
        section Floorplan). Lane insertion is aimed low to avoid hold cells.
-     - floorplan check, utilization in the run table, planned
+     - floorplan check on the routed partition: pass (66.4% at sign-off)
    * - R11
      - A 20 um logic band gives about 1,690 tracks against 1,536 bus bits, control, and the bank channel's spill.
      - serious
      - Band widened to about 40 um. Macros mirrored so that ``rd_out`` faces the band and ``wd_in`` the
        partition.
-     - first global route of the top, with its congestion map, planned
+     - first global route of the top with its congestion map: run, the band still overflows in spots (see the run records)
    * - R12
      - Completion status reached the fabric only with a bus access, so an interrupt raised while the bus was idle
        stayed low.
      - minor
      - The interrupt is a core level synchronized into the fabric domain.
-     - ``test=registers``, planned
+     - ``test=registers``: pass
    * - R13
      - One source point per bump pad overstated the top's IR drop beyond its 2.0% share.
      - minor
      - Each pad is given as several source points on the straps under it.
-     - sign-off power grid at the top, planned
+     - sign-off ``ir`` at the top: not yet run
    * - R14
      - With the registers in the core domain, an access during core reset gets no acknowledge, and
        ``ahb_hreadyout`` stays low for ever.
      - serious
      - Such an access ends with an ERROR response.
-     - ``test=core_reset``, planned
+     - ``test=core_reset``: pass
    * - C1
      - A port's queue holds flits outside the window while the peer waits for one missing flit. Its resend waits
        behind them, or behind a normal beat at the head of the ingress slice, so the window never moves.
      - serious
      - A one-flit resend slot per port with its own credit, sent ahead of queued flits. A resend path from the
        register block that takes the spine ahead of the slice.
-     - ``test=resend``, planned
+     - ``test=resend``: pass
    * - C2
      - A skip for a gap races the late arrival of the missing flit. Without a check, the skip can pass a flit
        already written, or the flit lands after the skip and leaves after later flits.
      - serious
      - The skip carries its sequence and is accepted only if it equals next expected, the slot is not resident
        and not being written. A flit arriving after an accepted skip is out of window.
-     - ``test=registers``, planned
+     - ``test=registers``: pass
    * - C3
      - A resend for a sequence the peer has already passed is behind the window and waits in the slot for ever,
        blocking every later resend on that port.
      - serious
      - A stale resend is discarded and counted, and its credit returned.
-     - ``test=resend``, planned
+     - ``test=resend``: pass
    * - C4
      - ``tid`` carried only the port, so two chunks open at once on one link, interleaved beat by beat, could not
        be told apart at the egress, and ``tlast`` closed the wrong one.
      - serious
      - ``tid`` is ``{stream, port}``, and chunks open at once on one port must use different streams.
-     - ``test=registers``, planned
+     - ``test=registers``: pass
    * - C5
      - After a core reset at one end, that end reports window 0 while the far end goes on from sequence ``n``. The
        far end holds every new flit and the link stops.
      - serious
      - Every port comes out of core reset disabled with sequences 0. The integration notes give a restart
        procedure for both ends, and the framer waits for a fresh marker.
-     - ``test=registers``, planned
+     - ``test=registers``, ``test=core_reset`` (link restart at both ends): pass
    * - C6
      - With writes ahead of reads, flits arriving in phase on all ports of one egress leave no port eligible once
        every 4.21 cycles, and the egress falls to about 0.76 flits per cycle.
      - serious
      - Write deferral. The read goes first, and the write waits at most one cycle.
-     - ``test=order``, planned
+     - ``test=order`` (in-phase writes): pass. Protocol model: no error
+   * - P1
+     - Found by the protocol model after the restart procedure was written: a flit or an announcement from before
+       a restart, or a window report sent before the far end's next-expected write, arrives after both ends are
+       enabled again and is taken as new.
+     - serious
+     - The restart procedure waits for the link and the write queue to drain before enabling the receiving port,
+       and for a fresh window report before enabling the framer. Software resends only flits sent since the last
+       ``TX_NEXT_SEQ`` load.
+     - Protocol model counterexamples 1 to 3, ``test=core_reset``: pass
+   * - P2
+     - Found while writing the specification: a port takes its peer window from the markers of a peer that is
+       still disabled, so a flit sent to it is dropped and later shows as a gap.
+     - minor
+     - No change to the design. The integration notes keep sources off until both ends show the window valid.
+     - None in the bench. Listed as an open weakness.

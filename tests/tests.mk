@@ -5,8 +5,9 @@ SIGNOFF := signoff
 SIGNOFF_JOBS ?= 8
 
 TEST_STEPS := test-function-rob_port test-function-rob_top test-elastic-buffer check-selftest \
-    test-flow test-early-rob_port test-early-rob_top check-floorplan-rob_port check-floorplan-rob_top \
-    check-vt_share check-latency check-gray_bus equiv-rob_port equiv-rob_top
+    test-flow test-early-rob_port test-early-rob_top check-stage_slack-rob_port check-stage_slack-rob_top \
+    check-floorplan-rob_port check-floorplan-rob_top check-vt_share check-latency check-gray_bus \
+    check-clock_tree-rob_port check-four_state check-scan_shift equiv-rob_port equiv-rob_top
 
 .PHONY: test $(TEST_STEPS)
 test:
@@ -14,22 +15,23 @@ test:
 
 # BENCH AND SPECIFICATION
 test-function-rob_port:
-	$(SIGNOFF) run signoff/rob_port.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci.rob_port
+	$(SIGNOFF) run signoff/rob_port.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci.rob_port
 test-function-rob_top:
-	$(SIGNOFF) run signoff/rob_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci.rob_top
+	$(SIGNOFF) run signoff/rob_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci.rob_top
 
 # UNIT BENCH
 test-elastic-buffer:
 	EB_BUILD=$(abspath build/test/eb) sh tests/eb/run.sh
 
 # FLOW AT FULL SIZE
-test-flow: place
+# The partition through detailed routing and its views; the top as far as it has been taken.
+test-flow: rob_port-finish rob_port-views rob_top-cts
 
 # CONSTRAINTS ON THE LAYOUT
-test-early-rob_port: rob_port-place
+test-early-rob_port: rob_port-finish
 	$(SIGNOFF) run signoff/rob_port.toml --early $(call latest_def,rob_port) -j $(SIGNOFF_JOBS) \
 	    --out build/signoff/ci.rob_port.early
-test-early-rob_top: rob_top-place
+test-early-rob_top: rob_top-cts
 	$(SIGNOFF) run signoff/rob_top.toml --early $(call latest_def,rob_top) -j $(SIGNOFF_JOBS) \
 	    --out build/signoff/ci.rob_top.early
 

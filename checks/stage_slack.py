@@ -1,0 +1,66 @@
+#!/usr/bin/env python3
+"""Negative slack and router markers of a level's latest flow stage."""
+import os
+import re
+import sys
+
+STAGES = ["final", "route", "grepair", "groute", "cts", "tree"]
+LINE = re.compile(r"^(\w+)\s+(slow|fast|typical)\s+(setup|hold)\s+wns\s+(-?[\d.]+)\s+tns\s+(-?[\d.]+)\s*$")
+
+
+def main():
+    if len(sys.argv) not in (2, 3):
+        print("usage: stage_slack.py LEVEL [REPORTS]")
+        print("CHECK stage_slack FAIL cannot run")
+        return 1
+    level = sys.argv[1]
+    reports = sys.argv[2] if len(sys.argv) == 3 else os.path.join("build", level, "reports")
+    stage = next((s for s in STAGES if os.path.isfile(os.path.join(reports, s + "_summary.rpt"))), None)
+    if stage is None:
+        print(f"no stage summary in {reports}")
+        print("CHECK stage_slack FAIL cannot run")
+        return 1
+
+    # SLACK
+    failed = False
+    items = 0
+    with open(os.path.join(reports, stage + "_summary.rpt")) as summary:
+        for text in summary:
+            if not text.strip():
+                continue
+            match = LINE.match(text)
+            if not match:
+                print(f"unparsed line: {text.rstrip()}")
+                print("CHECK stage_slack FAIL cannot run")
+                return 1
+            name, corner, check, wns, tns = match.groups()
+            if name != stage:
+                continue
+            items += 1
+            verdict = "pass" if float(wns) >= 0 else "FAIL"
+            failed |= verdict == "FAIL"
+            print(f"{verdict:4}  {level} {stage} {corner} {check}: wns {wns} ps, tns {tns} ps")
+    if items == 0:
+        print(f"no {stage} lines in its summary")
+        print("CHECK stage_slack FAIL cannot run")
+        return 1
+
+    # ROUTER MARKERS
+    if stage in ("route", "final"):
+        markers_file = os.path.join(reports, "route_drc.rpt")
+        if not os.path.isfile(markers_file):
+            print(f"missing {markers_file}")
+            print("CHECK stage_slack FAIL cannot run")
+            return 1
+        with open(markers_file) as markers:
+            count = sum(1 for text in markers if "violation" in text.lower())
+        verdict = "pass" if count == 0 else "FAIL"
+        failed |= count != 0
+        print(f"{verdict:4}  {level} router markers: {count}")
+
+    print(f"CHECK stage_slack {'FAIL' if failed else 'PASS'} {level} at {stage}")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
