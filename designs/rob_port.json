@@ -66,7 +66,7 @@
     },
     {
       "port": "test_clk",
-      "period_ns": null,
+      "period_ns": 4.0,
       "target_ns": 4.0
     }
   ],
