@@ -449,7 +449,8 @@
   "spec": "doc/interface.rst",
   "model": "tb/rob_model.sv",
   "macros": [
-    "fakeram7_256x256"
+    "fakeram7_256x256",
+    "rob_port"
   ],
   "platform": "asap7",
   "flow": {

@@ -4,8 +4,8 @@
 SIGNOFF := signoff
 SIGNOFF_JOBS ?= 8
 
-TEST_STEPS := test-function-rob_port test-function-rob_top test-elastic-buffer check-selftest \
-    test-flow test-early-rob_port test-early-rob_top check-stage_slack-rob_port check-stage_slack-rob_top \
+TEST_STEPS := test-function-rob_port test-function-rob_top test-elastic-buffer \
+    test-flow check-selftest test-early-rob_port test-early-rob_top check-stage_slack-rob_port check-stage_slack-rob_top \
     check-floorplan-rob_port check-floorplan-rob_top check-vt_share check-latency check-gray_bus \
     check-clock_tree-rob_port check-four_state check-scan_shift equiv-rob_port equiv-rob_top
 
