@@ -4,6 +4,7 @@ PNR := laypnr
 SIM := poppy
 EQUIV := eqcheck
 THREADS ?= 4
+export LAYOUT_HOOKS := $(CURDIR)/tools/layout_hooks.tcl
 
 # SYNTHESIS
 # $(call synthesize,TOP,SDC,BLACK_BOXES,SOURCES,BUILD_DIR)

@@ -1,0 +1,28 @@
+# Steps for which the router has commands of its own. The layout scripts call these procedures, so that
+# they stay in OpenROAD's commands and a change of router touches only this file.
+
+# REPAIR ON EXTRACTED WIRES
+proc routed_timing_repair {extraction_rules setup_margin hold_margin} {
+    repair_routed_timing -extract_args [list -ext_model_file $extraction_rules] \
+        -setup_margin $setup_margin -hold_margin $hold_margin
+}
+
+# WIRING TRACE
+proc wiring_faults {} {
+    return [check_wiring]
+}
+
+# CLOCK TREE REPAIR
+proc clock_tree_repair {args} {
+    repair_clock_tree {*}$args
+}
+
+# REPAIR POLICY ON GLOBAL ROUTES
+# Crosstalk repair is left out, since no limit asks for it, and setup repair closes the ends within
+# reach when some cannot meet.
+proc repair_without_crosstalk {} {
+    set_signoff_parts -noise_cures 0
+}
+proc close_reachable_ends {} {
+    set_opt_config -close_reachable 1
+}
