@@ -336,6 +336,10 @@ proc partition_checks {block} {
     set tap_rows {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        # Fill and decap cells fill rows after routing and are no part of the utilization.
+        if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL} || [string match DECAP* [$master getName]]} {
+            continue
+        }
         set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
         if {![$inst isPlaced]} {
             lappend unplaced [plain_name $inst]

@@ -27,7 +27,7 @@ check_placement -verbose
 # CHECKS
 set report [open $reports_dir/final_checks.rpt w]
 puts $report "router violations: [detailed_route -check_only]"
-puts $report "wiring faults: [check_wiring]"
+puts $report "wiring faults: [wiring_faults]"
 puts $report "antenna violations: [check_antennas]"
 close $report
 

@@ -58,8 +58,7 @@ detailed_route -output_drc $reports_dir/route_drc.rpt -verbose 1
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 read_sdc $sdc_file
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-repair_routed_timing -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-    -setup_margin $setup_margin -hold_margin $hold_margin
+routed_timing_repair $platform/rcx_patterns.rules $setup_margin $hold_margin
 report_stage route
 puts "router violations: [detailed_route -check_only]"
 

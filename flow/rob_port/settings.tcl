@@ -1,4 +1,5 @@
 # INPUTS
+source $::env(LAYOUT_HOOKS)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build_dir $::env(PORT_BUILD)
 set reports_dir $build_dir/reports
