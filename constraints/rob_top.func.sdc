@@ -126,3 +126,17 @@ set_max_delay 2000 -ignore_clock_latency -from $scan_inputs
 set_false_path -hold -from $scan_inputs
 set_max_delay 2000 -ignore_clock_latency -to [get_ports scan_out[*]]
 set_false_path -hold -to [get_ports scan_out[*]]
+
+# PARTITION CHAIN LINKS
+# Six chains of a partition are joined into one at the top (u_portP/scan_out[c] to u_portP/scan_in[c+1]).
+# The links out of lanes 0 to 4 and 6 leave a lane's lockup latch and enter the next lane's chain, and
+# the link out of lane 7 enters the first core chain, so in functional mode they cross between unrelated
+# clocks (lane 7 to core was timed against a 6 ps gap between the 1428 and 678 ps edges). The links
+# between the core chains stay on core_clk and are timed as they are. The crossing links carry nothing
+# in this mode, and each is bounded to one core period from the launching clock pin with no hold check
+# (path exceptions as in "Evaluation of domestic FPGA Gaoyun GW1N-4 series development board, Software
+# Part 3", Timing Path Constraints).
+set chain_links [get_pins {u_port*/scan_in[1] u_port*/scan_in[2] u_port*/scan_in[3] u_port*/scan_in[4]
+    u_port*/scan_in[5] u_port*/scan_in[7] u_port*/scan_in[8]}]
+set_max_delay 678 -ignore_clock_latency -through [get_pins u_port*/scan_out[*]] -to $chain_links
+set_false_path -hold -through [get_pins u_port*/scan_out[*]] -to $chain_links

@@ -5,15 +5,19 @@ WNS, TNS and hold WNS are at the slow corner for setup and the fast corner for h
 the clock tree stage are on placement estimates, later ones on global routes or extracted wires, and
 sign-off rows are sign-off's own worst over modes and corners. Area is the utilization of the core.
 
-=====  ========  ==============  =======  =====  =======  ========  =====  =====  ==========================================
-Run    Level     Stage reached   WNS      TNS    Hold     Overflow  DRC    Area   Note
-=====  ========  ==============  =======  =====  =======  ========  =====  =====  ==========================================
-001    rob_port  clock tree      +20.0    0      +10.0    n/a       n/a    65.2%  lane trees built by hand, hold buffers
-                                                                                   4,572 to 2,527
-002    rob_port  detailed route  +29.4    0      +10.3    0         0      65.6%  lane read mux in lane groups, global
-                                                                                   route no longer detours at the lanes
-003    rob_port  sign-off        +29.6    0      +9.6     0         0      66.4%  closed in four readings, after port
-                 (layout)                                                          buffers, scan_out budget and net names
-004    rob_port  full sign-off   +29.6    0      +9.6     0         0      66.4%  drc, lvs and equiv pass, latch allow and
-                                                                                   scan_out budget left to the configuration
-=====  ========  ==============  =======  =====  =======  ========  =====  =====  ==========================================
+=====  ========  ==============  =======  =========  =======  ========  =======  =====  ==========================================
+Run    Level     Stage reached   WNS      TNS        Hold     Overflow  DRC      Area   Note
+=====  ========  ==============  =======  =========  =======  ========  =======  =====  ==========================================
+001    rob_port  clock tree      +20.0    0          +10.0    n/a       n/a      65.2%  lane trees built by hand, hold buffers
+                                                                                        4,572 to 2,527
+002    rob_port  detailed route  +29.4    0          +10.3    0         0        65.6%  lane read mux in lane groups, global
+                                                                                        route no longer detours at the lanes
+003    rob_port  sign-off        +29.6    0          +9.6     0         0        66.4%  closed in four readings, after port
+                 (layout)                                                               buffers, scan_out budget and net names
+004    rob_port  full sign-off   +29.6    0          +9.6     0         0        66.4%  drc, lvs and equiv pass, latch allow and
+                                                                                        scan_out budget left to the configuration
+005    rob_top   clock tree      -259.5   -62,580    +0.8     n/a       n/a      14.8%  trees without timing, 30 um clusters, scan
+                                                                                        order by leaf: hold buffers 12,556 to 3,274
+006    rob_top   detailed route  -469.5   -207,934   +5.3     39,579    164,532  15.0%  crowded strips at banks 3 and 5 and north
+                 (stopped)                                                              band, routed past the setup gate to read
+=====  ========  ==============  =======  =========  =======  ========  =======  =====  ==========================================

@@ -26,3 +26,47 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.md5
 $(TOP_BUILD)/reports/place.png: $(TOP_BUILD)/place.odb flow/image.tcl
 	IMAGE_LEFS='$(TOP_LEFS)' IMAGE_DEF=$(TOP_BUILD)/place.def IMAGE_PNG=$@ $(IMAGE) flow/image.tcl
 rob_top-place: $(TOP_BUILD)/place.odb $(TOP_BUILD)/reports/place.png
+
+.PHONY: rob_top-scan rob_top-cts rob_top-route rob_top-finish
+
+# SCAN CHAINS
+$(eval $(call content_stamp,$(TOP_BUILD)/scan.md5,$(TOP_BUILD)/place.odb $(TOP_SDC) $(TOP_SCRIPTS) \
+    flow/common/scan.tcl flow/rob_top/scan.tcl))
+$(TOP_BUILD)/scan.odb: $(TOP_BUILD)/scan.md5
+	$(TOP_ENV) $(call layout,flow/rob_top/scan.tcl,$(TOP_BUILD)/scan.log)
+rob_top-scan: $(TOP_BUILD)/scan.odb
+
+# CLOCK TREES
+TOP_FAST_VIEW := $(PORT_VIEWS)/rob_port_fast.lib
+$(eval $(call content_stamp,$(TOP_BUILD)/cts.md5,$(TOP_BUILD)/scan.odb $(TOP_FAST_VIEW) $(TOP_SDC) $(TOP_SCRIPTS) \
+    flow/common/reports.tcl flow/rob_top/cts.tcl))
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.md5
+	$(TOP_ENV) $(call layout,flow/rob_top/cts.tcl,$(TOP_BUILD)/cts.log)
+rob_top-cts: $(TOP_BUILD)/cts.odb
+
+# ROUTING
+$(eval $(call content_stamp,$(TOP_BUILD)/route.md5,$(TOP_BUILD)/cts.odb $(TOP_SDC) $(TOP_SCRIPTS) \
+    flow/common/reports.tcl flow/rob_top/route.tcl))
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.md5
+	$(TOP_ENV) $(call layout,flow/rob_top/route.tcl,$(TOP_BUILD)/route.log)
+TOP_MACRO_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef $(PORT_VIEWS)/rob_port.lef
+$(TOP_BUILD)/reports/congestion.png: $(TOP_BUILD)/route.odb flow/congestion.py
+	$(PYTHON_EXE) flow/congestion.py --def $(TOP_BUILD)/route.def --lef $(TOP_MACRO_LEFS) \
+	    --report $(TOP_BUILD)/reports/congestion.rpt --out $@
+rob_top-route: $(TOP_BUILD)/route.odb $(TOP_BUILD)/reports/congestion.png
+
+# FINISH
+# The GDS takes the kit's cell layouts and the partition's routed GDS. The SRAMs have no layout in the
+# kit and keep their LEF view.
+TOP_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(eval $(call content_stamp,$(TOP_BUILD)/finish.md5,$(TOP_BUILD)/route.odb $(TOP_SDC) $(TOP_SCRIPTS) \
+    flow/common/reports.tcl flow/rob_top/finish.tcl))
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(TOP_BUILD)/finish.md5
+	$(TOP_ENV) $(call layout,flow/rob_top/finish.tcl,$(TOP_BUILD)/finish.log)
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(PORT_BUILD)/final.gds flow/rob_top/gds.py
+	$(PYTHON_EXE) flow/rob_top/gds.py --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	    --def $< --top rob_top --lef $(TOP_LEFS) --gds $(TOP_GDS) --block rob_port=$(PORT_BUILD)/final.gds \
+	    --abstract fakeram7_256x256 --out $@ > $(TOP_BUILD)/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/gds.log; exit 1; }
+$(TOP_BUILD)/reports/final.png: $(TOP_BUILD)/final.def flow/image.tcl
+	IMAGE_LEFS='$(TOP_LEFS)' IMAGE_DEF=$< IMAGE_PNG=$@ $(IMAGE) flow/image.tcl
+rob_top-finish: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds $(TOP_BUILD)/reports/final.png

@@ -1,4 +1,5 @@
 # INPUTS
+source $::env(LAYOUT_HOOKS)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build_dir $::env(TOP_BUILD)
 set reports_dir $build_dir/reports
@@ -18,15 +19,21 @@ set sram_lib $platform/lib/NLDM/$sram_master.lib
 set port_master rob_port
 set port_lef $port_views/rob_port.lef
 
-# Slow corner, all three thresholds, as synthesis maps them.
-set slow_libs {}
-foreach vt {LVT RVT SLVT} {
-    lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-    lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-    lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-    lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+# All three thresholds, as synthesis maps them. Placement times the slow corner alone, and the later
+# stages repair at the slow and the fast corner. The SRAM has one view for both.
+set libs {}
+foreach corner {slow fast} {
+    set code [dict get {slow SS fast FF} $corner]
+    foreach vt {LVT RVT SLVT} {
+        dict lappend libs $corner $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${code}_nldm_220122.lib.gz
+        dict lappend libs $corner $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${code}_nldm_211120.lib.gz
+        dict lappend libs $corner $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${code}_nldm_211120.lib.gz
+        dict lappend libs $corner $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${code}_nldm_211120.lib.gz
+        dict lappend libs $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib
+    }
+    dict lappend libs $corner $sram_lib $port_views/rob_port_$corner.lib
 }
+set slow_libs [lrange [dict get $libs slow] 0 end-2]
 set port_slow_lib $port_views/rob_port_slow.lib
 
 # FLOORPLAN

@@ -1,0 +1,196 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] .. common reports.tcl]
+source [file join [file dirname [info script]] .. common scan.tcl]
+
+# SETTINGS
+# The top may spend 60 ps of skew at its own registers. The tree builder holds back about 70 ps of any
+# limit for legalizing and routing (CTS-0911), so 40 ps only keeps it balancing as hard as it can. Sink
+# clusters of 30 um took the tree from 24 levels to 16 and the insertion from 770 to 630 ps against
+# 15 um clusters. The platform's clock wire estimate (51 ohm/um) is about three times that of M5, which
+# the trees run on.
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_max_skew 40
+set clock_sink_slew 55
+set clock_cluster_size 30
+set clock_cluster_diameter 30
+set clock_layers M5-M7
+set clock_wire_layer M5
+
+# An SRAM clock pin loads 25 fF, so an SRAM pair weighs about four times the flops of a leaf.
+# Its buffer is a BUFx16f, since one of the leaf's own size clocked the SRAMs 43 ps after the registers.
+set sram_clock_buffer BUFx16f_ASAP7_75t_L
+
+# The SRAM inputs need about 50 ps of hold at both corners, which the fast corner's repair covers. Hold
+# keeps 10 ps in hand for the difference between the estimates and extraction.
+set setup_margin 0
+set hold_margin 10
+
+# READ
+define_corners slow fast
+foreach corner {slow fast} {
+    foreach lib [dict get $libs $corner] {
+        read_liberty -corner $corner $lib
+    }
+}
+read_db $build_dir/scan.odb
+read_sdc $sdc_file
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance $m8_resistance
+set_layer_rc -layer M9 -resistance $m9_resistance
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use [lsearch -all -inline -not $dont_use_cells SDF*]
+set_routing_layers -signal $routing_layers -clock $clock_layers
+
+# The partitions' transmit outputs miss by about 250 ps inside the partition. Setup repair goes by the
+# worst end unless told to close the ends within reach, and left 4,900 of them failing behind those.
+close_reachable_ends
+
+# The PHY pins lie on the partition pins at the die edge, and the top has no rows within 70 um of them.
+# Hold repair put buffers on 958 transmit outputs, in the rows north of the partitions, with wires up
+# over partitions 0 to 3 on M7 and back, which crowded the die edge. Those nets are kept as they are.
+set_dont_touch [get_nets {p*_tx_data[*] p*_tx_marker[*] p*_tx_valid p*_tx_ready p*_rx_data[*] p*_rx_marker[*]}]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
+
+# CLOCK ROOTS
+# Each clock mux moves to its clock pin on the north edge, so that the tree starts there and the test
+# clock reaches the mux over a repaired signal net.
+foreach {mux pin} {{u_core_clk_mux\/u_mux} core_clk {u_fab_clk_mux\/u_mux} fab_clk} {
+    set box [[$block findBTerm $pin] getBBox]
+    set row_y [expr {round(($die_height - $core_top_margin - 2 * $row_height) * $dbu)}]
+    [$block findInst $mux] setLocation [$box xMin] $row_y
+}
+detailed_placement
+
+# SRAM CLOCK PINS
+# The tree builder would put the 16 macros on a macro tree of their own, which clocks them well before
+# the registers that launch their inputs and capture their outputs. They are taken off the clock net
+# here and hung on the register tree once it stands.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master} {
+        set iterm [$inst findITerm clk]
+        dict set sram_clock_pins [$inst getName] [$iterm getNet]
+        $iterm disconnect
+    }
+}
+
+# TREES
+# Core and fabric trees from the mux outputs. The partitions' core_clk pins are balanced with their
+# own insertion from the timing view, so that their flops and the top's are clocked together.
+# The tree is built without regard to the data paths. Built for timing, it spent skew on purpose and
+# clocked the east half 60 ps after the west, which the port budgets and the hierarchy cannot take.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
+    -max_sink_slew $clock_sink_slew -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter -no_timing
+
+# LANE CLOCKS
+# Each lane clock pin lies on its partition pin, and the receive data reach the partition with no top
+# cell between. The tree builder still gives each lane clock a buffer, whose rows lie 70 um north, and
+# that late clock would cost the capture flops its 70 ps of hold. The buffers are taken out again.
+set lane_buffers 0
+foreach pin [$block getBTerms] {
+    if {![string match {p[0-7]_rx_clk*} [$pin getName]]} {
+        continue
+    }
+    set net [$pin getNet]
+    foreach iterm [$net getITerms] {
+        set buffer [$iterm getInst]
+        if {![string match BUF* [[$buffer getMaster] getName]]} {
+            continue
+        }
+        set output_net [[$buffer findITerm Y] getNet]
+        set loads [lmap load [$output_net getITerms] {
+            if {[$load getInst] eq $buffer} {
+                continue
+            }
+            set load
+        }]
+        odb::dbInst_destroy $buffer
+        foreach load $loads {
+            $load disconnect
+            $load connect $net
+        }
+        odb::dbNet_destroy $output_net
+        incr lane_buffers
+    }
+}
+puts "lane clock buffers removed: $lane_buffers"
+detailed_placement
+
+# Each SRAM pair is clocked from a sibling of the leaf buffer that clocks its bank's request register,
+# driven from the same net and standing between the two clock pins.
+foreach bank [lsort -unique [lmap name [dict keys $sram_clock_pins] {regexp -inline {^u_bank\d} $name}]] {
+    set flops [lsearch -all -inline -regexp [lmap inst [$block getInsts] {
+        expr {[string match SDF* [[$inst getMaster] getName]] ? [$inst getName] : ""}
+    }] "^${bank}\\\\?/req_"]
+    if {![llength $flops]} {
+        error "no request register found in $bank"
+    }
+    set leaf_net [[[$block findInst [lindex $flops 0]] findITerm CLK] getNet]
+    set leaf [[$leaf_net getFirstOutput] getInst]
+    set copy [odb::dbInst_create $block [$db findMaster $sram_clock_buffer] ${bank}_sram_clock]
+    [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+    set net [odb::dbNet_create $block ${bank}_sram_clock_out]
+    [$copy findITerm Y] connect $net
+    set x 0
+    set y 0
+    set pins [lsearch -all -inline -glob [dict keys $sram_clock_pins] "${bank}*"]
+    foreach name $pins {
+        set iterm [[$block findInst $name] findITerm clk]
+        $iterm connect $net
+        set box [$iterm getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    $copy setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
+    $copy setPlacementStatus PLACED
+    $copy setDoNotTouch 1
+    puts "$bank: [llength $pins] SRAM clock pins beside [$leaf getName]"
+}
+detailed_placement
+
+# With the SRAMs on it, the tree is evened out once more.
+estimate_parasitics -placement
+clock_tree_repair -max_skew $clock_max_skew -no_timing -rounds 4
+
+# SCAN ORDER BY LEAF
+# Stitched by place alone, one scan hop in four crossed between clock leaves, and hold repair put 12,500
+# buffers on the scan inputs.
+foreach index {16 17 18 19 20 21 22 23} {
+    lassign [restitch_by_leaf $block $index] flops leaves
+    puts "chain $index: $flops flops on $leaves clock leaves"
+}
+puts "scan buffers removed: [remove_unloaded_buffers $block]"
+detailed_placement
+
+# PORT BUDGETS ON THE TREE
+# The SDC is read again once the tree has wires, so that the port budgets count from the mean arrival
+# that the tree really gives.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+report_stage tree
+report_arrivals $reports_dir/tree_timing.rpt {core_clk fab_clk}
+
+# TIMING REPAIR
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_stage cts
+report_arrivals $reports_dir/cts_timing.rpt {core_clk fab_clk}
+report_clock_skew -include_internal_latency -digits 1 >> $reports_dir/cts_timing.rpt
+report_clock_latency -include_internal_latency -digits 1 >> $reports_dir/cts_timing.rpt
+
+# SAVE
+write_db $build_dir/cts.odb
+write_def $build_dir/cts.def

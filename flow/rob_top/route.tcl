@@ -1,0 +1,116 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] .. common reports.tcl]
+
+# SETTINGS
+# Placement judges crowding with a quarter of every layer held back. The routes themselves keep a tenth,
+# since the top's cells fill only 15% of the rows and the detailed router finds most of the rest.
+set clock_layers M5-M7
+set route_adjustment 0.10
+set setup_margin 0
+set hold_margin 10
+set route_iterations 40
+
+# Detailed routing starts only within route_setup_gate ps of setup at register and macro inputs. A
+# layout for a sign-off reading can be routed past a miss with ROUTE_SETUP_GATE in the environment, and
+# ROUTE_TIME_LIMIT (seconds) stops the detailed router with violations left.
+set route_setup_gate 30
+if {[info exists ::env(ROUTE_SETUP_GATE)]} {
+    set route_setup_gate $::env(ROUTE_SETUP_GATE)
+}
+set route_limits {}
+if {[info exists ::env(ROUTE_TIME_LIMIT)]} {
+    set route_limits [list -droute_time_limit $::env(ROUTE_TIME_LIMIT)]
+}
+
+# READ
+define_corners slow fast
+foreach corner {slow fast} {
+    foreach lib [dict get $libs $corner] {
+        read_liberty -corner $corner $lib
+    }
+}
+read_db $build_dir/cts.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance $m8_resistance
+set_layer_rc -layer M9 -resistance $m9_resistance
+set_dont_use [lsearch -all -inline -not $dont_use_cells SDF*]
+set_routing_layers -signal $routing_layers -clock $clock_layers
+set_global_routing_layer_adjustment $routing_layers $route_adjustment
+set block [ord::get_db_block]
+
+# Repair on global routes otherwise buffers every net that runs into or over a partition or an SRAM
+# against crosstalk, which no limit asks for: 234,000 buffers in the first run, and setup fell from
+# -457 to -1,667 ps.
+repair_without_crosstalk
+
+# The partitions' transmit outputs miss by about 250 ps inside the partition. Setup repair goes by the
+# worst end unless told to close the ends within reach, and left 4,900 of them failing behind those.
+close_reachable_ends
+
+# The PHY pins lie on the partition pins at the die edge, and the top has no rows within 70 um of them.
+# Hold repair put buffers on 958 transmit outputs, in the rows north of the partitions, with wires up
+# over partitions 0 to 3 on M7 and back, which crowded the die edge. Those nets are kept as they are.
+set_dont_touch [get_nets {p*_tx_data[*] p*_tx_marker[*] p*_tx_valid p*_tx_ready p*_rx_data[*] p*_rx_marker[*]}]
+
+# GLOBAL ROUTE
+# The bank 3 and bank 5 channel mouths and the middle of the north band stay over capacity by a few
+# tracks on some gcell edges. The route is kept with that overflow, and the detailed router's count of
+# violations decides.
+global_route -congestion_report_file $reports_dir/congestion.rpt -allow_congestion -verbose
+estimate_parasitics -global_routing
+
+# The port budgets count from the registers' mean clock arrival, which moves with the wires, so the SDC
+# is read again on every new set of parasitics.
+read_sdc $sdc_file
+estimate_parasitics -global_routing
+report_stage groute
+
+# REPAIR ON GLOBAL ROUTES
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_stage grepair
+write_db $build_dir/groute.odb
+
+# The gate looks at register and macro inputs. The partitions' own output paths to the PHY pins miss
+# by about 250 ps inside the partition, which nothing at the top can change.
+set path [lindex [find_timing_paths -to [all_registers -data_pins] -path_delay max -sort_by_slack] 0]
+set worst [get_property $path slack]
+puts "worst setup slack at register and macro inputs: [format %.1f $worst] ps"
+if {$worst < -$route_setup_gate} {
+    error "setup misses by [format %.1f [expr {-$worst}]] ps on global routes, detailed routing not started"
+}
+
+# DETAILED ROUTE
+detailed_route -output_drc $reports_dir/route_drc.rpt -droute_end_iter $route_iterations {*}$route_limits -verbose 1
+
+# ANTENNAS
+# The kit's LEFs carry no antenna rules and no diode cell, so there is nothing to repair. The check runs
+# to show that.
+check_antennas -report_file $reports_dir/antenna.rpt
+
+# SAVE
+# Written ahead of extraction, which drops the router's patches.
+set violations [router_violations $reports_dir/route_check.rpt]
+puts "router violations: $violations"
+write_db $build_dir/route.odb
+write_def $build_dir/route.def
+
+# REPAIR ON EXTRACTED WIRES
+# Repair reroutes what it changes, which pays only on a clean route.
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_sdc $sdc_file
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+if {$violations == 0} {
+    routed_timing_repair $platform/rcx_patterns.rules $setup_margin $hold_margin
+    write_db $build_dir/route.odb
+    write_def $build_dir/route.def
+}
+report_stage route
