@@ -51,6 +51,7 @@ package rob_peer_pkg;
     bit [15:0]  block_window = '0;
     bit         block_window_valid;
     int         block_markers = 0;
+    bit         hold_markers = 0;
 
     // LANE STREAMS
     word_t      ring_data [$];
@@ -91,7 +92,9 @@ package rob_peer_pkg;
     endfunction
 
     // RESTARTS
+    // A new salt tells the flits of the new link from old ones with the same sequence.
     function void restart_send();
+      salt++;
       queue.delete();
       held.delete();
       sent_copy.delete();
@@ -233,7 +236,7 @@ package rob_peer_pkg;
         data = word1;
         marker = {8{MK_DATA}};
         word1_pending = 0;
-      end else if (marker_now || since_marker >= interval - 1) begin
+      end else if ((marker_now || since_marker >= interval - 1) && !hold_markers) begin
         window = receive_window();
         for (int l = 0; l < 8; l++) begin
           data[32*l +: 32] = {window, ALIGN_TAG, 8'(l)};

@@ -16,6 +16,7 @@ module rob_tb;
   logic fab_rst_n = 0;
   logic test_clk = 0;
   logic test_mode = 0;
+  bit   test_clock_on = 0;
   logic scan_en = 0;
   logic [23:0] scan_in = '0;
   wire  [23:0] scan_out;
@@ -163,8 +164,12 @@ module rob_tb;
     .scan_out(scan_out)
   );
 
+  // The block's own clock muxes move the bus side to test_clk in test mode, so the bus master follows.
+  wire bus_clk = test_mode ? test_clk : fab_clk;
+  wire core_root_clk = test_mode ? test_clk : core_clk;
+
   rob_ahb_master u_ahb (
-    .fab_clk(fab_clk),
+    .fab_clk(bus_clk),
     .fab_rst_n(fab_rst_n),
     .hsel(ahb_hsel),
     .haddr(ahb_haddr),
@@ -221,6 +226,13 @@ module rob_tb;
     forever begin
       #1000;
       fab_clk = !fab_clk;
+    end
+  end
+
+  initial begin
+    forever begin
+      #2000;
+      test_clk = test_clock_on ? !test_clk : 1'b0;
     end
   end
 
@@ -384,7 +396,7 @@ module rob_tb;
   end
 
   // OUTPUTS DURING CORE RESET
-  always @(posedge core_clk) begin
+  always @(posedge core_root_clk) begin
     if (!core_rst_n) begin
       reset_cycles <= reset_cycles + 1;
       if (reset_cycles > 16) begin
@@ -467,11 +479,59 @@ module rob_tb;
     end
   endtask
 
+  // Clearing one counter must leave the others alone, so every counter not yet cleared is read again after
+  // each clear.
+  task automatic clear_counters_in_turn(int kind, int expected [8]);
+    int          order [8];
+    int          port;
+    logic [31:0] data;
+    foreach (order[p]) begin
+      order[p] = p;
+    end
+    order.shuffle();
+    for (int step = 0; step < 8; step++) begin
+      reg_write(error_address(order[step], kind), 0);
+      for (int later = step; later < 8; later++) begin
+        port = order[later];
+        reg_read(error_address(port, kind), data);
+        if (data !== 32'((later == step) ? 0 : expected[port])) begin
+          bench_fail($sformatf("port %0d error counter %0d reads %0d after port %0d was cleared", port, kind, data,
+                               order[step]));
+        end
+      end
+    end
+  endtask
+
   task automatic check_model_drops(bit [7:0] mask);
     for (int p = 0; p < 8; p++) begin
       if (mask[p]) begin
         check_errors(p, -1, -1, -1, board.rx[p].duplicates, board.rx[p].out_of_window, -1);
       end
+    end
+  endtask
+
+  // LINK STATUS
+  task automatic check_lanes_up();
+    reg_expect(REG_LANE_UP, 32'hFFFF_FFFF);
+    reg_expect(REG_LANE_UP + 4, 32'hFFFF_FFFF);
+  endtask
+
+  // A window is compared only while the block reports it valid.
+  task automatic check_peer_windows(bit [7:0] valid);
+    for (int p = 0; p < 8; p++) begin
+      if (valid[p]) begin
+        reg_expect(REG_PEER_WINDOW + 12'(4 * p), {15'd0, 1'b1, peer[p].reported_window});
+      end else begin
+        reg_expect(REG_PEER_WINDOW + 12'(4 * p), 0, 32'h1_0000);
+      end
+    end
+  endtask
+
+  // After a reset the links must come back with every lane up and nothing counted.
+  task automatic check_clean_links();
+    check_lanes_up();
+    for (int p = 0; p < 8; p++) begin
+      check_errors(p, 0, 0, 0, -1, -1, -1);
     end
   endtask
 
@@ -512,13 +572,13 @@ module rob_tb;
     board.set_enable(mask);
   endtask
 
-  task automatic wait_aligned(bit [7:0] mask, int limit_ns = 3000);
+  task automatic wait_aligned(bit [7:0] mask, int limit_ns = 3000, bit with_window = 1);
     logic [31:0] data;
     longint      start;
     start = $time;
     forever begin
       reg_read(REG_ALIGN_STATUS, data);
-      if ((data[7:0] & mask) == mask && (data[15:8] & mask) == mask) begin
+      if ((data[7:0] & mask) == mask && ((data[15:8] & mask) == mask || !with_window)) begin
         break;
       end
       if ($time - start > longint'(limit_ns) * 1000) begin
@@ -717,6 +777,10 @@ module rob_tb;
       bench_fail($sformatf("egress delivers %0.3f flits per cycle, below 2.0", egress_rate));
     end
     check_model_drops(8'h81);
+
+    // Windows of every port once the peers' last markers are in
+    core_cycles(200);
+    check_peer_windows(8'hFF);
     finish_run();
   endtask
 
@@ -908,23 +972,25 @@ module rob_tb;
 
   task automatic run_errors();
     bit [15:0] seq;
-    int        framing_words [6];
+    int        crc_errors [8];
     start();
     send_flits(8'hFF, 8);
     wait_quiet();
 
-    // Bad CRC on port 1
-    for (int k = 0; k < 3; k++) begin
-      seq = peer[1].send_seq;
-      peer[1].queue_new(1);
-      peer[1].queue[peer[1].queue.size() - 1].fault = FAULT_CRC;
-      peer[1].queue_new(3);
-      peer[1].queue_copy(seq);
+    // Bad CRC on every port, three on port 1
+    for (int p = 0; p < 8; p++) begin
+      crc_errors[p] = (p == 1) ? 3 : 1;
+      for (int k = 0; k < crc_errors[p]; k++) begin
+        seq = peer[p].send_seq;
+        peer[p].queue_new(1);
+        peer[p].queue[peer[p].queue.size() - 1].fault = FAULT_CRC;
+        peer[p].queue_new(3);
+        peer[p].queue_copy(seq);
+      end
     end
     wait_quiet();
     check_errors(1, 3, 0, 0, 0, 0, 0);
-    reg_write(error_address(1, ERR_CRC), 0);
-    check_errors(1, 0, -1, -1, -1, -1, -1);
+    clear_counters_in_turn(ERR_CRC, crc_errors);
 
     // Framing faults on port 2
     fault_and_realign(2, WORD_BAD_CODE, 0);
@@ -935,18 +1001,26 @@ module rob_tb;
     fault_and_realign(2, 0, FAULT_NO_DATA);
     check_errors(2, 0, 6, 0, 0, 0, 0);
 
-    // Lane 6 of port 4 stops its clock for 24 words, which overflows the other seven buffers.
-    peer[4].flits_open = 0;
+    // One lane of every port stops its clock for 24 words, which overflows the other seven buffers.
+    for (int p = 0; p < 8; p++) begin
+      peer[p].flits_open = 0;
+    end
     wait_quiet();
-    lane_stop[4][6] = 24;
+    for (int p = 0; p < 8; p++) begin
+      lane_stop[p][(p + 2) % 8] = 24;
+    end
     core_cycles(120);
-    wait_aligned(8'h10);
+    wait_aligned(8'hFF);
     core_cycles(20);
-    check_overflow_seen(4);
-    peer[4].flits_open = 1;
+    for (int p = 0; p < 8; p++) begin
+      check_overflow_seen(p);
+    end
+    open_links(8'hFF);
     send_flits(8'hFF, 8);
     wait_quiet();
-    check_errors(0, 0, 0, 0, 0, 0, 0);
+    for (int p = 0; p < 8; p++) begin
+      check_errors(p, 0, (p == 2) ? 6 : 0, -1, 0, 0, 0);
+    end
     finish_run();
   endtask
 
@@ -987,6 +1061,7 @@ module rob_tb;
 
   task automatic run_reorder();
     bit [15:0] head;
+    bit [15:0] first [8];
     start();
     for (int round = 0; round < 2; round++) begin
       for (int p = 0; p < 8; p++) begin
@@ -1010,6 +1085,34 @@ module rob_tb;
       end
       wait_quiet();
     end
+
+    // The head arrives last, while one flit one to three places behind it is still missing.
+    for (int gap = 1; gap < 4; gap++) begin
+      for (int p = 0; p < 8; p++) begin
+        first[p] = peer[p].send_seq;
+        for (int k = 1; k < 6; k++) begin
+          if (k != gap) begin
+            peer[p].queue_copy(first[p] + 16'(k));
+          end
+        end
+        peer[p].send_seq = first[p] + 16'd6;
+      end
+      wait_peers_idle();
+      core_cycles(60);
+      for (int p = 0; p < 8; p++) begin
+        peer[p].queue_copy(first[p]);
+      end
+      wait_peers_idle();
+      core_cycles(60);
+      for (int p = 0; p < 8; p++) begin
+        if (board.rx[p].next_expected != first[p] + 16'(gap)) begin
+          bench_fail($sformatf("port %0d expects %h with %h missing", p, board.rx[p].next_expected,
+                               first[p] + 16'(gap)));
+        end
+        peer[p].queue_copy(first[p] + 16'(gap));
+      end
+      wait_quiet();
+    end
     check_model_drops(8'hFF);
     finish_run();
   endtask
@@ -1025,10 +1128,22 @@ module rob_tb;
     judge = 1;
   endtask
 
+  task automatic restart_links(bit [15:0] seq);
+    for (int p = 0; p < 8; p++) begin
+      reg_write(REG_RX_NEXT_SEQ + 12'(4 * p), 32'(seq));
+      reg_write(REG_TX_NEXT_SEQ + 12'(4 * p), 32'(seq));
+      board.rx[p].write_next_expected(seq);
+      board.tx[p].next_seq = seq;
+      peer[p].send_seq = seq;
+      peer[p].restart_receive();
+    end
+  endtask
+
   task automatic run_core_reset();
     logic [31:0] data;
     bit          error;
     int          tries;
+    int          taken [8];
     start();
 
     // Access in flight as the core reset asserts
@@ -1049,6 +1164,7 @@ module rob_tb;
     core_cycles(30);
     enable_ports(8'hFF);
     wait_aligned(8'hFF);
+    check_clean_links();
     open_links(8'hFF);
     send_flits(8'hFF, 200);
     push_rotating_beats(400);
@@ -1100,22 +1216,115 @@ module rob_tb;
       bench_fail("no empty-map beat taken after core reset");
     end
 
-    // Link restart at both ends
+    wait_aligned(8'hFF, 3000, 0);
+    check_clean_links();
+
+    // Link restart at sequence 4. The peers hold back their markers from before the restart until well after
+    // the enable, and no framer may send until a marker has come in since.
+    for (int p = 0; p < 8; p++) begin
+      peer[p].hold_markers = 1;
+    end
+    core_cycles(60);
+    restart_links(16'h0004);
+    for (int p = 0; p < 8; p++) begin
+      taken[p] = peer[p].flits_taken;
+    end
+    enable_ports(8'hFF);
+    for (int p = 0; p < 8; p++) begin
+      push_beat(8'(1 << p));
+      push_beat(8'(1 << p));
+    end
+    open_links(8'hFF);
+    send_flits(8'hFF, 6);
+    core_cycles(300);
+    reg_expect(REG_ALIGN_STATUS, 32'h00FF, 32'hFFFF);
+    for (int p = 0; p < 8; p++) begin
+      if (peer[p].flits_taken != taken[p]) begin
+        bench_fail($sformatf("port %0d sent %0d flits before a marker gave it the window", p,
+                             peer[p].flits_taken - taken[p]));
+      end
+      peer[p].hold_markers = 0;
+    end
+    wait_aligned(8'hFF);
+    send_flits(8'hFF, 30);
+    push_rotating_beats(60);
+    wait_quiet();
+    check_model_drops(8'h24);
+
+    // Link restart with old flits on the wire and in the write queues at the disable. The ports are enabled
+    // again only after the wait the restart procedure asks for, so no old flit may leave as a new one.
+    send_flits(8'hFF, 300);
+    core_cycles(150);
+    enable_ports(8'h00);
+    for (int p = 0; p < 8; p++) begin
+      peer[p].restart_send();
+    end
+    restart_links(16'h0000);
+    core_cycles(100);
     enable_ports(8'hFF);
     wait_aligned(8'hFF);
     open_links(8'hFF);
     send_flits(8'hFF, 30);
     push_rotating_beats(60);
     wait_quiet();
-    check_model_drops(8'h24);
+    check_model_drops(8'hFF);
     finish_run();
   endtask
 
   // SIDE RESETS RUN
+  // In test mode every clock root runs on test_clk. The lanes must still leave their resets and every port
+  // must offer its first alignment marker, which the PHY is not taking yet.
+  task automatic check_test_mode();
+    logic [31:0] data;
+    bit          error;
+    int          tries;
+    word_t       marker_word;
+    test_mode = 1;
+    test_clock_on = 1;
+    core_rst_n = 0;
+    fab_rst_n = 0;
+    for (int p = 0; p < 8; p++) begin
+      rx_rst_n[p] = '0;
+      tx_hold[p] = 1;
+    end
+    repeat (20) @(negedge test_clk);
+    fab_rst_n = 1;
+    for (int p = 0; p < 8; p++) begin
+      rx_rst_n[p] = '1;
+    end
+    repeat (4) @(negedge test_clk);
+    core_rst_n = 1;
+    repeat (20) @(negedge test_clk);
+    for (int l = 0; l < 8; l++) begin
+      marker_word[32*l +: 32] = {16'h0000, ALIGN_TAG, 8'(l)};
+    end
+    for (int p = 0; p < 8; p++) begin
+      if (tx_valid[p] !== 1'b1 || tx_marker[p] !== {8{MK_ALIGN}} || tx_data[p] !== marker_word) begin
+        bench_fail($sformatf("port %0d in test mode offers valid %b, code %h, data %h", p, tx_valid[p],
+                             tx_marker[p], tx_data[p]));
+      end
+    end
+    tries = 0;
+    do begin
+      u_ahb.read(REG_ID, data, error);
+      tries++;
+    end while (error && tries < 6);
+    check_lanes_up();
+
+    for (int p = 0; p < 8; p++) begin
+      tx_hold[p] = 0;
+    end
+    core_rst_n = 0;
+    repeat (4) @(negedge test_clk);
+    test_mode = 0;
+    test_clock_on = 0;
+  endtask
+
   task automatic run_side_resets();
     logic [31:0] data;
     bit          error;
     int          markers;
+    check_test_mode();
     power_up();
     reg_write(REG_EGRESS_MAP, 32'h3C);
     board.egress_map = 8'h3C;
@@ -1171,6 +1380,23 @@ module rob_tb;
     reg_expect(REG_PORT_ENABLE, 32'hFF);
     reg_expect(REG_EGRESS_MAP, 32'h3C);
     reg_expect(REG_ALIGN_INTERVAL, 32'd100);
+
+    // Short fabric reset pulses at each point of a read. The next access starts on the third fab_clk edge after
+    // the pulse, the first one the bus side takes, and must get its own answer, never the abandoned read's.
+    for (int offset_ps = 200; offset_ps < 6000; offset_ps += 400) begin
+      fork
+        u_ahb.read(REG_ALIGN_INTERVAL, data, error);
+        begin
+          @(posedge fab_clk);
+          #(offset_ps);
+          fab_rst_n = 0;
+          #300;
+          fab_rst_n = 1;
+          repeat (2) @(posedge fab_clk);
+        end
+      join
+      reg_expect(REG_EGRESS_MAP, 32'h3C);
+    end
     wait_quiet();
     for (int p = 0; p < 8; p++) begin
       if (p != 5) begin
@@ -1222,13 +1448,21 @@ module rob_tb;
     for (int i = 0; i < 16; i++) begin
       reg_expect(REG_RESEND_DATA + 12'(4 * i), 32'hC0DE_0000 | 32'(i * 7919));
     end
-    reg_write(REG_THRESHOLD + 4 * 9, 32'hDEAD_BEEF);
-    reg_expect(REG_THRESHOLD + 4 * 9, 32'hDEAD_BEEF);
-    reg_write(REG_THRESHOLD + 4 * 9, 0);
-    reg_write(REG_COMPLETION + 4 * 11, 32'h0001_0000);
-    reg_expect(REG_COMPLETION + 4 * 11, 32'h0001_0000);
-    reg_write(REG_COMPLETION + 4 * 11, 0);
-    board.completion[11] = 0;
+
+    // Every threshold and completion counter holds its own value. The thresholds stay out of reach of the
+    // counters and are cleared again, so no status bit is set here.
+    for (int r = 0; r < 16; r++) begin
+      reg_write(REG_THRESHOLD + 12'(4 * r), 32'hDE00_0000 | 32'(r * 32'h0001_0203));
+      reg_write(REG_COMPLETION + 12'(4 * r), 32'h0001_0000 | 32'(r * 613));
+      board.completion[r] = 32'h0001_0000 | 32'(r * 613);
+    end
+    for (int r = 0; r < 16; r++) begin
+      reg_expect(REG_THRESHOLD + 12'(4 * r), 32'hDE00_0000 | 32'(r * 32'h0001_0203));
+      reg_expect(REG_COMPLETION + 12'(4 * r), 32'(board.completion[r]));
+    end
+    for (int r = 0; r < 16; r++) begin
+      reg_write(REG_THRESHOLD + 12'(4 * r), 0);
+    end
     reg_write(REG_EGRESS_MAP, 32'hFFFF_FF55);
     reg_expect(REG_EGRESS_MAP, 32'h55);
     reg_write(REG_EGRESS_MAP, 32'hAA);
@@ -1239,9 +1473,8 @@ module rob_tb;
     enable_ports(8'hFF);
     wait_aligned(8'hFF);
     open_links(8'hFF);
-    reg_expect(REG_LANE_UP, 32'hFFFF_FFFF);
-    reg_expect(REG_LANE_UP + 4, 32'hFFFF_FFFF);
-    reg_expect(REG_PEER_WINDOW + 4 * 2, 32'h1_0000 | 32'(peer[2].reported_window), 32'h1_FFFF);
+    check_lanes_up();
+    check_peer_windows(8'hFF);
     reg_write(REG_TX_NEXT_SEQ + 4 * 1, 32'h55, 1);
     reg_write(REG_RX_NEXT_SEQ + 4 * 1, 32'h55, 1);
     reg_expect(REG_TX_NEXT_SEQ + 4 * 1, 0);
@@ -1426,34 +1659,58 @@ module rob_tb;
   task automatic run_resend();
     flit_t flit;
     int    taken;
+    int    resends_before;
     power_up();
-    reg_write(REG_TX_NEXT_SEQ + 4 * 2, 32'h0100);
-    board.tx[2].next_seq = 16'h0100;
-    peer[2].window_frozen = 1;
-    peer[2].frozen_window = 16'h0000;
+    for (int p = 0; p < 8; p++) begin
+      reg_write(REG_TX_NEXT_SEQ + 12'(4 * p), 32'h0100);
+      board.tx[p].next_seq = 16'h0100;
+      peer[p].window_frozen = 1;
+      peer[p].frozen_window = 16'h0000;
+    end
     enable_ports(8'hFF);
     wait_aligned(8'hFF);
     open_links(8'hFF);
     send_flits(8'hFF, 10);
 
-    // Flits held by the window
-    reg_expect(REG_PEER_WINDOW + 4 * 2, 32'h1_0000);
+    // Flits held by the window on every port, and a resend beat that goes ahead of them
+    check_peer_windows(8'hFF);
+    for (int p = 0; p < 8; p++) begin
+      for (int k = 0; k < 3; k++) begin
+        push_beat(8'(1 << p));
+      end
+    end
+    core_cycles(100);
+    for (int p = 0; p < 8; p++) begin
+      if (peer[p].flits_taken != 0) begin
+        bench_fail($sformatf("port %0d sent a flit outside the window", p));
+      end
+      push_beat(8'(1 << p), 1, make_flit(p, 16'h0010 + 16'(p), 3, 8'h30 + 8'(p), 4'h1, 0));
+    end
+    core_cycles(150);
+    for (int p = 0; p < 8; p++) begin
+      if (peer[p].resends_taken != 1 || peer[p].flits_taken != 1 || board.tx[p].expected.size() != 3) begin
+        bench_fail($sformatf("port %0d with three flits held: %0d resends and %0d new flits sent, %0d held", p,
+                             peer[p].resends_taken, peer[p].flits_taken - peer[p].resends_taken,
+                             board.tx[p].expected.size()));
+      end
+    end
+
+    // Register resend past a full slice on port 2
     for (int k = 0; k < 6; k++) begin
       push_beat(8'h04);
     end
     core_cycles(200);
-    if (peer[2].flits_taken != 0) begin
+    resends_before = peer[2].resends_taken;
+    if (peer[2].flits_taken != resends_before) begin
       bench_fail("port 2 sent a flit outside the window");
     end
-
-    // Resend inside the window
     flit = make_flit(2, 16'h0005, 3, 8'h21, 4'h2, 1);
     board.tx[2].resends.push_back(flit);
     resend_from_registers(2, flit);
     core_cycles(100);
-    if (peer[2].resends_taken != 1 || board.tx[2].expected.size() != 6) begin
-      bench_fail($sformatf("resend inside the window: %0d resends and %0d new flits seen", peer[2].resends_taken,
-                           peer[2].flits_taken - peer[2].resends_taken));
+    if (peer[2].resends_taken != resends_before + 1 || board.tx[2].expected.size() != 6) begin
+      bench_fail($sformatf("resend inside the window: %0d resends and %0d new flits seen",
+                           peer[2].resends_taken - resends_before, peer[2].flits_taken - peer[2].resends_taken));
     end
 
     // Stale resend
@@ -1467,10 +1724,12 @@ module rob_tb;
     board.tx[2].resends.push_back(flit);
     resend_from_registers(2, flit);
     core_cycles(100);
-    if (peer[2].resends_taken != 1) begin
+    if (peer[2].resends_taken != resends_before + 1) begin
       bench_fail("resend 0200 sent while outside the window");
     end
-    peer[2].window_frozen = 0;
+    for (int p = 0; p < 8; p++) begin
+      peer[p].window_frozen = 0;
+    end
     taken = 0;
     while (board.tx[2].resends.size() > 0 && taken < 4000) begin
       core_cycles(10);
@@ -1485,13 +1744,15 @@ module rob_tb;
     wait_quiet();
 
     // Ingress resend beats
-    flit = make_flit(2, 16'h0108, 3, 8'h24, 4'h2, 1);
+    flit = make_flit(2, board.tx[2].next_seq + 16'd2, 3, 8'h24, 4'h2, 1);
     push_beat(8'h04, 1, flit);
     push_beat(8'h05, 1, flit);
     push_rotating_beats(20);
     wait_quiet();
     reg_expect(REG_EMPTY_MAP, 32'(board.empty_map));
-    check_errors(2, 0, 0, 0, 0, 0, 1);
+    for (int p = 0; p < 8; p++) begin
+      check_errors(p, 0, 0, 0, 0, 0, (p == 2) ? 1 : 0);
+    end
     finish_run();
   endtask
 
