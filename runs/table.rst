@@ -20,4 +20,6 @@ Run    Level     Stage reached   WNS      TNS        Hold     Overflow  DRC     
                                                                                         order by leaf: hold buffers 12,556 to 3,274
 006    rob_top   detailed route  -469.5   -207,934   +5.3     39,579    164,532  15.0%  crowded strips at banks 3 and 5 and north
                  (stopped)                                                              band, routed past the setup gate to read
+007    rob_port  full sign-off   +29.6    0          +9.6     0         0        66.4%  26 checks pass, record written afterwards;
+                                                                                        structure, crossings, rtl, gatesim now pass
 =====  ========  ==============  =======  =========  =======  ========  =======  =====  ==========================================

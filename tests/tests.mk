@@ -4,7 +4,8 @@
 SIGNOFF := signoff
 SIGNOFF_JOBS ?= 8
 
-TEST_STEPS := test-function-rob_port test-function-rob_top test-elastic-buffer \
+TEST_STEPS := test-function-rob_port test-function-rob_top test-mutants-rob_port test-mutants-rob_top \
+    test-elastic-buffer \
     test-flow check-selftest test-early-rob_port test-early-rob_top check-stage_slack-rob_port check-stage_slack-rob_top \
     check-floorplan-rob_port check-floorplan-rob_top check-vt_share check-latency check-gray_bus \
     check-clock_tree-rob_port check-four_state check-scan_shift equiv-rob_port equiv-rob_top
@@ -15,9 +16,15 @@ test:
 
 # BENCH AND SPECIFICATION
 test-function-rob_port:
-	$(SIGNOFF) run signoff/rob_port.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci.rob_port
+	$(SIGNOFF) run signoff/rob_port.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci.rob_port
 test-function-rob_top:
-	$(SIGNOFF) run signoff/rob_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci.rob_top
+	$(SIGNOFF) run signoff/rob_top.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci.rob_top
+
+# MUTANTS
+test-mutants-rob_port:
+	$(SIGNOFF) run signoff/rob_port.toml --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci.rob_port.mutants
+test-mutants-rob_top:
+	$(SIGNOFF) run signoff/rob_top.toml --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci.rob_top.mutants
 
 # UNIT BENCH
 test-elastic-buffer:
