@@ -88,7 +88,8 @@ make signoff         # every level from a clean checkout to GDS, then the sign-o
 ```
 
 `make test` runs the steps in `tests/tests.mk` and ends with a line of passed and failed steps. A step that fails
-and is listed in `signoff/pending` counts as open. `.ci/run` runs it on a clean checkout.
+and is listed in `signoff/pending` counts as open. `.ci/run` runs it on a clean checkout; on this machine that
+took about 90 minutes, of which the top's early sign-off reading on its clock-tree database takes about 50.
 
 ## Where things are
 
