@@ -65,6 +65,8 @@ Open (each stands in `signoff/pending` where CI meets it):
   and in the logic band above them; the router stopped with 164,532 markers and setup misses by 470 ps. The
   floorplan has to give those strips more horizontal tracks before the top can close (run 006). Top clock skew,
   insertion and the cross-hierarchy figures follow from that.
+- The top's own logic at placement: worst setup -88.6 ps against the aim of -34 ps, after two RTL timing passes;
+  what remains is mostly where boundary and scheduler registers are placed.
 - Four mutants of the top's draw still survive (a write-queue entry condition, the register read stage, the bus
   side's link state after a fabric reset and one elastic-buffer write gate); the score passes, and they want
   better tests.
