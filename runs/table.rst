@@ -22,4 +22,6 @@ Run    Level     Stage reached   WNS      TNS        Hold     Overflow  DRC     
                  (stopped)                                                              band, routed past the setup gate to read
 007    rob_port  full sign-off   +29.6    0          +9.6     0         0        66.4%  26 checks pass, record written afterwards;
                                                                                         structure, crossings, rtl, gatesim now pass
+008    rob_top   placement       -174.0   -45,149    n/a      17,999    n/a      10.9%  die 250 um, strip 27.0 um, band 68.5 um:
+                                                                                        overflow 183,228 to 17,999, trial only
 =====  ========  ==============  =======  =========  =======  ========  =======  =====  ==========================================

@@ -63,7 +63,10 @@ Open (each stands in `signoff/pending` where CI meets it):
 
 - The top's layout. Global routing is 39,579 tracks over in the strips between partitions 3 to 5 and their banks
   and in the logic band above them; the router stopped with 164,532 markers and setup misses by 470 ps. The
-  floorplan has to give those strips more horizontal tracks before the top can close (run 006). Top clock skew,
+  floorplan has to give those strips more horizontal tracks before the top can close (run 006). A trial
+  placement with the die 35 um taller (strip 27.0 um, band 68.5 um) took the overflow at placement from 183,228
+  to 17,999 tracks with timing unchanged (run 008); the committed outline is still the 215 um one, and the
+  taller die has not been taken through the clock tree or routing. Top clock skew,
   insertion and the cross-hierarchy figures follow from that.
 - The top's own logic at placement: worst setup -88.6 ps against the aim of -34 ps, after two RTL timing passes;
   what remains is mostly where boundary and scheduler registers are placed.
