@@ -1,4 +1,5 @@
 include = "signoff/rob_top.limits.toml"
+patience = 3
 design = "designs/rob_top.json"
 
 [files]
