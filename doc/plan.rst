@@ -431,7 +431,7 @@ Physical design
 Floorplan
 ~~~~~~~~~
 
-The outline is long and narrow, about 1,500 um by 215 um (7:1), between the PHY row to the south and the compute
+The outline is long and narrow, 1,500 um by 250 um (6:1), between the PHY row to the south and the compute
 tiles to the north. It is fixed at RTL freeze. The partition outline below comes from the first synthesis of the
 partition, and the other sizes are still estimates.
 
@@ -451,9 +451,11 @@ partition, and the other sizes are still estimates.
 * A logic band of at least 40 um above the SRAM row carries the ingress spine, the gather buses and their register
   stages. The scheduler, bitmap, egress buffers and counters sit over ports 3 and 4, and the register block at the
   east end.
-* The height adds up as 70.47 um of partition, 84 um of SRAM and about 60 um for the logic band, the gap below
-  the macros where the write data wires turn into the bank channel, the halos and the pin row, 215 um in all. The
-  band thus gets about 50 um.
+* The height adds up as 70.47 um of partition, a 27.0 um strip, 84 um of SRAM and a 68.5 um logic band, 250 um
+  in all. The strip carries the spine's second stage to the transmit pins of four partitions (512 wires) and the
+  write data wires that turn from under the macros into the bank channel. We first planned 215 um with a strip of
+  17.28 um and a band of 43.25 um, but global routing overflowed by 183,228 tracks in the strips and the band;
+  on the taller die the overflow at placement fell to 17,999 tracks (runs 006 and 008).
 * Ingress and egress pins are at the middle of the north edge, AHB-Lite at the east end and the test pins at the
   west end.
 * The lane logic of each lane is placed in a region at its pins on the partition's south edge, with the Gray
@@ -478,16 +480,16 @@ available are:
      - tracks
    * - M2 in the band
      - 7 per 0.27 um row
-     - 40 um
-     - 1,037
+     - 68.5 um
+     - 1,776
    * - M4 in the band
      - 48 nm
-     - 40 um
-     - 833
+     - 68.5 um
+     - 1,427
    * - M6 in the band
      - 64 nm
-     - 40 um
-     - 625
+     - 68.5 um
+     - 1,070
    * - M6 over the macros (M1 to M4 are blocked there)
      - 64 nm
      - 84 um
@@ -495,12 +497,12 @@ available are:
    * - total
      -
      -
-     - 3,807
+     - 5,585
 
-After the router's 25% layer adjustment that leaves about 2,850 tracks, and after the M6 straps and the M2 used
-by local cell wiring about 2,500. The demand is about 68% of that. A 20 um band would give only about 1,700
-tracks, with no room left. The band height is confirmed at the first global route of
-the top.
+After the router's 25% layer adjustment that leaves about 4,190 tracks, and after the M6 straps and the M2 used
+by local cell wiring about 3,700. The demand is about 46% of that. The first plan had a 40 um band (3,807
+tracks), which the first global route of the top showed to be too tight once the strips below the macros
+spilled into it (run 006).
 
 Clock trees
 ~~~~~~~~~~~

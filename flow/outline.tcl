@@ -7,15 +7,3 @@ set site_width 0.054
 set row_height 0.27
 set port_width [expr {3296 * $site_width}]
 set port_height [expr {261 * $row_height}]
-
-# DIE
-# Eight partitions in a row on the south edge with a 10 um channel between neighbours, centred in the die.
-set die_width 1500.0
-set die_height 215.0
-set port_channel 10.0
-set port_count 8
-set row_length [expr {$port_count * $port_width + ($port_count - 1) * $port_channel}]
-set port_x {}
-for {set port 0} {$port < $port_count} {incr port} {
-    lappend port_x [expr {($die_width - $row_length) / 2 + $port * ($port_width + $port_channel)}]
-}

@@ -39,6 +39,20 @@ set port_slow_lib $port_views/rob_port_slow.lib
 # FLOORPLAN
 # Die, partition outline, channel and partition x positions are shared with the partition flow.
 source [file join [file dirname [info script]] .. outline.tcl]
+
+# DIE
+# Eight partitions in a row on the south edge with a 10 um channel between neighbours, centred in the die.
+# The height is 250 um: with 215 um the strips between the partitions and their banks overflowed at
+# global routing (run 008).
+set die_width 1500.0
+set die_height 250.0
+set port_channel 10.0
+set port_count 8
+set row_length [expr {$port_count * $port_width + ($port_count - 1) * $port_channel}]
+set port_x {}
+for {set port 0} {$port < $port_count} {incr port} {
+    lappend port_x [expr {($die_width - $row_length) / 2 + $port * ($port_width + $port_channel)}]
+}
 set site asap7sc7p5t
 
 # Partition origins are put on a 0.432 um grid, the least common multiple of the site width and the M3 and
@@ -57,13 +71,12 @@ set sram_width 33.25
 set sram_height 84.0
 set bank_channel 11.88
 
-# 17.28 um (64 rows) between the partition's north edge and the macros. The spine's second stage reaches
+# 27.0 um (100 rows) between the partition's north edge and the macros. The spine's second stage reaches
 # the four partitions of its half along this strip (512 wires), and the write data wires, whose pins
-# spread under the macros, turn in it toward the bank channel. With 8.64 um its horizontal tracks
-# overflowed at the first global route. The logic band above the macros is then
-# 215 - (70.47 + 17.28 + 84) = 43.25 um for the 1,700 east-west wires at the middle, which need about
-# 38 um on M2, M4 and M6 after layer adjustment and the M6 straps.
-set sram_gap 17.28
+# spread under the macros, turn in it toward the bank channel. With 8.64 um, and again with 17.28 um, its
+# horizontal tracks overflowed at global routing (runs 006 and 008). The logic band above the macros is
+# then 250 - (70.47 + 27.0 + 84) = 68.53 um for the 1,700 east-west wires at the middle.
+set sram_gap 27.0
 
 # Rows are cut 1.08 um (20 sites) from every macro and block on the sides and 0.54 um (2 rows) above and
 # below, so that no cell sits on a pin edge. The bank channel keeps 9.72 um of rows.
