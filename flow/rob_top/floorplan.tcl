@@ -115,6 +115,17 @@ foreach bterm [$block getBTerms] {
         set center [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
         set size [list [expr {[$box getDX] / double($dbu)}] [expr {[$box getDY] / double($dbu)}]]
         place_pin -pin_name [$bterm getName] -layer $layer -location $center -pin_size $size
+
+        # A pin of odd height in database units cannot be centred on the grid, and the placed shape then
+        # stood 1 nm into the partition's obstruction, which the router counts as a short (run 009). The
+        # shape is set to the partition pin's box itself.
+        foreach bpin [$bterm getBPins] {
+            set tech_layer [[lindex [$bpin getBoxes] 0] getTechLayer]
+            foreach placed [$bpin getBoxes] {
+                odb::dbBox_destroy $placed
+            }
+            odb::dbBox_create $bpin $tech_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
         incr phy_pins
     }
 }

@@ -36,11 +36,12 @@ add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch $v6_cut_pitch
 
 # SRAM GRID
 # The macros' supply pins run east to west on M4. M5 straps over each macro join them to the M6 straps.
+# The core grid's own M6 to M7 vias already stand over the macros. A second set from this grid fell 40 nm
+# beside them and broke the V6 cut spacing 11,200 times (run 009).
 define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains Core
 add_pdn_stripe -grid sram -layer M5 -width $m5_width -spacing $m5_spacing -pitch $sram_m5_pitch -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch $v6_cut_pitch
 
 pdngen -failed_via_report $reports_dir/pdn_failed_vias.rpt
 
