@@ -78,6 +78,15 @@ foreach pin [$block getBTerms] {
         set inner [odb::dbNet_create $block ${name}_inner]
         $driver disconnect
         $driver connect $inner
+
+        # Synthesis drives the copies of one output (tx_marker repeats its code for every lane) from
+        # that output's net. Left behind the port buffer, their delay depended on the top's load on
+        # another pin, and the timing view took that at its largest load: 650 ps in place of 348 ps
+        # for tx_marker[4] to [31] (run 009). They move to the inner net.
+        foreach load [input_pins $net] {
+            $load disconnect
+            $load connect $inner
+        }
         set buffer [odb::dbInst_create $block $port_master $name]
         [$buffer findITerm A] connect $inner
         [$buffer findITerm Y] connect $net
