@@ -15,18 +15,24 @@ PORT_TREE_DEF ?= $(call tree_def,rob_port)
 TOP_TREE_DEF ?= $(call tree_def,rob_top)
 TOP_CHECK_NETLIST ?= $(firstword $(wildcard build/rob_top/final.v) build/rob_top/synth.v)
 PORT_SCAN_NETLIST ?= $(firstword $(wildcard build/rob_port/final.v) $(CHECK_BUILD)/rob_port/stitched.v)
+TOP_SCAN_NETLIST ?= $(firstword $(wildcard build/rob_top/final.v) $(CHECK_BUILD)/rob_top/stitched.v)
+
+# Without a final netlist the top's chains are read from its newest stitched database, by time and not
+# by stage, since a rerun leaves the later stages of the last run behind until it reaches them.
+top_stitched_dbs = $(wildcard $(addprefix build/rob_top/,route.odb cts.odb scan.odb))
+TOP_SCAN_DB ?= $(firstword $(if $(top_stitched_dbs),$(shell ls -t $(top_stitched_dbs))) build/rob_top/scan.odb)
 
 # A flat top reads both final netlists. SPEF entries are FILE for the top and INSTANCE=FILE for each
 # partition.
-FLAT_NETLISTS ?= build/rob_port/final.v build/rob_top/final.v
-FLAT_SPEF ?=
+FLAT_NETLISTS ?= build/rob_top/final.v build/rob_port/final.v
+FLAT_SPEF ?= build/rob_top/final.spef $(foreach port,0 1 2 3 4 5 6 7,u_port$(port)=build/rob_port/final.spef)
 
 # Clocks are ideal on a layout without a tree.
 clocks_of = $(if $(filter %/final.def %/route.def %/cts.def,$(1)),propagated,ideal)
 
 .PHONY: check-floorplan check-floorplan-rob_port check-floorplan-rob_top check-vt_share check-gray_bus \
     check-gray_bus-flat check-clock_tree check-clock_tree-rob_port check-clock_tree-rob_top check-clock_tree-flat \
-    check-latency check-four_state check-scan_shift check-selftest
+    check-flat_timing check-latency check-four_state check-scan_shift check-scan_shift-rob_top check-selftest
 
 # FLOORPLAN AND SCAN TARGETS
 check-floorplan: check-floorplan-rob_port check-floorplan-rob_top
@@ -51,6 +57,11 @@ check-clock_tree-rob_top:
 check-clock_tree-flat:
 	CHECK_LEVEL=rob_top CHECK_NETLIST='$(FLAT_NETLISTS)' CHECK_SPEF='$(FLAT_SPEF)' $(CHECK_PNR) checks/clock_tree.tcl
 
+# FLAT TIMING
+# Both modes at the slow and the fast corner over the top and its eight partitions in one netlist.
+check-flat_timing:
+	CHECK_LEVEL=rob_top CHECK_NETLIST='$(FLAT_NETLISTS)' CHECK_SPEF='$(FLAT_SPEF)' $(CHECK_PNR) checks/flat_timing.tcl
+
 # READ LATENCY
 check-latency:
 	$(CHECK_PYTHON) checks/latency.py $(TOP_CHECK_NETLIST)
@@ -72,6 +83,7 @@ check-vt_share:
 # The tool layer's simulate function gives the simulator's command for a top module and a file list.
 FOUR_STATE_DIR := $(CHECK_BUILD)/four_state
 SCAN_SHIFT_DIR := $(CHECK_BUILD)/scan_shift
+SCAN_SHIFT_TOP_DIR := $(CHECK_BUILD)/scan_shift-rob_top
 check-four_state:
 	CHECK_SIMULATE='$(call simulate,rob_x_tb,$(FOUR_STATE_DIR)/files.f)' bash checks/four_state.sh $(FOUR_STATE_DIR)
 
@@ -82,11 +94,25 @@ check-scan_shift: $(PORT_SCAN_NETLIST)
 	CHECK_SIMULATE='$(call simulate,rob_scan_tb,$(SCAN_SHIFT_DIR)/files.f)' \
 	    bash checks/scan_shift.sh $(PORT_SCAN_NETLIST) $(SCAN_SHIFT_DIR)
 
+# The top's DEF names the partition and SRAM masters, whose views the netlist writer does not read, so
+# the top's netlist is written from its database.
+$(CHECK_BUILD)/rob_top/stitched.v: $(TOP_SCAN_DB)
+	@mkdir -p $(@D)
+	printf 'read_db %s\nwrite_verilog %s\n' $< $@ > $(@D)/write_netlist.tcl
+	$(CHECK_PNR) $(@D)/write_netlist.tcl > $@.log \
+	    || { echo "CHECK scan_shift FAIL cannot run: no netlist from $< (log $@.log)"; rm -f $@; exit 2; }
+check-scan_shift-rob_top: $(TOP_SCAN_NETLIST) $(PORT_SCAN_NETLIST)
+	CHECK_SIMULATE='$(call simulate,rob_top_scan_tb,$(SCAN_SHIFT_TOP_DIR)/files.f)' \
+	    bash checks/scan_shift.sh $(TOP_SCAN_NETLIST) $(SCAN_SHIFT_TOP_DIR) $(PORT_SCAN_NETLIST)
+
 # SELF-TEST
 # Every check runs on a bad input and must fail on the item that the input breaks.
 SELFTEST_DIR := $(CHECK_BUILD)/selftest
-check-selftest:
+# The top's scan case cuts a chain in a copy of the top's netlist, so it needs both levels' netlists.
+check-selftest: $(TOP_SCAN_NETLIST) $(PORT_SCAN_NETLIST)
 	CHECK_PNR='$(CHECK_PNR)' CHECK_PYTHON='$(CHECK_PYTHON)' SELFTEST_DIR=$(SELFTEST_DIR) \
 	FOUR_STATE_SIMULATE='$(call simulate,rob_x_tb,$(SELFTEST_DIR)/four_state/files.f)' \
 	SCAN_SHIFT_SIMULATE='$(call simulate,rob_scan_tb,$(SELFTEST_DIR)/scan_shift/files.f)' \
+	SCAN_SHIFT_TOP_SIMULATE='$(call simulate,rob_top_scan_tb,$(SELFTEST_DIR)/scan_shift_top/files.f)' \
+	SCAN_SHIFT_TOP_NETLIST=$(TOP_SCAN_NETLIST) SCAN_SHIFT_PORT_NETLIST=$(PORT_SCAN_NETLIST) \
 	    bash checks/selftest.sh

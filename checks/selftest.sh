@@ -34,6 +34,13 @@ expect_failure clock_tree '^core_skew +FAIL' \
     env CHECK_LEVEL=rob_port CHECK_NETLIST=tests/cases/clock_tree_unbalanced.v CHECK_TOP=clock_unbalanced \
     CHECK_SDC=tests/cases/clock_tree_unbalanced.sdc $CHECK_PNR checks/clock_tree.tcl
 
+# The link into u_port1 misses setup. Both instances' lane crossings would fail as well, were the
+# partition's exceptions not carried into them, so exactly one endpoint fails.
+expect_failure flat_timing '^func_slow_setup +FAIL .*, 1 failing endpoints' \
+    env CHECK_LEVEL=rob_top CHECK_NETLIST=tests/cases/flat_timing_slow_link.v CHECK_TOP=flat_top \
+    CHECK_PARTITION=flat_part CHECK_MODES=func CHECK_TOP_SDC=tests/cases/flat_timing_slow_link_top.sdc \
+    CHECK_PORT_SDC=tests/cases/flat_timing_slow_link_port.sdc $CHECK_PNR checks/flat_timing.tcl
+
 # FLOW STAGES
 expect_failure stage_slack '^FAIL +rob_port final fast hold' \
     $CHECK_PYTHON checks/stage_slack.py rob_port tests/cases/stage_slack
@@ -49,6 +56,14 @@ expect_failure four_state '^ahb_irq +FAIL' \
 expect_failure scan_shift '^chain1 +FAIL' \
     env CHECK_SIMULATE="$SCAN_SHIFT_SIMULATE" bash checks/scan_shift.sh tests/cases/scan_shift_broken.v \
     "$SELFTEST_DIR/scan_shift"
+
+# The lockup latch that ends top chain 20 loses its input, so the chain delivers unknown bits.
+mkdir -p "$SELFTEST_DIR/scan_shift_top"
+sed -E '/ scan_lockup20 \(/,/;/ s/\.D\([^)]*\)/.D()/' "$SCAN_SHIFT_TOP_NETLIST" \
+    > "$SELFTEST_DIR/scan_shift_top/rob_top_cut.v"
+expect_failure scan_shift_top '^chain20 +FAIL .*unknown' \
+    env CHECK_SIMULATE="$SCAN_SHIFT_TOP_SIMULATE" bash checks/scan_shift.sh \
+    "$SELFTEST_DIR/scan_shift_top/rob_top_cut.v" "$SELFTEST_DIR/scan_shift_top" "$SCAN_SHIFT_PORT_NETLIST"
 
 if [ ${#failed[@]} -ne 0 ]; then
     echo "CHECK selftest FAIL ${failed[*]}"

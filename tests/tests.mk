@@ -8,7 +8,7 @@ TEST_STEPS := test-function-rob_port test-function-rob_top test-mutants-rob_port
     test-elastic-buffer \
     test-flow check-selftest test-early-rob_port test-early-rob_top check-stage_slack-rob_port check-stage_slack-rob_top \
     check-floorplan-rob_port check-floorplan-rob_top check-vt_share check-latency check-gray_bus \
-    check-clock_tree-rob_port check-four_state check-scan_shift equiv-rob_port equiv-rob_top
+    check-clock_tree-rob_port check-four_state check-scan_shift check-scan_shift-rob_top equiv-rob_port equiv-rob_top
 
 .PHONY: test $(TEST_STEPS)
 test:
@@ -53,5 +53,5 @@ signoff-rob_top: signoff-rob_port rob_top-finish
 	$(SIGNOFF) run signoff/rob_top.toml -j $(SIGNOFF_JOBS)
 signoff-checks: signoff-rob_top
 	tests/run_steps.sh check-floorplan-rob_port check-floorplan-rob_top check-gray_bus check-gray_bus-flat \
-	    check-clock_tree-rob_port check-clock_tree-rob_top check-clock_tree-flat check-latency check-vt_share \
-	    check-four_state check-scan_shift equiv-rob_port equiv-rob_top
+	    check-clock_tree-rob_port check-clock_tree-rob_top check-clock_tree-flat check-flat_timing check-latency \
+	    check-vt_share check-four_state check-scan_shift check-scan_shift-rob_top equiv-rob_port equiv-rob_top

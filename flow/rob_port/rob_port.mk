@@ -73,7 +73,9 @@ $(PORT_BUILD)/final.gds: $(PORT_BUILD)/final.def flow/rob_port/gds.py
 	    || { tail -20 $(PORT_BUILD)/gds.log; exit 1; }
 $(PORT_BUILD)/reports/final.png: $(PORT_BUILD)/final.def flow/image.tcl
 	IMAGE_LEFS='$(PORT_LEFS)' IMAGE_DEF=$< IMAGE_PNG=$@ $(IMAGE) flow/image.tcl
-rob_port-finish: $(PORT_BUILD)/final.odb $(PORT_BUILD)/final.gds $(PORT_BUILD)/reports/final.png
+$(PORT_BUILD)/final.spef: $(PORT_BUILD)/final.odb flow/common/spef.tcl
+	$(PORT_ENV) SPEF_LEVEL=rob_port $(call layout,flow/common/spef.tcl,$(PORT_BUILD)/spef.log)
+rob_port-finish: $(PORT_BUILD)/final.odb $(PORT_BUILD)/final.gds $(PORT_BUILD)/final.spef $(PORT_BUILD)/reports/final.png
 
 # VIEWS FOR THE TOP
 # One session a corner, since a session with both corners loaded writes the slow clock-to-output into

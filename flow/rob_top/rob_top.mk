@@ -69,4 +69,6 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(PORT_BUILD)/final.gds flow/rob_
 	    --abstract fakeram7_256x256 --out $@ > $(TOP_BUILD)/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/gds.log; exit 1; }
 $(TOP_BUILD)/reports/final.png: $(TOP_BUILD)/final.def flow/image.tcl
 	IMAGE_LEFS='$(TOP_LEFS)' IMAGE_DEF=$< IMAGE_PNG=$@ $(IMAGE) flow/image.tcl
-rob_top-finish: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds $(TOP_BUILD)/reports/final.png
+$(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb flow/common/spef.tcl
+	$(TOP_ENV) SPEF_LEVEL=rob_top $(call layout,flow/common/spef.tcl,$(TOP_BUILD)/spef.log)
+rob_top-finish: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.spef $(TOP_BUILD)/reports/final.png

@@ -1,0 +1,7 @@
+source [file join [file dirname [info script]] .. $::env(SPEF_LEVEL) settings.tcl]
+
+# EXTRACTION
+# The same rules as the finish stage's own timing, written for flat timing across the hierarchy.
+read_db $build_dir/final.odb
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/final.spef
