@@ -10,6 +10,9 @@ from collections import defaultdict
 EGRESSES = 2
 
 
+SCAN_PINS = {"SI", "SE"}
+
+
 def fail(message, code=1):
     print(f"CHECK latency FAIL {message}")
     sys.exit(code)
@@ -138,7 +141,8 @@ def main():
         return master != "assign" and (cells[master]["storage"] or bool(cells[master]["clocks"]))
 
     # Registers reached from a register's outputs through logic, entering at a data pin. Clock gates and
-    # unknown blocks (the partitions) end a path.
+    # unknown blocks (the partitions) end a path. A scan flop's scan input and enable are not data pins:
+    # through the stitched chains a read word would otherwise reach the egress a stage early.
     def next_registers(register):
         found = set()
         seen = set()
@@ -153,7 +157,7 @@ def main():
                 if master != "assign" and master.startswith("ICG"):
                     continue
                 if stores(name):
-                    if pin not in cells[master]["clocks"]:
+                    if pin not in cells[master]["clocks"] and pin not in SCAN_PINS:
                         found.add(name)
                 else:
                     queue.extend(outputs(name))

@@ -305,6 +305,29 @@ dict for {inst ends} $links {
 puts "[dict size $links] pipeline registers spread over their links"
 detailed_placement
 
+# SYNCHRONIZERS
+# The wires between a synchronizer's stages are kept from repair. Setup repair once put buffers between
+# the stages of the register block's request synchronizer, which the scan stage then no longer read as
+# one (run 009). They are released after repair, since the scan swap reconnects the flops.
+set sync_nets {}
+foreach inst [$block getInsts] {
+    if {![regexp {_sync\\?/stage1} [$inst getName]]} {
+        continue
+    }
+    set net [[$inst findITerm QN] getNet]
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match INV* [[[$iterm getInst] getMaster] getName]]} {
+            lappend nets [[[$iterm getInst] findITerm Y] getNet]
+        }
+    }
+    foreach net $nets {
+        $net setDoNotTouch 1
+        lappend sync_nets $net
+    }
+}
+puts "synchronizer nets kept from repair: [llength $sync_nets]"
+
 # DESIGN REPAIR
 estimate_parasitics -placement
 repair_design
@@ -317,6 +340,9 @@ repair_timing -setup
 repair_design
 detailed_placement
 check_placement
+foreach net $sync_nets {
+    $net setDoNotTouch 0
+}
 
 # REPORTS
 estimate_parasitics -placement
