@@ -49,3 +49,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own chains are stitched after placement; the RTL ties scan_out[23:16] low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "lockup latches at the ends of the top's own chains, where each chain leaves its clock domain"
+
+[[allow]]
+what = "unread_input"
+names = ["ing_tlast", "ahb_htrans[0]"]
+reason = "ing_tlast is accepted and not used, since flit bit 28 marks a chunk's last flit; htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY"

@@ -31,14 +31,16 @@ test-elastic-buffer:
 	EB_BUILD=$(abspath build/test/eb) sh tests/eb/run.sh
 
 # FLOW AT FULL SIZE
-# The partition through detailed routing and its views; the top as far as it has been taken.
-test-flow: rob_port-finish rob_port-views rob_top-cts
+# Both levels through detailed routing, and the partition's views. The top is routed past its setup gate
+# so that router violations are seen while its setup is still open; check-stage_slack judges the slack.
+test-flow: rob_port-finish rob_port-views
+	$(MAKE) rob_top-route ROUTE_SETUP_GATE=1000
 
 # CONSTRAINTS ON THE LAYOUT
 test-early-rob_port: rob_port-finish
 	$(SIGNOFF) run signoff/rob_port.toml --early $(call latest_def,rob_port) -j $(SIGNOFF_JOBS) \
 	    --out build/signoff/ci.rob_port.early
-test-early-rob_top: rob_top-cts
+test-early-rob_top: rob_top-route
 	$(SIGNOFF) run signoff/rob_top.toml --early $(call latest_def,rob_top) -j $(SIGNOFF_JOBS) \
 	    --out build/signoff/ci.rob_top.early
 
