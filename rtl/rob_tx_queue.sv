@@ -118,11 +118,28 @@ module rob_tx_queue (
   end
 
   // ASSERTIONS
-  // Checks start once the reset has been seen, since flops hold no defined value before it.
-  logic checks_armed;
+  // Checks start once the reset has been held for eight cycles, since flops hold no defined value
+  // before it. In a gate-level top the reset pin can pulse for a few cycles from a random start while
+  // the reset tree fills, so a single cycle of reset is not enough. Both flags start cleared in
+  // simulation.
+  logic [3:0] reset_cycles;
+  logic       checks_armed;
+
+  initial begin
+    reset_cycles = '0;
+    checks_armed = 1'b0;
+  end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (!rst) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles == 4'd8) begin
       checks_armed <= 1'b1;
     end
   end
