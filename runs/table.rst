@@ -24,4 +24,9 @@ Run    Level     Stage reached   WNS      TNS        Hold     Overflow  DRC     
                                                                                         structure, crossings, rtl, gatesim now pass
 008    rob_top   placement       -174.0   -45,149    n/a      17,999    n/a      10.9%  die 250 um, strip 27.0 um, band 68.5 um:
                                                                                         overflow 183,228 to 17,999, trial only
+009    rob_top   detailed route  -238.5   -3,803     -8.4     120       0        11.2%  die 250 um; V6 vias and PHY pin shapes
+                                                                                        fixed (13,978 markers to 0); partition
+                                                                                        view's output copies fixed
+010    rob_port  full sign-off   +29.9    0          +10.5    0         0        66.0%  layout rebuilt with the output copies on
+                                                                                        the port buffers' inputs: SIGNOFF PASS
 =====  ========  ==============  =======  =========  =======  ========  =======  =====  ==========================================
