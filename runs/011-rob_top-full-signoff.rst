@@ -66,3 +66,8 @@ misses hold by up to 1.5 ns inside the partitions, on lane-to-core data pins tha
 deselects, because the lane side gets the test clock through each partition's test clock pin at about
 170 ps and the core side through the top's core tree at about 1 ns; the top has no test clock
 distribution of its own yet.
+
+A run of the timing checks alone (slack, clocks, electrical, ``-j 2``) was started on the same layout
+afterwards, to judge the shift mode too. It had not ended when this record was written, so no figure of
+it is used here. An early reading of the routed layout (``signoff run --early``) on a clean checkout was
+still in its timing audit after 42 minutes; it was not seen to end.

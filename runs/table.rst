@@ -29,4 +29,7 @@ Run    Level     Stage reached   WNS      TNS        Hold     Overflow  DRC     
                                                                                         view's output copies fixed
 010    rob_port  full sign-off   +29.9    0          +10.5    0         0        66.0%  layout rebuilt with the output copies on
                                                                                         the port buffers' inputs: SIGNOFF PASS
+011    rob_top   full sign-off   -222.0   n/a        -13.2    n/a       n/a      11.2%  stopped by the out-of-memory killer before
+                 (stopped)                                                              the layout checks; RTL, bench, gate-level
+                                                                                        runs, equivalence, grid and power pass
 =====  ========  ==============  =======  =========  =======  ========  =======  =====  ==========================================
