@@ -69,5 +69,5 @@ distribution of its own yet.
 
 A run of the timing checks alone (slack, clocks, electrical, ``-j 2``) was started on the same layout
 afterwards, to judge the shift mode too. It had not ended when this record was written, so no figure of
-it is used here. An early reading of the routed layout (``signoff run --early``) on a clean checkout was
-still in its timing audit after 42 minutes; it was not seen to end.
+it is used here. An early reading of the routed layout (``signoff run --early``) on a clean checkout passed
+(placement, exceptions, sdc and constrained) in 58 minutes, most of it in the timing audit.

@@ -130,8 +130,9 @@ make signoff         # every level from a clean checkout to GDS, then the sign-o
 
 `make test` runs the steps in `tests/tests.mk` and ends with a line of passed and failed steps. A step that fails
 and is listed in `signoff/pending` counts as open. `.ci/run` runs it on a clean checkout. CI now takes both levels
-through detailed routing; on this machine the flow step took about 25 minutes of its run, and the whole CI run
-was not timed in one piece in this round (an earlier run, without the top's routing, took about 90 minutes).
+through detailed routing. On this machine, in a clean checkout run in pieces, the flow step took about 25
+minutes and the top's early sign-off reading of its routed layout 58 minutes; the steps add up to about two
+hours.
 A whole `make signoff` of the top needs more memory than this machine's 47 GB (run 011).
 
 ## Where things are
