@@ -134,9 +134,9 @@ The write queue is a shift register of four entries of 512 bits plus the sequenc
 announced once, in order, on ``wr_valid`` and ``wr_seq``. The head drives ``wr_data`` straight to the port's SRAM
 pair, and the top pops the head when it has written or dropped it.
 
-An entry stays in the queue from its announcement until the pop. With a boundary flop at each side and two
-register stages each way between the port and the scheduler, that is about eight cycles, including one cycle of
-write deferral (section Scheduler). This figure is an estimate until the top's stage count is fixed. At one flit
+An entry stays in the queue from its announcement until the pop. With a boundary flop at each side, three
+register stages from the port to the scheduler and two back, that is about nine cycles, including one cycle of
+write deferral (section Scheduler). At one flit
 per 4.21 cycles no more than two entries are occupied, and the crossing's jitter can bring one flit a cycle or
 two early. Four entries cover a residence of up to 4 × 4.21 = 16.8 cycles, about twice the estimate. The queue
 cannot overflow, and an assertion checks this.
@@ -190,7 +190,8 @@ Scheduler
 The scheduler (``u_scheduler``) sits at the middle and owns every bank cycle. It keeps each port's next expected
 sequence and an 8 × 256 resident bitmap, set through eight write ports and cleared through two read ports.
 
-Announcements from all ports pass the same number of register stages to the scheduler. The write or drop command
+Announcements from all ports pass the same three register stages to the scheduler. The last stage sits at the
+scheduler, because the window check and the resident lookup behind it fill the cycle. The write or drop command
 for an announcement issues when it is at the head for its port. At issue the scheduler checks the window and the
 resident bit as they stand in that cycle, including bits set by earlier write commands and cleared by earlier
 reads. This is what catches a duplicate announced while its original is still in flight. The command writes the
@@ -234,6 +235,8 @@ from a grant or a write issue in cycle 0:
    * - 8
      - Egress register, which writes the egress buffer.
    * - 9
+     - The egress registers the pop as its credit return.
+   * - 10
      - The egress credit is usable again (for a flit that leaves at once).
 
 From the bank request register to the egress register is five cycles, which meets the latency target. A
@@ -256,9 +259,10 @@ Egress buffers
 
 Each egress (``u_egress0``, ``u_egress1``) has a buffer of ten entries of 512 bits plus ``tid`` and ``tlast``,
 written from the egress register. The scheduler grants only against a credit of the egress. From the table above
-a credit spent in cycle 0 is usable again in cycle 9, so nine credits are in flight when the egress grants every
-cycle. Ten entries give those nine and one spare. With eight, an egress would grant only 8 times in 9 cycles, 1.78
-flits per cycle for the two.
+a credit spent in cycle 0 is usable again in cycle 10, so ten credits are in flight when the egress grants every
+cycle, and ten entries hold them all. The credit return leaves a register at the egress rather than the handshake,
+because ``egrN_tready`` arrives late in the cycle from the north edge and the scheduler is 300 um away. With eight
+entries, an egress would grant only 8 times in 10 cycles, 1.6 flits per cycle for the two.
 
 Completion counters
 ~~~~~~~~~~~~~~~~~~~
@@ -603,7 +607,8 @@ Protocol model
 
 The link protocol and the scheduler pipeline were model-checked before the scheduler RTL was written, at a
 window of 4 with sequences modulo 16, as the protocol model document describes. The link model reached
-1,960,714 states and the pipeline model 390,637, with no error and liveness proved in both. The rules the models
+1,960,714 states and the pipeline model 847,288 (with three announcement stages and the registered egress
+credit return), with no error and liveness proved in both. The rules the models
 settled are part of the interface document.
 
 Assertions

@@ -4,7 +4,7 @@ const
   SEQ_COUNT: 16;
   WINDOW: 4;
   QUEUE_DEPTH: 4;
-  ANNOUNCE_STAGES: 2;
+  ANNOUNCE_STAGES: 3;
   ARRIVAL_GAP: 4;                               -- cycles between flits of one port, at least
   EGRESS_CREDITS: 2;
 
@@ -59,6 +59,7 @@ var
   read_data: array [4..7] of boolean;           -- SRAM out, two gather stages, merge
   egress_count: 0..EGRESS_CREDITS;
   egress_credits: 0..EGRESS_CREDITS;
+  credit_return: boolean;                       -- registered at the egress
   last_grant: port_t;
 
 -- ARITHMETIC
@@ -355,9 +356,12 @@ begin
     read_stage[1].port := grant;
     read_stage[1].seq := granted_seq;
   end;
+  if credit_return then
+    egress_credits := egress_credits + 1;
+  end;
+  credit_return := take;
   if take then
     egress_count := egress_count - 1;
-    egress_credits := egress_credits + 1;
   end;
 
   -- WRITE PATH AND QUEUE EDGE
@@ -444,6 +448,7 @@ begin
   end;
   egress_count := 0;
   egress_credits := EGRESS_CREDITS;
+  credit_return := false;
   last_grant := 1;
 end;
 
@@ -467,7 +472,7 @@ begin
 end;
 
 invariant "egress credits conserved"
-  egress_credits + egress_count + reads_in_flight() = EGRESS_CREDITS;
+  egress_credits + egress_count + reads_in_flight() + (credit_return ? 1 : 0) = EGRESS_CREDITS;
 
 invariant "deferred only with a waiting announcement"
   forall p: port_t do

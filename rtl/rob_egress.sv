@@ -45,7 +45,6 @@ module rob_egress (
 
   // CONTROL
   assign pop = head_valid & tready;
-  assign credit_return = pop;
   assign head_open = pop | !head_valid;
   assign place_now = taken ? {read_place[STORE-2:0], read_place[STORE-1]} : read_place;
   assign count_now = store_count - {3'd0, taken};
@@ -178,7 +177,9 @@ module rob_egress (
   assign tid = {head_stream, head_port};
   assign tlast = head_last;
 
-  // COMPLETION REPORT
+  // COMPLETION REPORT AND CREDIT RETURN
+  // The credit goes back from this register and not from the handshake,
+  // because tready arrives late from the pins on the north edge (run 009).
   always_ff @(posedge clk) begin
     if (rst) begin
       done <= 1'b0;
@@ -186,6 +187,8 @@ module rob_egress (
       done <= pop;
     end
   end
+
+  assign credit_return = done;
 
   always_ff @(posedge clk) begin
     done_replica <= head_data[rob_pkg::REPLICA_LSB +: 4];

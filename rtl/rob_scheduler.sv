@@ -256,8 +256,8 @@ module rob_scheduler (
   assign write_ready = head_valid & write_allowed;
 
   // EGRESS CREDITS
-  // The credit return arrives late from the egress handshake, so the count
-  // takes it one cycle later and only the ready flag sees it at once.
+  // The ready flag sees a returned credit at once, and the count takes it
+  // one cycle later.
   logic [1:0][3:0] credit_count;
   logic [1:0]      credit_returned;  // return of the last cycle, not yet counted
   logic [1:0]      credit_ready;

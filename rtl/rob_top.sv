@@ -717,8 +717,9 @@ module rob_top (
   );
 
   // SETTINGS FROM THE EAST END
-  // Two stages carry the register block outputs to the middle, and a third
-  // stage per column takes the partition settings the rest of the way. The
+  // Two stages carry the register block outputs to the middle, and two
+  // stages per column take the partition settings the rest of the way, since
+  // a partition input has less of the cycle than a register (run 009). The
   // align interval has one stage more, because its register sits deep in the
   // east end and no command depends on its timing.
   logic [1:0][7:0]  link_port_enable;
@@ -786,37 +787,49 @@ module rob_top (
     link_rsd_data[1] <= link_rsd_data[0];
   end
 
+  logic [7:0]       column_enable;
+  logic [7:0]       column_tx_seq_load;
+  logic [7:0][7:0]  column_align_interval;
+  logic [7:0][15:0] column_tx_seq;
+
   always_ff @(posedge core_root_clk) begin
     for (int port = 0; port < 8; port++) begin
       if (column_rst[port]) begin
+        column_enable[port] <= 1'b0;
+        column_tx_seq_load[port] <= 1'b0;
         port_enable[port] <= 1'b0;
         port_tx_seq_load[port] <= 1'b0;
       end else begin
-        port_enable[port] <= link_port_enable[1][port];
-        port_tx_seq_load[port] <= link_tx_seq_load[1][port];
+        column_enable[port] <= link_port_enable[1][port];
+        column_tx_seq_load[port] <= link_tx_seq_load[1][port];
+        port_enable[port] <= column_enable[port];
+        port_tx_seq_load[port] <= column_tx_seq_load[port];
       end
     end
   end
 
   always_ff @(posedge core_root_clk) begin
     for (int port = 0; port < 8; port++) begin
-      port_align_interval[port] <= link_align_interval[2];
-      port_tx_seq[port] <= link_tx_seq[1];
+      column_align_interval[port] <= link_align_interval[2];
+      column_tx_seq[port] <= link_tx_seq[1];
+      port_align_interval[port] <= column_align_interval[port];
+      port_tx_seq[port] <= column_tx_seq[port];
     end
   end
 
   // PARTITION STATUS TO THE EAST END
-  // Three stages, the first at the partition boundary, so that every port
-  // reaches the register block in the same number of cycles.
-  logic [1:0][7:0]        status_aligned;
-  logic [1:0][7:0][7:0]   status_lane_up;
-  logic [1:0][7:0]        status_crc_err;
-  logic [1:0][7:0]        status_frame_err;
-  logic [1:0][7:0]        status_overflow;
-  logic [1:0][7:0]        status_resend_stale;
-  logic [1:0][7:0][15:0]  status_peer_window;
-  logic [1:0][7:0]        status_peer_window_valid;
-  logic [1:0][7:0][15:0]  status_tx_seq;
+  // Four stages, the first at the partition boundary, so that every port
+  // reaches the register block in the same number of cycles. A partition
+  // output leaves late in the cycle, so the far ports need the fourth (run 009).
+  logic [2:0][7:0]        status_aligned;
+  logic [2:0][7:0][7:0]   status_lane_up;
+  logic [2:0][7:0]        status_crc_err;
+  logic [2:0][7:0]        status_frame_err;
+  logic [2:0][7:0]        status_overflow;
+  logic [2:0][7:0]        status_resend_stale;
+  logic [2:0][7:0][15:0]  status_peer_window;
+  logic [2:0][7:0]        status_peer_window_valid;
+  logic [2:0][7:0][15:0]  status_tx_seq;
 
   always_ff @(posedge core_root_clk) begin
     for (int port = 0; port < 8; port++) begin
@@ -848,11 +861,19 @@ module rob_top (
       status_frame_err[1] <= 8'd0;
       status_overflow[1] <= 8'd0;
       status_resend_stale[1] <= 8'd0;
+      status_crc_err[2] <= 8'd0;
+      status_frame_err[2] <= 8'd0;
+      status_overflow[2] <= 8'd0;
+      status_resend_stale[2] <= 8'd0;
     end else begin
       status_crc_err[1] <= status_crc_err[0];
       status_frame_err[1] <= status_frame_err[0];
       status_overflow[1] <= status_overflow[0];
       status_resend_stale[1] <= status_resend_stale[0];
+      status_crc_err[2] <= status_crc_err[1];
+      status_frame_err[2] <= status_frame_err[1];
+      status_overflow[2] <= status_overflow[1];
+      status_resend_stale[2] <= status_resend_stale[1];
     end
   end
 
@@ -862,6 +883,11 @@ module rob_top (
     status_peer_window[1] <= status_peer_window[0];
     status_peer_window_valid[1] <= status_peer_window_valid[0];
     status_tx_seq[1] <= status_tx_seq[0];
+    status_aligned[2] <= status_aligned[1];
+    status_lane_up[2] <= status_lane_up[1];
+    status_peer_window[2] <= status_peer_window[1];
+    status_peer_window_valid[2] <= status_peer_window_valid[1];
+    status_tx_seq[2] <= status_tx_seq[1];
   end
 
   always_ff @(posedge core_root_clk) begin
@@ -871,19 +897,19 @@ module rob_top (
       east_sts_overflow <= 8'd0;
       east_sts_resend_stale <= 8'd0;
     end else begin
-      east_sts_crc_err <= status_crc_err[1];
-      east_sts_frame_err <= status_frame_err[1];
-      east_sts_overflow <= status_overflow[1];
-      east_sts_resend_stale <= status_resend_stale[1];
+      east_sts_crc_err <= status_crc_err[2];
+      east_sts_frame_err <= status_frame_err[2];
+      east_sts_overflow <= status_overflow[2];
+      east_sts_resend_stale <= status_resend_stale[2];
     end
   end
 
   always_ff @(posedge core_root_clk) begin
-    east_sts_aligned <= status_aligned[1];
-    east_sts_lane_up <= status_lane_up[1];
-    east_sts_peer_window <= status_peer_window[1];
-    east_sts_peer_window_valid <= status_peer_window_valid[1];
-    east_sts_tx_seq <= status_tx_seq[1];
+    east_sts_aligned <= status_aligned[2];
+    east_sts_lane_up <= status_lane_up[2];
+    east_sts_peer_window <= status_peer_window[2];
+    east_sts_peer_window_valid <= status_peer_window_valid[2];
+    east_sts_tx_seq <= status_tx_seq[2];
     east_next_expected <= next_expected_link;
   end
 
@@ -1009,8 +1035,10 @@ module rob_top (
   );
 
   // ANNOUNCEMENTS
-  logic [1:0][7:0]       announce_valid;
-  logic [1:0][7:0][15:0] announce_seq;
+  // Three stages, because the last one must sit at the scheduler, whose
+  // window and resident lookups leave no time for wire behind it (run 009).
+  logic [2:0][7:0]       announce_valid;
+  logic [2:0][7:0][15:0] announce_seq;
 
   always_ff @(posedge core_root_clk) begin
     for (int port = 0; port < 8; port++) begin
@@ -1025,8 +1053,17 @@ module rob_top (
   end
 
   always_ff @(posedge core_root_clk) begin
+    if (middle_rst[3]) begin
+      announce_valid[2] <= 8'd0;
+    end else begin
+      announce_valid[2] <= announce_valid[1];
+    end
+  end
+
+  always_ff @(posedge core_root_clk) begin
     announce_seq[0] <= wr_seq;
     announce_seq[1] <= announce_seq[0];
+    announce_seq[2] <= announce_seq[1];
   end
 
   // SCHEDULER
@@ -1056,8 +1093,8 @@ module rob_top (
     .rst(middle_rst[0]),
     .port_enable(link_port_enable[1]),
     .egress_map(link_egress_map[1]),
-    .ann_valid(announce_valid[1]),
-    .ann_seq(announce_seq[1]),
+    .ann_valid(announce_valid[2]),
+    .ann_seq(announce_seq[2]),
     .nexp_wr_valid(link_nexp_wr_valid[1]),
     .row_clear(bitmap_clear),
     .row_rst(middle_rst[11:4]),
