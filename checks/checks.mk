@@ -66,6 +66,13 @@ check-flat_timing:
 check-latency:
 	$(CHECK_PYTHON) checks/latency.py $(TOP_CHECK_NETLIST)
 
+# PARTITION SCAN INPUTS
+# Each partition scan_in reaches only scan inputs of flops enabled by scan_en, which is the proof behind
+# the functional mode's exception on the partition chain links.
+.PHONY: check-scan_links
+check-scan_links:
+	$(CHECK_PYTHON) checks/scan_links.py $(PORT_SCAN_NETLIST)
+
 # FLOW STAGES
 # Negative slack and router markers of each level's latest stage, as its summary reports them.
 .PHONY: check-stage_slack-rob_port check-stage_slack-rob_top

@@ -48,6 +48,10 @@ expect_failure stage_slack '^FAIL +rob_port final fast hold' \
 # NETLIST
 expect_failure latency '^u_bank0 +FAIL .*egress0 6' \
     $CHECK_PYTHON checks/latency.py --banks 1 tests/cases/latency_extra_stage.v
+expect_failure scan_links '^scan_in\[1\] +FAIL .*second/D' \
+    $CHECK_PYTHON checks/scan_links.py --chains 2 tests/cases/scan_links_data_pin.v
+expect_failure scan_links_missing '^CHECK scan_links FAIL cannot run' \
+    $CHECK_PYTHON checks/scan_links.py $SELFTEST_DIR/missing.v
 
 # SIMULATION
 expect_failure four_state '^ahb_irq +FAIL' \

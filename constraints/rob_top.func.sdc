@@ -132,11 +132,15 @@ set_false_path -hold -to [get_ports scan_out[*]]
 # The links out of lanes 0 to 4 and 6 leave a lane's lockup latch and enter the next lane's chain, and
 # the link out of lane 7 enters the first core chain, so in functional mode they cross between unrelated
 # clocks (lane 7 to core was timed against a 6 ps gap between the 1428 and 678 ps edges). The links
-# between the core chains stay on core_clk and are timed as they are. The crossing links carry nothing
-# in this mode, and each is bounded to one core period from the launching clock pin with no hold check
-# (path exceptions as in "Evaluation of domestic FPGA Gaoyun GW1N-4 series development board, Software
-# Part 3", Timing Path Constraints).
+# between the core chains (into scan_in[9] to [11]) stay on core_clk, but leave a lockup latch that opens
+# on the falling edge, so they were timed as half-cycle paths and missed by 150 ps at placement. None of
+# the links carries anything in this mode: each scan_in of the partition reaches only scan inputs of its
+# scan flops, whose scan enable is scan_en, held low here (checks/scan_links.py proves this on the
+# partition netlist). Each link is bounded to one core period from the launching clock pin with no hold
+# check (path exceptions as in "Evaluation of domestic FPGA Gaoyun GW1N-4 series development board,
+# Software Part 3", Timing Path Constraints). The shift mode times every link on test_clk.
 set chain_links [get_pins {u_port*/scan_in[1] u_port*/scan_in[2] u_port*/scan_in[3] u_port*/scan_in[4]
-    u_port*/scan_in[5] u_port*/scan_in[7] u_port*/scan_in[8]}]
+    u_port*/scan_in[5] u_port*/scan_in[7] u_port*/scan_in[8] u_port*/scan_in[9] u_port*/scan_in[10]
+    u_port*/scan_in[11]}]
 set_max_delay 678 -ignore_clock_latency -through [get_pins u_port*/scan_out[*]] -to $chain_links
 set_false_path -hold -through [get_pins u_port*/scan_out[*]] -to $chain_links

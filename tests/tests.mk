@@ -7,7 +7,7 @@ SIGNOFF_JOBS ?= 8
 TEST_STEPS := test-function-rob_port test-function-rob_top test-mutants-rob_port test-mutants-rob_top \
     test-elastic-buffer \
     test-flow check-selftest test-early-rob_port test-early-rob_top check-stage_slack-rob_port check-stage_slack-rob_top \
-    check-floorplan-rob_port check-floorplan-rob_top check-vt_share check-latency check-gray_bus \
+    check-floorplan-rob_port check-floorplan-rob_top check-vt_share check-latency check-scan_links check-gray_bus \
     check-clock_tree-rob_port check-four_state check-scan_shift check-scan_shift-rob_top equiv-rob_port equiv-rob_top
 
 .PHONY: test $(TEST_STEPS)
