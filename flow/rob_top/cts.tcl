@@ -49,7 +49,9 @@ close_reachable_ends
 # The PHY pins lie on the partition pins at the die edge, and the top has no rows within 70 um of them.
 # Hold repair put buffers on 958 transmit outputs, in the rows north of the partitions, with wires up
 # over partitions 0 to 3 on M7 and back, which crowded the die edge. Those nets are kept as they are.
-set_dont_touch [get_nets {p*_tx_data[*] p*_tx_marker[*] p*_tx_valid p*_tx_ready p*_rx_data[*] p*_rx_marker[*]}]
+# The eight tx_ready inputs are left to repair, since the partition asks 167 ps of hold at that pin, and
+# they missed it by 18 ps with nothing to delay them (run 009).
+set_dont_touch [get_nets {p*_tx_data[*] p*_tx_marker[*] p*_tx_valid p*_rx_data[*] p*_rx_marker[*]}]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
