@@ -142,5 +142,5 @@ set_false_path -hold -to [get_ports scan_out[*]]
 set chain_links [get_pins {u_port*/scan_in[1] u_port*/scan_in[2] u_port*/scan_in[3] u_port*/scan_in[4]
     u_port*/scan_in[5] u_port*/scan_in[7] u_port*/scan_in[8] u_port*/scan_in[9] u_port*/scan_in[10]
     u_port*/scan_in[11]}]
-set_max_delay 678 -ignore_clock_latency -through [get_pins u_port*/scan_out[*]] -to $chain_links
-set_false_path -hold -through [get_pins u_port*/scan_out[*]] -to $chain_links
+set_max_delay 678 -ignore_clock_latency -through [get_pins u_port*/scan_out[*]] -through $chain_links
+set_false_path -hold -through [get_pins u_port*/scan_out[*]] -through $chain_links
