@@ -26,3 +26,9 @@ proc repair_without_crosstalk {} {
 proc close_reachable_ends {} {
     set_opt_config -close_reachable 1
 }
+
+# Setup repair works on every failing end, and pays more area for speed than by default, where the rows
+# have room to spare.
+proc repair_every_end {area_per_period} {
+    set_opt_config -close_reachable 0 -area_per_period $area_per_period
+}
