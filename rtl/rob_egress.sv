@@ -147,7 +147,8 @@ module rob_egress (
   end
 
   // The head's id and last bits have their own reset, so that they are never unknown while tvalid is low.
-  // The gate also opens in reset for that.
+  // The gate also opens in reset for that. The data has one gate per slice, since one gate for all 512
+  // bits was clocked well ahead of them and left tready 60 ps short at its enable (run 012).
   rob_clk_gate u_head_gate (
     .clk_in(clk),
     .enable(head_load | rst),
@@ -155,8 +156,22 @@ module rob_egress (
     .clk_out(head_clk)
   );
 
-  always_ff @(posedge head_clk) begin
-    head_data <= head_next;
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_head_data
+    logic             slice_clk;
+    logic [SLICE-1:0] slice;
+
+    rob_clk_gate u_gate (
+      .clk_in(clk),
+      .enable(head_load | rst),
+      .test_enable(scan_en),
+      .clk_out(slice_clk)
+    );
+
+    always_ff @(posedge slice_clk) begin
+      slice <= head_next[copy*SLICE +: SLICE];
+    end
+
+    assign head_data[copy*SLICE +: SLICE] = slice;
   end
 
   always_ff @(posedge head_clk) begin

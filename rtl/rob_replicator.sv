@@ -68,20 +68,24 @@ module rob_replicator (
   end
 
   // The slots sit behind clock gates, so ing_tvalid reaches only the gate
-  // enables and never the 521-bit data selects.
-  logic [1:0] slot_clk;
-  logic [1:0] slot_enable;
+  // enables and never the 521-bit data selects. Each slot has one gate per
+  // data slice. A single gate drove a subtree of 521 flops, which clocked it
+  // 190 ps ahead of them and left ing_tvalid 97 ps short at its enable (run 012).
+  logic [1:0][COPIES-1:0] slot_clk;
+  logic [1:0]             slot_enable;
 
   assign slot_enable[0] = load[0] | (leave & slot_valid[1]);
   assign slot_enable[1] = load[1];
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_slot_gate
-    rob_clk_gate u_gate (
-      .clk_in(clk),
-      .enable(slot_enable[slot]),
-      .test_enable(scan_en),
-      .clk_out(slot_clk[slot])
-    );
+    for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
+      rob_clk_gate u_gate (
+        .clk_in(clk),
+        .enable(slot_enable[slot]),
+        .test_enable(scan_en),
+        .clk_out(slot_clk[slot][copy])
+      );
+    end
   end
 
   logic [511:0] shifted_data;
@@ -92,8 +96,23 @@ module rob_replicator (
     end
   end
 
-  always_ff @(posedge slot_clk[0]) begin
-    front_data <= shifted_data;
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_slot_data
+    logic [SLICE-1:0] front;
+    logic [SLICE-1:0] back;
+
+    always_ff @(posedge slot_clk[0][copy]) begin
+      front <= shifted_data[copy*SLICE +: SLICE];
+    end
+
+    always_ff @(posedge slot_clk[1][copy]) begin
+      back <= ing_tdata[copy*SLICE +: SLICE];
+    end
+
+    assign front_data[copy*SLICE +: SLICE] = front;
+    assign back_data[copy*SLICE +: SLICE] = back;
+  end
+
+  always_ff @(posedge slot_clk[0][0]) begin
     if (slot_valid[1]) begin
       slot_map[0] <= slot_map[1];
       slot_resend[0] <= slot_resend[1];
@@ -103,8 +122,7 @@ module rob_replicator (
     end
   end
 
-  always_ff @(posedge slot_clk[1]) begin
-    back_data <= ing_tdata;
+  always_ff @(posedge slot_clk[1][0]) begin
     slot_map[1] <= ing_tdest;
     slot_resend[1] <= ing_tresend;
   end
