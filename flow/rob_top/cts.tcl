@@ -42,15 +42,18 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use [lsearch -all -inline -not $dont_use_cells SDF*]
 set_routing_layers -signal $routing_layers -clock $clock_layers
 
-# The partitions' transmit outputs miss by about 250 ps inside the partition. Setup repair goes by the
-# worst end unless told to close the ends within reach, and left 4,900 of them failing behind those.
-close_reachable_ends
+# Setup repair works on every failing end. Holding the worst ends aside served while the partition's
+# view gave its transmit outputs a spurious late arc (run 009). Once the chain links were exempt, it held
+# aside the replicator and gather wires at -153 ps after routing, 451 ends in all, where the rows are
+# 88% free (run 012). Repair may pay 20% of area for 1% of period, against 1.2% by default, for that room.
+repair_every_end 20
 
 # The PHY pins lie on the partition pins at the die edge, and the top has no rows within 70 um of them.
 # Hold repair put buffers on 958 transmit outputs, in the rows north of the partitions, with wires up
 # over partitions 0 to 3 on M7 and back, which crowded the die edge. Those nets are kept as they are.
-# The eight tx_ready inputs are left to repair, since the partition asks 167 ps of hold at that pin, and
-# they missed it by 18 ps with nothing to delay them (run 009).
+# The eight tx_ready inputs are left to repair, since they missed hold by 18 ps with nothing to delay
+# them (run 009). Repair delays them only as far as setup allows, which at the slow corner is not far
+# (run 012).
 set_dont_touch [get_nets {p*_tx_data[*] p*_tx_marker[*] p*_tx_valid p*_rx_data[*] p*_rx_marker[*]}]
 
 set block [ord::get_db_block]

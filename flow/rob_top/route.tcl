@@ -45,14 +45,17 @@ set block [ord::get_db_block]
 # -457 to -1,667 ps.
 repair_without_crosstalk
 
-# The partitions' transmit outputs miss by about 250 ps inside the partition. Setup repair goes by the
-# worst end unless told to close the ends within reach, and left 4,900 of them failing behind those.
-close_reachable_ends
+# Setup repair works on every failing end. Holding the worst ends aside served while the partition's
+# view gave its transmit outputs a spurious late arc (run 009). Once the chain links were exempt, it held
+# aside the replicator and gather wires at -153 ps after routing, 451 ends in all, where the rows are
+# 88% free (run 012). Repair may pay 20% of area for 1% of period, against 1.2% by default, for that room.
+repair_every_end 20
 
 # The PHY pins lie on the partition pins at the die edge, and the top has no rows within 70 um of them.
 # Hold repair put buffers on 958 transmit outputs, in the rows north of the partitions, with wires up
-# over partitions 0 to 3 on M7 and back, which crowded the die edge. Those nets are kept as they are.
-set_dont_touch [get_nets {p*_tx_data[*] p*_tx_marker[*] p*_tx_valid p*_tx_ready p*_rx_data[*] p*_rx_marker[*]}]
+# over partitions 0 to 3 on M7 and back, which crowded the die edge. Those nets are kept as they are,
+# but for the eight tx_ready inputs, as at the clock tree stage.
+set_dont_touch [get_nets {p*_tx_data[*] p*_tx_marker[*] p*_tx_valid p*_rx_data[*] p*_rx_marker[*]}]
 
 # GLOBAL ROUTE
 # The bank 3 and bank 5 channel mouths and the middle of the north band stay over capacity by a few
