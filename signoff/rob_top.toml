@@ -59,3 +59,50 @@ reason = "lockup latches at the ends of the top's own chains, where each chain l
 what = "unread_input"
 names = ["ing_tlast", "ahb_htrans[0]"]
 reason = "ing_tlast is accepted and not used, since flit bit 28 marks a chunk's last flit; htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY"
+
+# CROSSINGS
+[[crossing]]
+scheme = "static"
+from = ["u_port*.scan_out"]
+to = ["u_port*.scan_in"]
+reason = "partition scan chain links, which carry nothing in functional mode: scan_en is low, and every partition scan_in reaches only scan inputs of flops enabled by scan_en (checks/scan_links.py)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.req", "u_regs.ack", "u_regs.irq"]
+reason = "register access handshake: the request level into core_clk, the acknowledge level and the interrupt level into fab_clk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.req_write", "u_ahb.req_wdata", "u_ahb.req_addr"]
+to = ["u_regs.access_write", "u_regs.access_wdata", "u_regs.access_addr"]
+reason = "access words held stable by the bridge from the request until the acknowledge, taken in the core domain behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ack_error", "u_regs.ack_rdata"]
+to = ["u_ahb.ahb_hreadyout", "u_ahb.ahb_hresp", "u_ahb.phase", "u_ahb.ahb_hrdata"]
+reason = "response words held stable by the register block from its acknowledge until the request falls, taken in the fabric domain behind the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_rst_sync.stage1", "u_core_rst_sync.stage2"]
+reason = "core reset input, asserted asynchronously and released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n"]
+to = ["u_fab_rst_sync.stage1", "u_fab_rst_sync.stage2"]
+reason = "fabric reset input, asserted asynchronously and released through the fabric reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_tree.east_rst"]
+reason = "core reset level seen by the bridge through a synchronizer, so that an access during a core reset gets an ERROR response"
+
+[[crossing]]
+scheme = "other"
+from = ["p*_rx_rst_n"]
+to = ["u_port*.rx_rst_n"]
+reason = "lane reset inputs, wired straight to the partition pins, where each reaches only the lane's reset synchronizers (the partition's own reset crossing, judged at its level)"
