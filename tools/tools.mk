@@ -3,7 +3,7 @@ SYNTH := gatesyn
 PNR := laypnr
 SIM := poppy
 EQUIV := eqcheck
-THREADS ?= 4
+THREADS ?= 8
 export LAYOUT_HOOKS := $(CURDIR)/tools/layout_hooks.tcl
 
 # SYNTHESIS
