@@ -32,4 +32,10 @@ Run    Level     Stage reached   WNS      TNS        Hold     Overflow  DRC     
 011    rob_top   full sign-off   -222.0   n/a        -13.2    n/a       n/a      11.2%  stopped by the out-of-memory killer before
                  (stopped)                                                              the layout checks; RTL, bench, gate-level
                                                                                         runs, equivalence, grid and power pass
+012    rob_top   detailed route  -153.4   -10,262    -11.4    271       0        11.1%  third announcement stage, second column
+                                                                                        stage, registered credit return: placement
+                                                                                        -9.3 ps; far ends and wide gates open
+013    rob_top   final           -56.4    -568.5     +10.0    74        0        11.1%  16 clock gates a slot and egress head,
+                                                                                        repair on every end: placement -2.5 ps;
+                                                                                        routed top open on tx_ready only
 =====  ========  ==============  =======  =========  =======  ========  =======  =====  ==========================================
