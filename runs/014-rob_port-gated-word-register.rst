@@ -30,10 +30,10 @@ Partition, at the slow corner for setup and the fast corner for hold unless note
   flops saw a 428 ps clock edge, and the tree delayed every other register to match (insertion 264 to
   288 ps, against 158 to 170). Sign-off's electrical check failed on 170 clock pins (394 ps of slew against
   320) and its slack check on their pulse width. Hence the leaf buffers.
-* Second layout, with the leaf buffers: tree insertion 177.6 to 192.3 ps by the tree builder; final stage
+* Second layout, with the leaf buffers: tree insertion 177.6 to 192.3 ps by the tree builder; flow final stage
   setup +25.9, hold +12.3 (SS) and +10.1 (FF). The slow view asks 51.1 ps of setup and 16.2 ps of hold at
   ``tx_ready`` (first entries), a window of 67 ps against 228 before. The whole sign-off of the partition
-  passed 25 checks; the record check failed, since its figures are no longer those of run 010, and the
+  (setup +36.8 ps, hold +9.4 ps, 65.4% utilization) passed 25 checks; the record check failed, since its figures are no longer those of run 010, and the
   lock comparison had no copy to compare with where the branch was checked out.
 
 Top on that partition, same flow as run 013:

@@ -38,4 +38,9 @@ Run    Level     Stage reached   WNS      TNS        Hold     Overflow  DRC     
 013    rob_top   final           -56.4    -568.5     +10.0    74        0        11.1%  16 clock gates a slot and egress head,
                                                                                         repair on every end: placement -2.5 ps;
                                                                                         routed top open on tx_ready only
+014    rob_port  full sign-off   +36.8    0          +9.4     0         0        65.4%  trial: clock-gated PHY word register;
+       rob_top   final           -59.2    -6,928     -19.3    n/a       0        11.2%  tx_ready window 67 ps against 228 at the
+                                                                                        pin, the top's tree moves; not merged
+015    rob_port  full sign-off   +29.9    0          +10.5    0         0        66.0%  run 010's layout rebuilt at commit
+                                                                                        12d825d: SIGNOFF PASS, 27 checks
 =====  ========  ==============  =======  =========  =======  ========  =======  =====  ==========================================
