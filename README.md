@@ -10,53 +10,58 @@ hardened as two levels: the port partition `rob_port`, placed eight times along 
 
 ![Routed rob_top](doc/images/rob_top_final.png)
 
-*The routed `rob_top` (1,500 x 250 um), from `make rob_top-finish`: the eight partitions on the south edge, the
-16 SRAMs above them in pairs around their bank channels, the logic band on top with the scheduler in the middle and
-the register block at the east end. The routed partition is in `doc/images/rob_port_final.png`, the top's
-placement in `doc/images/rob_top_place.png` and its global-route congestion in
+*The routed `rob_top` (1,500 x 250 um) of run 013, drawn by `make rob_top-finish`: the eight partitions on the
+south edge, the 16 SRAMs above them in pairs around their bank channels, the logic band on top with the scheduler
+in the middle and the register block at the east end. The routed partition is in `doc/images/rob_port_final.png`,
+the top's placement in `doc/images/rob_top_place.png` and its global-route congestion in
 `doc/images/rob_top_congestion.png`.*
 
-**Status: not signed off.** The partition passes every sign-off check at its own level (run 010). The top is
-routed with no router violations and streamed to a GDS. The whole sign-off command was run on it (run 011) and
-judged the RTL, bench, gate-level runs, equivalence, coverage, mutants, power grid and power, and wrote its timing
-reports, but the machine's out-of-memory killer stopped it twice before its layout checks (IR drop, DRC, LVS,
-routing). The top's clock tree and a few boundary paths are open. The RTL is frozen (below). The layout figures come
-from the flow at commit `63e0712` (runs 009 to 011), the bench, coverage and mutant figures from sign-off runs at
-commit `1f23022`; each row names its run.
+**Status: not signed off.** The partition passes every sign-off check at its own level (run 010, read again at
+commit `4263e1a` as run 015). The top reaches placement within the period (-2.5 ps, run 013) and is routed with no
+router violation, hold met at both corners, and setup open by 56.4 ps on the PHY's `tx_ready` inputs alone. Its clock
+tree is open against the specification's skew and insertion targets. The layout figures come from the flow at commit
+`d777482` (runs 013 and 015, which repeat it exactly at 8 threads); each row names its run.
 
 ## Targets and results
 
 | Target (the specification's) | Limit | Result | Run |
 |---|---|---|---|
-| Core clock setup and hold, partition, both modes | met at SS and FF | +29.9 ps setup, +10.5 ps hold | sign-off, run 010 |
-| Core clock setup and hold, top | met at SS and FF | -222.0 ps setup (func, SS), -24.5 ps hold (SS), -13.2 ps hold (FF) | sign-off timing reports, run 011 |
-| Setup and hold of the flat design (nine netlists, extracted) | met | func: -115.8 ps setup (SS), -9.3 ps hold (SS), -4.9 ps hold (FF); shift: see open items | `make check-flat_timing`, run 011 |
-| Ingress throughput | at least 1.0 flit per cycle | 1.000 | bench `test=workload`, run 011 |
-| Egress throughput | at least 2.0 flits per cycle | 2.000 | bench `test=workload`, run 011 |
-| Read latency, bank request register to egress register | at most 5 cycles | 5 for all 8 banks and both egresses | `make check-latency` on the routed top, run 011 |
-| Core clock skew within the partition | at most 60 ps | passes | sign-off clocks, run 010 |
-| Core clock skew within the top | at most 60 ps | 209 ps (506 to 715 ps at the registers) | clock tree stage, run 009 |
-| Core insertion from the top root | at most 646 ps | 715 ps at the top's registers, about 670 ps at the partitions' | run 009 |
-| Core skew across the hierarchy | at most 120 ps | not met (the top's own skew is 209 ps) | run 009 |
+| Placed setup of each level, slow corner, with scan, gates, 5% OCV and uncertainty | no worse than -34 ps | partition met; top -2.5 ps (TNS -2.5 ps) | flow placement stage, runs 010 and 013 |
+| Core clock setup and hold, partition, both modes | met at SS and FF | met | sign-off slack, run 015 |
+| Core clock setup and hold, top, after routing | met at SS and FF | -56.4 ps setup (SS, TNS -568.5 ps, only `tx_ready`); hold +11.7 ps (SS), +10.0 ps (FF) | flow final stage, run 013 |
+| Router violations, top | none | 0 | flow detailed routing, run 013 |
+| Ingress throughput | at least 1.0 flit per cycle | 1.000 | bench `test=workload`, sign-off bench at commit `12d825d` |
+| Egress throughput | at least 2.0 flits per cycle | 2.000 | bench `test=workload`, sign-off bench at commit `12d825d` |
+| Read latency, bank request register to egress register | at most 5 cycles | 5 for all 8 banks and both egresses | `make check-latency` on the routed top, run 013 |
+| Core clock skew within the partition | at most 60 ps | passes | sign-off clocks, run 015 |
+| Core clock skew within the top | at most 60 ps | 74.3 ps (630.4 to 704.7 ps at the registers, estimated wires, SS) | clock tree stage, run 013 |
+| Core insertion from the top root | at most 646 ps | 704.7 ps at the top's registers | clock tree stage, run 013 |
 | Lane clock skew | at most 60 ps | passes in sign-off; 61.1 to 65.0 ps by `make check-clock_tree-rob_port` | run 010, listed open |
 | Lane clock insertion from the partition pin | at most 380 ps | 146.4 to 149.7 ps | `make check-clock_tree-rob_port`, run 010 |
 | Gray pointer bits, each | at most 600 ps | 145.3 to 215.5 ps | `make check-gray_bus` on the routed partition, run 010 |
 | Gray bus arrival spread | at most 120 ps | 18.3 to 89.0 ps | `make check-gray_bus`, run 010 |
-| SLVT share | at most 32% of cells | 4.5% partition, 27.1% top | `make check-vt_share` on the routed layouts, runs 009 and 010 |
+| SLVT share | at most 32% of cells | 4.5% partition, 19.8% top | `make check-vt_share` on the routed layouts, runs 010 and 013 |
 | Partition utilization | 68% | 66.0% | sign-off placement, run 010 |
-| Top bank channels | at most 12 um | 11.88 um | `make check-floorplan-rob_top`, run 009 |
-| Static IR drop | partition 1.0%, top 2.0% | partition 0.64%; top not judged (sign-off ran out of memory) | sign-off ir, runs 010 and 011 |
-| DRC and LVS | clean | partition clean; top not judged (sign-off ran out of memory), router check 0 violations | sign-off, runs 010 and 011 |
-| Coverage | 90% of lines and branches | partition 99.4% and 99.2%; top 98.8% and 98.3% | sign-off coverage at commit `1f23022` |
-| Mutants | 85% of 30, 70% of 20 in control | partition 93.3% and 85.0%; top 93.3% and 90.0% | sign-off mutants at commit `1f23022` |
-| Scan chains shift | every chain of both levels | 24 top chains through 8 partitions, 131,239 flops | `make check-scan_shift-rob_top`, run 011 |
+| Top bank channels | at most 12 um | 11.88 um | `make check-floorplan-rob_top`, run 013 |
+| Static IR drop | partition 1.0%, top 2.0% | partition 0.64%; top: see open items | sign-off ir, run 010 |
+| DRC and LVS | clean | partition clean; top: see open items | sign-off, run 010 |
+| Coverage | 90% of lines and branches | passes at both levels | sign-off coverage at commit `12d825d` |
+| Mutants | 85% of 30, 70% of 20 in control | partition 93.3% and 85.0%; top 93.3% and 90.0% | sign-off mutants at commit `12d825d` |
+| Scan chains shift | every chain of both levels | 24 top chains through 8 partitions, 131,951 flops | `make check-scan_shift-rob_top`, run 013 |
 
 ## RTL freeze
 
-The RTL is frozen at commit `1f23022`. From here an RTL change needs a reason from a report, a review finding or a
-failing test, and the run that gives it is named in its commit. The last change before the freeze (the partition
-queues' assertions wait for eight cycles of reset, from the top's gate-level runs in run 011) touches only
-simulation: synthesis gives the same netlists, so the layouts of commit `63e0712` stand for it.
+The RTL was frozen at commit `1f23022`. Since then an RTL change needs a reason from a report, a review finding or
+a failing test, and its commit names the run that gives it. Two have landed:
+
+- Commit `8e57829`: a third announcement stage, a second column stage for the partition settings, a fourth status
+  stage and a registered egress credit return, from the top's placement report of run 009 (-126.4 ps on its own
+  logic, on wires with no stage where they end). The scheduler's pipeline model was rerun with both changes.
+- Commit `cc04fbe`: one clock gate per 32-bit slice of each ingress slot and egress head, in place of one gate for
+  the whole slot, from the routed reports of run 012 (gate enables -87 and -60 ps).
+
+A third change, a clock-gated PHY word register in the partition, closes the `tx_ready` window at the top but moves
+the top's tree against three other interfaces; it is recorded in run 014 and not merged.
 
 | Level | Outline | Derivation |
 |---|---|---|
@@ -72,47 +77,61 @@ Closed:
 - Specification, interface and integration notes in `doc/`, with the review table (R1 to R14, C1 to C6, and two
   cases found since).
 - Murphi models of the link protocol and the scheduler pipeline (`make model`): no error, liveness proved, at the
-  size `doc/protocol_model.rst` states.
+  size `doc/protocol_model.rst` states; the pipeline model at 847,288 states with three announcement stages.
 - RTL of both levels at full size. The partition synthesizes to 38,666 cells at `EB_DEPTH` 16 against the plan's
   36,000. The top synthesizes to about 83,800 cells against the plan's 38,000, mostly the register block, the
   bitmap, the gather stages and the egress buffers.
 - The testbench's twelve runs pass on the RTL and on the partition's netlists (gate-level runs, 24 of 24).
-- The partition at its own level: every sign-off check passes (run 010). Its slow timing view agrees with its
-  own timing within 1 ps on every arc (run 009).
-- Both levels through scan, clock trees, detailed routing and GDS. The top routes with no router violation on the
-  250 um die (run 009), and its routed netlist is equivalent to the RTL.
-- The project's checks on the routed design: floorplan, threshold mix, read latency, Gray buses, scan shift through
-  all chains of both levels, flat timing across the hierarchy and clock trees (figures above).
+- The partition at its own level: every sign-off check passes (runs 010 and 015).
+- Placement of both levels within the period at the slow corner (runs 010 and 013).
+- Both levels through scan, clock trees, detailed routing and GDS. The top routes with no router violation and
+  meets hold at both corners (run 013), and its routed netlist is equivalent to the RTL.
+- The project's checks on the routed top of run 013: floorplan, threshold mix, read latency, scan links, Gray
+  buses, four-state simulation, scan shift through all chains and the self-test.
 
 Open (each stands in `signoff/pending` where CI meets it):
 
-- The top's core clock tree: 209 ps of skew and 715 ps of insertion, against 60 and 646 ps. The tree is built as
-  one balanced tree from the mux at the north edge over a 1,500 um die; it needs a trunk of its own (run 009).
-- The top's setup after routing, -238.5 ps on the partitions' core chain links (`u_portP/scan_out[10]` to
-  `scan_in[11]`): a half-cycle path from the chain-end lockup latch that carries nothing in functional mode. The
-  functional SDC exempts the links out of the lanes but not those between the core chains.
-- The top's hold, -18.0 ps (SS) and -8.4 ps (FF) on the PHY's `tx_ready` inputs into the partitions, whose clock
-  pins are reached 20 ps before the top's reference register.
-- The top's own logic at placement: -126.4 ps worst against the aim of -34 ps, on the announcement link into the
-  scheduler and the egress ready inputs, both long buffered wires (run 009). A third announcement stage and a
-  registered credit return would remove them; both are RTL changes that now need this report as their reason.
-- Flat timing in shift mode fails by up to 1.5 ns of hold inside the partitions: the lane side gets `test_clk`
-  through each partition's test clock pin at about 170 ps, the core side through the top's core mux and tree at
-  about 1 ns. Most of those ends are data pins that the scan enable deselects, which the cell models do not
-  condition; the test clock distribution at the top is not built yet.
-- The flat timing check also fails on two of its own inputs: the functional SDC's chain-link exceptions end at
-  partition pins, which are not endpoints in a flat netlist, and 17,271 drivers in the top's SPEF have no
-  parasitics.
+- The top's setup after routing, -56.4 ps on the PHY's `tx_ready` inputs into the partitions (run 013). The
+  partition pin asks 166.8 ps of setup and 61.8 ps of hold at the slow corner, behind a buffer tree over the 260 load
+  mux selects of the PHY word register; with the input budget's 285 ps window and 5% derate on both clock paths it
+  does not fit. The clock-gated word register of run 014 brings the pin to 51.1 and 16.2 ps.
+- The top's core clock tree: 74.3 ps of skew and 704.7 ps of insertion at its registers, against 60 and 646 ps
+  (run 013). It is one tree from the mux at the north edge over a 1,500 um die, and moves with every change of the
+  partition's view (run 014); it needs a trunk of its own.
+- Flat timing across the hierarchy was last read on run 011's layout; the check fails on two of its own inputs (the
+  functional SDC's chain-link exceptions end at partition pins, which are not endpoints in a flat netlist, and
+  drivers in the top's SPEF without parasitics), and in shift mode the test clock distribution at the top is not
+  built.
 - The project's clock tree check at the top counts each partition's clock pins as registers of every clock, so its
-  top-level lane and partition items are not meaningful yet; the top's figures above come from the tree stage.
-- Four mutants of the top's draw still survive (a write-queue entry condition, the register read stage, the bus
-  side's link state after a fabric reset and one elastic-buffer write gate); the score passes, and they want
-  better tests.
+  top-level lane and partition items are not meaningful yet.
 - Lane clock skew by the project's own check (61.1 to 65.0 ps against 60 ps on estimated parasitics), where
   sign-off passes on extracted wires.
-- The top's layout checks in sign-off (IR drop, DRC, LVS, routing, placement, crossings, SDC audits): the sign-off
-  process needs about 31 GB on the routed top, and its IR run another 17 GB, more than the machine's 47 GB. They
-  stand in `signoff/pending` as `tool:` rows; the router's own check and the project's checks stand in.
+- Mutants that survive while the scores pass (commit `12d825d`): in the partition, an elastic buffer's read valid
+  and reset hold terms, its write gate, the deskew valid term and a framer reset value; in the top, a write-queue
+  entry condition, the register read stage, the bus side's link state after a fabric reset and an elastic buffer's
+  write gate. The write gate's mutant (`!lane_hold` stuck at 1) writes entry 0 during a lane hold; it shows only
+  where the core side reads entry 0 in the few cycles before the hold reaches it. They want better tests.
+- The top's sign-off checks that fail or were not reached, in the readings below.
+
+## Sign-off readings of the top
+
+The whole sign-off of the top needs more memory than this machine's 47 GB (run 011), so it was read on the run 013
+layout in groups of checks, one process at a time (`signoff run signoff/rob_top.toml --only ...`), at commit
+`12d825d`. The function checks come from CI's steps on a clean checkout of the same commit.
+
+| Check | Verdict | Reading |
+|---|---|---|
+| lock, design, bench, coverage, mutants | pass | CI steps `test-function-rob_top` and `test-mutants-rob_top` |
+| corners | pass | slow corner at maximum RC and fast at minimum, as claimed |
+| slack | open | func SS setup -55.5 ps on `tx_ready` (48 ends); functional hold met at every corner; shift mode fails (the test clock reaches the core tree over a repaired signal net of about 1.1 ns) |
+| parasitics | open (`tool:`) | the 4,752 PHY nets, whose top pins lie on the partition pins with no wire, get no parasitics from extraction; every other net is annotated |
+| electrical | fail | slew, capacitance and fanout pass; 5,017 ports have no buffer at the pin, 4,752 of them PHY ports on the partition pins (the partition's own port buffers are behind them) |
+| clocks | not yet read | |
+| routing, antenna | not yet read | |
+| ir | not yet read | |
+| drc, lvs | not yet read | |
+| crossings, placement, macros, grid, power, levels | not yet read | |
+| sdc, constrained, exceptions | pass (early) | on the routed DEF in CI's early reading (`test-early-rob_top`); the final layout not yet read |
 
 ## Building and testing
 
@@ -129,10 +148,10 @@ make signoff         # every level from a clean checkout to GDS, then the sign-o
 ```
 
 `make test` runs the steps in `tests/tests.mk` and ends with a line of passed and failed steps. A step that fails
-and is listed in `signoff/pending` counts as open. `.ci/run` runs it on a clean checkout. CI now takes both levels
-through detailed routing. On this machine, in a clean checkout run in pieces, the flow step took about 25
-minutes and the top's early sign-off reading of its routed layout 58 minutes; the steps add up to about two
-hours.
+and is listed in `signoff/pending` counts as open. `.ci/run` runs it on a clean checkout, at 8 threads, the count of
+the recorded runs, so that CI repeats their layouts exactly. On this machine a clean checkout of commit `12d825d`
+passed `.ci/run` with an empty HOME in 94 minutes: 21 steps passed and the two pending steps stayed open. The flow
+step (both levels through detailed routing) took 17 minutes and the top's early sign-off reading 56 minutes.
 A whole `make signoff` of the top needs more memory than this machine's 47 GB (run 011).
 
 ## Where things are
