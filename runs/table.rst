@@ -43,4 +43,7 @@ Run    Level     Stage reached   WNS      TNS        Hold     Overflow  DRC     
                                                                                         pin, the top's tree moves; not merged
 015    rob_port  full sign-off   +29.9    0          +10.5    0         0        66.0%  run 010's layout rebuilt at commit
                                                                                         12d825d: SIGNOFF PASS, 27 checks
+016    rob_top   final           -80.8    -5,245     -18.0    114       0        n/a    trial: core trunk to eight column taps,
+                                                                                        skew 44.8 ps at the tree stage; routed
+                                                                                        east half 55 ps late; not merged
 =====  ========  ==============  =======  =========  =======  ========  =======  =====  ==========================================
