@@ -61,7 +61,8 @@ a failing test, and its commit names the run that gives it. Two have landed:
   the whole slot, from the routed reports of run 012 (gate enables -87 and -60 ps).
 
 A third change, a clock-gated PHY word register in the partition, closes the `tx_ready` window at the top but moves
-the top's tree against three other interfaces; it is recorded in run 014 and not merged.
+the top's tree against three other interfaces; it is recorded in run 014 and not merged. It waits for a top tree
+that holds its port budgets.
 
 | Level | Outline | Derivation |
 |---|---|---|
@@ -97,7 +98,9 @@ Open (each stands in `signoff/pending` where CI meets it):
   does not fit. The clock-gated word register of run 014 brings the pin to 51.1 and 16.2 ps.
 - The top's core clock tree: 74.3 ps of skew and 704.7 ps of insertion at its registers, against 60 and 646 ps
   (run 013). It is one tree from the mux at the north edge over a 1,500 um die, and moves with every change of the
-  partition's view (run 014); it needs a trunk of its own.
+  partition's view (run 014). The plan's trunk to eight column taps (run 016, not merged) met 44.8 ps of skew at
+  the tree stage, but routed its east half came 55 ps late (registers at 735.5 to 848.1 ps) and the top ended
+  at -80.8 ps of setup and -18.0 ps of hold; its wires were not routed at the width of their rule.
 - Flat timing across the hierarchy was last read on run 011's layout; the check fails on two of its own inputs (the
   functional SDC's chain-link exceptions end at partition pins, which are not endpoints in a flat netlist, and
   drivers in the top's SPEF without parasitics), and in shift mode the test clock distribution at the top is not
