@@ -1279,6 +1279,7 @@ module rob_tb;
     bit          error;
     int          tries;
     word_t       marker_word;
+    u_ahb.check_wait_states = 0;
     test_mode = 1;
     test_clock_on = 1;
     core_rst_n = 0;
@@ -1318,6 +1319,7 @@ module rob_tb;
     repeat (4) @(negedge test_clk);
     test_mode = 0;
     test_clock_on = 0;
+    u_ahb.check_wait_states = 1;
   endtask
 
   task automatic run_side_resets();
