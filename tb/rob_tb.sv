@@ -970,6 +970,51 @@ module rob_tb;
     wait_quiet();
   endtask
 
+  // A marker with a wrong tag met during the hunt is a framing error and must not give its window. The window it
+  // carries differs from the one the port holds, and markers are held back around it.
+  task automatic bad_marker_in_hunt(int port);
+    bit [15:0] window;
+    int        faults;
+    peer[port].flits_open = 0;
+    wait_quiet();
+    window = peer[port].reported_window;
+    reg_expect(REG_PEER_WINDOW + 12'(4 * port), {15'd0, 1'b1, window});
+    peer[port].hold_markers = 1;
+    faults = peer[port].framing_faults;
+    peer[port].fault_word = WORD_BAD_CODE;
+    while (peer[port].framing_faults == faults) begin
+      core_cycles(2);
+    end
+    core_cycles(40);
+    reg_expect(REG_ALIGN_STATUS, 0, 32'(1 << port));
+
+    peer[port].window_frozen = 1;
+    peer[port].frozen_window = window + 16'h0120;
+    peer[port].fault_word = WORD_BAD_TAG;
+    peer[port].marker_now = 1;
+    peer[port].hold_markers = 0;
+    while (peer[port].framing_faults == faults + 1) begin
+      core_cycles(1);
+    end
+    peer[port].hold_markers = 1;
+    core_cycles(60);
+    reg_expect(REG_ALIGN_STATUS, 32'(1 << (8 + port)), 32'(32'h0101 << port));
+    reg_expect(REG_PEER_WINDOW + 12'(4 * port), {15'd0, 1'b1, window});
+
+    // The next good marker aligns the port and brings the new window.
+    peer[port].marker_now = 1;
+    peer[port].hold_markers = 0;
+    wait_aligned(8'(1 << port));
+    reg_expect(REG_PEER_WINDOW + 12'(4 * port), {15'd0, 1'b1, window + 16'h0120});
+    peer[port].window_frozen = 0;
+    peer[port].marker_now = 1;
+    core_cycles(60);
+    reg_expect(REG_PEER_WINDOW + 12'(4 * port), {15'd0, 1'b1, window});
+    peer[port].flits_open = 1;
+    peer[port].queue_new(4);
+    wait_quiet();
+  endtask
+
   task automatic run_errors();
     bit [15:0] seq;
     int        crc_errors [8];
@@ -1000,6 +1045,8 @@ module rob_tb;
     fault_and_realign(2, 0, FAULT_NO_START);
     fault_and_realign(2, 0, FAULT_NO_DATA);
     check_errors(2, 0, 6, 0, 0, 0, 0);
+    bad_marker_in_hunt(2);
+    check_errors(2, 0, 8, 0, 0, 0, 0);
 
     // One lane of every port stops its clock for 24 words, which overflows the other seven buffers.
     for (int p = 0; p < 8; p++) begin
@@ -1019,7 +1066,7 @@ module rob_tb;
     send_flits(8'hFF, 8);
     wait_quiet();
     for (int p = 0; p < 8; p++) begin
-      check_errors(p, 0, (p == 2) ? 6 : 0, -1, 0, 0, 0);
+      check_errors(p, 0, (p == 2) ? 8 : 0, -1, 0, 0, 0);
     end
     finish_run();
   endtask
