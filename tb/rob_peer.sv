@@ -52,12 +52,16 @@ package rob_peer_pkg;
     bit         block_window_valid;
     int         block_markers = 0;
     bit         hold_markers = 0;
+    int         cut_countdown = -1;      // normal flits to send before the marked one
+    longint     cut_index = -1;          // stream index of the marked flit's data word
+    bit [15:0]  cut_seq;
 
     // LANE STREAMS
     word_t      ring_data [$];
     bit [31:0]  ring_marker [$];
     longint     ring_base;
     longint     lane_index [8];
+    longint     last_index [8];          // stream index of each lane's last word
     int         skew [8];
 
     // RECEIVE SIDE
@@ -84,6 +88,7 @@ package rob_peer_pkg;
       foreach (skew[l]) begin
         skew[l] = 0;
         lane_index[l] = 0;
+        last_index[l] = -1;
       end
       ring_base = 0;
       restart_send();
@@ -298,6 +303,13 @@ package rob_peer_pkg;
             framing_faults++;
           end
           default: begin
+            if (cut_countdown == 0) begin
+              cut_index = ring_base + ring_data.size() + 1;
+              cut_seq = seq_of(item.flit);
+            end
+            if (cut_countdown >= 0) begin
+              cut_countdown--;
+            end
             void'(board.rx[port].arrive(item.flit, block_window, block_window_valid));
             sent_copy[seq_of(item.flit)] = item.flit;
             flits_sent++;
@@ -319,6 +331,7 @@ package rob_peer_pkg;
       longint oldest;
       index = lane_index[lane] - skew[lane];
       lane_index[lane]++;
+      last_index[lane] = index;
       if (index < 0) begin
         data = '0;
         marker = MK_IDLE;

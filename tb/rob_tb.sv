@@ -195,6 +195,9 @@ module rob_tb;
   longint    lane_period_fs [8][8];
   longint    lane_phase_fs [8][8];
   int        lane_stop [8][8] = '{default: '{default: 0}};
+  int        cut_lane [8] = '{default: -1};
+  int        cut_edges [8][8] = '{default: '{default: 0}};
+  bit        cut_done [8][8] = '{default: '{default: 0}};
   real       tx_rate [8] = '{default: 0.475};
   real       tx_phase [8] = '{default: 0.0};
   bit        tx_hold [8] = '{default: 0};
@@ -283,8 +286,27 @@ module rob_tb;
             peer[p].lane_word(l, data, marker);
             rx_data[p][32*l +: 32] = data;
             rx_marker[p][4*l +: 4] = marker;
+            if (cut_lane[p] == l && peer[p].cut_index >= 0 && peer[p].last_index[l] == peer[p].cut_index) begin
+              cut_edges[p][l] = 2;
+              cut_lane[p] = -1;
+            end
           end
           edge_fs += lane_period_fs[p][l] - lane_period_fs[p][l] / 2;
+        end
+      end
+
+      // The marked word is captured on the next rising edge and written into the buffer on the one after. The
+      // reset then falls after the first core edge that samples the new write pointer, before the second.
+      always @(posedge rx_clk[p][l]) begin
+        if (cut_edges[p][l] > 0) begin
+          cut_edges[p][l]--;
+          if (cut_edges[p][l] == 0) begin
+            #1;
+            @(posedge core_clk);
+            #100;
+            rx_rst_n[p][l] = 0;
+            cut_done[p][l] = 1;
+          end
         end
       end
     end
@@ -1369,10 +1391,22 @@ module rob_tb;
     u_ahb.check_wait_states = 1;
   endtask
 
+  // The lane is reset just after the data word of the port's next flit but skip has entered its buffer, while
+  // the core side has not yet seen the word.
+  task automatic reset_lane_after_flit(int port, int lane, int skip);
+    cut_done[port][lane] = 0;
+    peer[port].cut_index = -1;
+    peer[port].cut_countdown = skip;
+    cut_lane[port] = lane;
+    while (!cut_done[port][lane]) begin
+      core_cycles(1);
+    end
+  endtask
+
   task automatic run_side_resets();
     logic [31:0] data;
     bit          error;
-    int          markers;
+    int          markers [8];
     check_test_mode();
     power_up();
     reg_write(REG_EGRESS_MAP, 32'h3C);
@@ -1398,13 +1432,56 @@ module rob_tb;
     end
     core_cycles(100);
     wait_aligned(8'h20);
-    markers = peer[5].block_markers;
-    while (peer[5].block_markers < markers + 2) begin
+    markers[5] = peer[5].block_markers;
+    while (peer[5].block_markers < markers[5] + 2) begin
       core_cycles(4);
     end
     void'(peer[5].rewind());
     wait_quiet();
     reg_expect(REG_LANE_UP + 4, 32'hFFFF_FFFF);
+
+    // Lane reset as a flit's data word enters the buffer, on lane p of each even port p, the last lane to write
+    // each word there. The word was never readable in the core domain, so the flit is lost and leaves a gap.
+    send_flits(8'h55, 40);
+    fork
+      reset_lane_after_flit(0, 0, 6);
+      reset_lane_after_flit(2, 2, 6);
+      reset_lane_after_flit(4, 4, 6);
+      reset_lane_after_flit(6, 6, 6);
+    join
+    core_cycles(4);
+    reg_expect(REG_LANE_UP, 32'hFFFB_FFFE);
+    reg_expect(REG_LANE_UP + 4, 32'hFFBF_FFEF);
+    @(negedge fab_clk);
+    for (int p = 0; p < 8; p += 2) begin
+      rx_rst_n[p][p] = 1;
+    end
+    wait_aligned(8'h55);
+    core_cycles(100);
+    for (int p = 0; p < 8; p += 2) begin
+      if (board.rx[p].next_expected != peer[p].cut_seq) begin
+        bench_fail($sformatf("port %0d expects %h after the lane reset that cut flit %h", p,
+                             board.rx[p].next_expected, peer[p].cut_seq));
+      end
+      reg_expect(REG_RX_NEXT_SEQ + 12'(4 * p), 32'(peer[p].cut_seq));
+      markers[p] = peer[p].block_markers;
+    end
+    for (int p = 0; p < 8; p += 2) begin
+      while (peer[p].block_markers < markers[p] + 2) begin
+        core_cycles(4);
+      end
+      void'(peer[p].rewind());
+    end
+    wait_quiet();
+    check_lanes_up();
+
+    // The rewind also sends flits that were resident, or have left since, so its duplicates and out-of-window drops
+    // are cleared.
+    for (int p = 0; p < 8; p += 2) begin
+      check_errors(p, 0, 0, 0, -1, -1, -1);
+      reg_write(error_address(p, ERR_DUPLICATE), 0);
+      reg_write(error_address(p, ERR_WINDOW), 0);
+    end
 
     // Fabric reset alone
     send_flits(8'hFF, 60);
@@ -1821,6 +1898,16 @@ module rob_tb;
         for (int p = 0; p < 8; p++) begin
           for (int l = 0; l < 8; l++) begin
             set_lane_clock(p, l, 0.0, phase);
+          end
+        end
+      end
+      "side_resets": begin
+        // On each even port p the lanes share one clock, and lane p runs 0.4 to 0.7 ns behind the others.
+        for (int p = 0; p < 8; p += 2) begin
+          ppm = random_ppm();
+          phase = longint'($urandom_range(300000));
+          for (int l = 0; l < 8; l++) begin
+            set_lane_clock(p, l, ppm, phase + ((l == p) ? 64'd714000 : longint'($urandom_range(300000))));
           end
         end
       end
