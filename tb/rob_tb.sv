@@ -197,7 +197,7 @@ module rob_tb;
   int        lane_stop [8][8] = '{default: '{default: 0}};
   int        cut_lane [8] = '{default: -1};
   int        cut_edges [8][8] = '{default: '{default: 0}};
-  bit        cut_done [8][8] = '{default: '{default: 0}};
+  longint    cut_written_ps [8][8];
   real       tx_rate [8] = '{default: 0.475};
   real       tx_phase [8] = '{default: 0.0};
   bit        tx_hold [8] = '{default: 0};
@@ -276,6 +276,12 @@ module rob_tb;
             peer[p].lane_skip(l);
           end else begin
             rx_clk[p][l] = 1;
+            if (cut_edges[p][l] > 0) begin
+              cut_edges[p][l]--;
+              if (cut_edges[p][l] == 0) begin
+                cut_written_ps[p][l] = now_ps;
+              end
+            end
           end
           edge_fs += lane_period_fs[p][l] / 2;
           next_ps = (edge_fs + grid_fs / 2) / grid_fs * (grid_fs / 1000);
@@ -292,21 +298,6 @@ module rob_tb;
             end
           end
           edge_fs += lane_period_fs[p][l] - lane_period_fs[p][l] / 2;
-        end
-      end
-
-      // The marked word is captured on the next rising edge and written into the buffer on the one after. The
-      // reset then falls after the first core edge that samples the new write pointer, before the second.
-      always @(posedge rx_clk[p][l]) begin
-        if (cut_edges[p][l] > 0) begin
-          cut_edges[p][l]--;
-          if (cut_edges[p][l] == 0) begin
-            #1;
-            @(posedge core_clk);
-            #100;
-            rx_rst_n[p][l] = 0;
-            cut_done[p][l] = 1;
-          end
         end
       end
     end
@@ -1391,16 +1382,19 @@ module rob_tb;
     u_ahb.check_wait_states = 1;
   endtask
 
-  // The lane is reset just after the data word of the port's next flit but skip has entered its buffer, while
-  // the core side has not yet seen the word.
+  // The marked data word is captured on the next rising edge of the lane clock and written into the buffer on the
+  // one after. The reset falls 100 ps after the first core edge that samples the new write pointer, well before
+  // the second, so the core side never sees the word.
   task automatic reset_lane_after_flit(int port, int lane, int skip);
-    cut_done[port][lane] = 0;
+    cut_written_ps[port][lane] = 0;
     peer[port].cut_index = -1;
     peer[port].cut_countdown = skip;
     cut_lane[port] = lane;
-    while (!cut_done[port][lane]) begin
-      core_cycles(1);
-    end
+    do begin
+      @(posedge core_clk);
+    end while (cut_written_ps[port][lane] == 0 || $time <= cut_written_ps[port][lane]);
+    #100;
+    rx_rst_n[port][lane] = 0;
   endtask
 
   task automatic run_side_resets();
@@ -1449,7 +1443,7 @@ module rob_tb;
       reset_lane_after_flit(4, 4, 6);
       reset_lane_after_flit(6, 6, 6);
     join
-    core_cycles(4);
+    core_cycles(20);
     reg_expect(REG_LANE_UP, 32'hFFFB_FFFE);
     reg_expect(REG_LANE_UP + 4, 32'hFFBF_FFEF);
     @(negedge fab_clk);
