@@ -570,18 +570,23 @@ Testbench runs
    * - ``test=marker_loss``
      - One lane's marker lost during the hunt. Alignment must come at the next marker.
    * - ``test=errors``
-     - CRC errors, framing errors and overflow, with their counters.
+     - CRC errors, framing errors and overflow, with their counters, and a marker with a wrong tag during the
+       hunt, whose window the port must not take.
    * - ``test=reorder``
      - Resends out of order, duplicates including back-to-back ones, and out-of-window flits.
    * - ``test=core_reset``
      - Core reset alone in mid-traffic, with an AHB access during it and in the first cycle after it.
    * - ``test=side_resets``
-     - A lane reset alone and a fabric reset alone in mid-traffic, each with an access right after.
+     - A lane reset alone and a fabric reset alone in mid-traffic, each with an access right after, and a lane
+       reset on each even port just after a flit's data word enters the lane buffer, which must lose that flit.
    * - ``test=registers``
      - Register block, ``ahb_irq`` with the bus idle, next-expected rewrite with resident slots, skip accepted and
        refused, link restart, and interleaved streams on one port.
    * - ``test=resend``
      - A register-block resend past a held flit, and a stale resend discarded.
+
+In every run the bus master holds each register access to the wait states of the interface's bus behaviour
+table.
 
 The elastic buffer has a separate unit testbench at depths 4 and 16, at the skew limit and one word beyond it. It is
 not a sign-off run.
@@ -617,6 +622,29 @@ Assertions
 The RTL carries assertions on its queues, credits and command issue (for example that no write queue overflows
 and that no write is deferred twice). Each is armed only once its unit has seen the reset, so nothing is checked
 before the first reset.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Some of the mutants that sign-off draws change nothing that a test at the ports can see within the specification.
+We leave them as survivors rather than test the implementation's own cycle timing:
+
+* Entry 2 of a port's write queue takes entry 3 on a pop only when a flit is pushed into it in the same cycle, and
+  then in place of that flit (``rob_write_queue``, the load condition of each entry). This matters only when a pop
+  meets four entries, or three entries and a push. Flits arrive at most one per 4.21 cycles and an entry waits
+  about nine, so no fourth flit comes before the head leaves. In the twelve runs the queues hold at most three
+  entries, pushes come at least 4 cycles apart and no entry waits more than 9 cycles.
+* The register block starts a read again in its second and third cycles (``rob_regs``, ``access``). The read then
+  returns the register as it stands two core cycles later in the same access, with the same wait states. The
+  interface does not fix the core cycle in which a read samples a register.
+* An elastic buffer entry is written while the lane side is held (``rob_elastic_buffer``, ``entry_write``). Only
+  entry 0, and on the first held lane edge the entry at the write pointer, are written then. Neither is read before
+  it is written again. The entry at the write pointer is not readable yet, the core side stops reading within one
+  core cycle of a lane reset and before the lane side sees a core reset, and after the reset the core reads an
+  entry only once the restarted write pointer has passed it.
+* The resend slot counts as settled from its first cycle (``rob_framer``, ``slot_settled``). The slot is loaded one
+  edge before it becomes valid, so its window flags already belong to the new flit, and a resend can only leave
+  one cycle earlier, as word 0 on ``tx_data`` from edge 3, which the interface allows.
 
 Targets
 -------
