@@ -22,7 +22,7 @@ judged the RTL, bench, gate-level runs, equivalence, coverage, mutants, power gr
 reports, but the machine's out-of-memory killer stopped it twice before its layout checks (IR drop, DRC, LVS,
 routing). The top's clock tree and a few boundary paths are open. The RTL is frozen (below). The layout figures come
 from the flow at commit `63e0712` (runs 009 to 011), the bench, coverage and mutant figures from sign-off runs at
-commit `1f23022`; each row names its run.
+commit `40ea4cf`; each row names its run.
 
 ## Targets and results
 
@@ -47,8 +47,8 @@ commit `1f23022`; each row names its run.
 | Top bank channels | at most 12 um | 11.88 um | `make check-floorplan-rob_top`, run 009 |
 | Static IR drop | partition 1.0%, top 2.0% | partition 0.64%; top not judged (sign-off ran out of memory) | sign-off ir, runs 010 and 011 |
 | DRC and LVS | clean | partition clean; top not judged (sign-off ran out of memory), router check 0 violations | sign-off, runs 010 and 011 |
-| Coverage | 90% of lines and branches | partition 99.4% and 99.2%; top 98.8% and 98.3% | sign-off coverage at commit `1f23022` |
-| Mutants | 85% of 30, 70% of 20 in control | partition 93.3% and 85.0%; top 93.3% and 90.0% | sign-off mutants at commit `1f23022` |
+| Coverage | 90% of lines and branches | partition 99.4% and 99.2%; top 98.8% and 98.3% | sign-off coverage at commit `40ea4cf` |
+| Mutants | 85% of 30, 70% of 20 in control | partition 100.0% and 90.0%; top 93.3% and 95.0% | sign-off mutants at commit `40ea4cf` |
 | Scan chains shift | every chain of both levels | 24 top chains through 8 partitions, 131,239 flops | `make check-scan_shift-rob_top`, run 011 |
 
 ## RTL freeze
@@ -76,7 +76,9 @@ Closed:
 - RTL of both levels at full size. The partition synthesizes to 38,666 cells at `EB_DEPTH` 16 against the plan's
   36,000. The top synthesizes to about 83,800 cells against the plan's 38,000, mostly the register block, the
   bitmap, the gather stages and the egress buffers.
-- The testbench's twelve runs pass on the RTL and on the partition's netlists (gate-level runs, 24 of 24).
+- The testbench's twelve runs pass on the RTL. They passed on the partition's netlists (gate-level runs, 24 of 24)
+  at commit `1f23022`, and the gate-level runs have not been repeated since the bench gained its wait-state, hunt
+  and lane-cut checks.
 - The partition at its own level: every sign-off check passes (run 010). Its slow timing view agrees with its
   own timing within 1 ps on every arc (run 009).
 - Both levels through scan, clock trees, detailed routing and GDS. The top routes with no router violation on the
@@ -105,9 +107,11 @@ Open (each stands in `signoff/pending` where CI meets it):
   parasitics.
 - The project's clock tree check at the top counts each partition's clock pins as registers of every clock, so its
   top-level lane and partition items are not meaningful yet; the top's figures above come from the tree stage.
-- Four mutants of the top's draw still survive (a write-queue entry condition, the register read stage, the bus
-  side's link state after a fabric reset and one elastic-buffer write gate); the score passes, and they want
-  better tests.
+- Five mutants survive: of the top's draw a write-queue entry condition, the register read stage and one
+  elastic-buffer write gate, and of the partition's another elastic-buffer write gate and the framer's
+  resend-slot flag. The plan (section Surviving mutants) gives for each why no test at the ports can see it
+  within the specification. The bus side's link state after a fabric reset and the partition's three other
+  survivors are now caught.
 - Lane clock skew by the project's own check (61.1 to 65.0 ps against 60 ps on estimated parasitics), where
   sign-off passes on extracted wires.
 - The top's layout checks in sign-off (IR drop, DRC, LVS, routing, placement, crossings, SDC audits): the sign-off
