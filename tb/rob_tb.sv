@@ -195,6 +195,9 @@ module rob_tb;
   longint    lane_period_fs [8][8];
   longint    lane_phase_fs [8][8];
   int        lane_stop [8][8] = '{default: '{default: 0}};
+  int        cut_lane [8] = '{default: -1};
+  int        cut_edges [8][8] = '{default: '{default: 0}};
+  longint    cut_written_ps [8][8];
   real       tx_rate [8] = '{default: 0.475};
   real       tx_phase [8] = '{default: 0.0};
   bit        tx_hold [8] = '{default: 0};
@@ -273,6 +276,12 @@ module rob_tb;
             peer[p].lane_skip(l);
           end else begin
             rx_clk[p][l] = 1;
+            if (cut_edges[p][l] > 0) begin
+              cut_edges[p][l]--;
+              if (cut_edges[p][l] == 0) begin
+                cut_written_ps[p][l] = now_ps;
+              end
+            end
           end
           edge_fs += lane_period_fs[p][l] / 2;
           next_ps = (edge_fs + grid_fs / 2) / grid_fs * (grid_fs / 1000);
@@ -283,6 +292,10 @@ module rob_tb;
             peer[p].lane_word(l, data, marker);
             rx_data[p][32*l +: 32] = data;
             rx_marker[p][4*l +: 4] = marker;
+            if (cut_lane[p] == l && peer[p].cut_index >= 0 && peer[p].last_index[l] == peer[p].cut_index) begin
+              cut_edges[p][l] = 2;
+              cut_lane[p] = -1;
+            end
           end
           edge_fs += lane_period_fs[p][l] - lane_period_fs[p][l] / 2;
         end
@@ -970,6 +983,51 @@ module rob_tb;
     wait_quiet();
   endtask
 
+  // A marker with a wrong tag met during the hunt is a framing error and must not give its window. The window it
+  // carries differs from the one the port holds, and markers are held back around it.
+  task automatic bad_marker_in_hunt(int port);
+    bit [15:0] window;
+    int        faults;
+    peer[port].flits_open = 0;
+    wait_quiet();
+    window = peer[port].reported_window;
+    reg_expect(REG_PEER_WINDOW + 12'(4 * port), {15'd0, 1'b1, window});
+    peer[port].hold_markers = 1;
+    faults = peer[port].framing_faults;
+    peer[port].fault_word = WORD_BAD_CODE;
+    while (peer[port].framing_faults == faults) begin
+      core_cycles(2);
+    end
+    core_cycles(40);
+    reg_expect(REG_ALIGN_STATUS, 0, 32'(1 << port));
+
+    peer[port].window_frozen = 1;
+    peer[port].frozen_window = window + 16'h0120;
+    peer[port].fault_word = WORD_BAD_TAG;
+    peer[port].marker_now = 1;
+    peer[port].hold_markers = 0;
+    while (peer[port].framing_faults == faults + 1) begin
+      core_cycles(1);
+    end
+    peer[port].hold_markers = 1;
+    core_cycles(60);
+    reg_expect(REG_ALIGN_STATUS, 32'(1 << (8 + port)), 32'(32'h0101 << port));
+    reg_expect(REG_PEER_WINDOW + 12'(4 * port), {15'd0, 1'b1, window});
+
+    // The next good marker aligns the port and brings the new window.
+    peer[port].marker_now = 1;
+    peer[port].hold_markers = 0;
+    wait_aligned(8'(1 << port));
+    reg_expect(REG_PEER_WINDOW + 12'(4 * port), {15'd0, 1'b1, window + 16'h0120});
+    peer[port].window_frozen = 0;
+    peer[port].marker_now = 1;
+    core_cycles(60);
+    reg_expect(REG_PEER_WINDOW + 12'(4 * port), {15'd0, 1'b1, window});
+    peer[port].flits_open = 1;
+    peer[port].queue_new(4);
+    wait_quiet();
+  endtask
+
   task automatic run_errors();
     bit [15:0] seq;
     int        crc_errors [8];
@@ -1000,6 +1058,8 @@ module rob_tb;
     fault_and_realign(2, 0, FAULT_NO_START);
     fault_and_realign(2, 0, FAULT_NO_DATA);
     check_errors(2, 0, 6, 0, 0, 0, 0);
+    bad_marker_in_hunt(2);
+    check_errors(2, 0, 8, 0, 0, 0, 0);
 
     // One lane of every port stops its clock for 24 words, which overflows the other seven buffers.
     for (int p = 0; p < 8; p++) begin
@@ -1019,7 +1079,7 @@ module rob_tb;
     send_flits(8'hFF, 8);
     wait_quiet();
     for (int p = 0; p < 8; p++) begin
-      check_errors(p, 0, (p == 2) ? 6 : 0, -1, 0, 0, 0);
+      check_errors(p, 0, (p == 2) ? 8 : 0, -1, 0, 0, 0);
     end
     finish_run();
   endtask
@@ -1279,6 +1339,7 @@ module rob_tb;
     bit          error;
     int          tries;
     word_t       marker_word;
+    u_ahb.check_wait_states = 0;
     test_mode = 1;
     test_clock_on = 1;
     core_rst_n = 0;
@@ -1318,12 +1379,28 @@ module rob_tb;
     repeat (4) @(negedge test_clk);
     test_mode = 0;
     test_clock_on = 0;
+    u_ahb.check_wait_states = 1;
+  endtask
+
+  // The marked data word is captured on the next rising edge of the lane clock and written into the buffer on the
+  // one after. The reset falls 100 ps after the first core edge that samples the new write pointer, well before
+  // the second, so the core side never sees the word.
+  task automatic reset_lane_after_flit(int port, int lane, int skip);
+    cut_written_ps[port][lane] = 0;
+    peer[port].cut_index = -1;
+    peer[port].cut_countdown = skip;
+    cut_lane[port] = lane;
+    do begin
+      @(posedge core_clk);
+    end while (cut_written_ps[port][lane] == 0 || $time <= cut_written_ps[port][lane]);
+    #100;
+    rx_rst_n[port][lane] = 0;
   endtask
 
   task automatic run_side_resets();
     logic [31:0] data;
     bit          error;
-    int          markers;
+    int          markers [8];
     check_test_mode();
     power_up();
     reg_write(REG_EGRESS_MAP, 32'h3C);
@@ -1349,13 +1426,56 @@ module rob_tb;
     end
     core_cycles(100);
     wait_aligned(8'h20);
-    markers = peer[5].block_markers;
-    while (peer[5].block_markers < markers + 2) begin
+    markers[5] = peer[5].block_markers;
+    while (peer[5].block_markers < markers[5] + 2) begin
       core_cycles(4);
     end
     void'(peer[5].rewind());
     wait_quiet();
     reg_expect(REG_LANE_UP + 4, 32'hFFFF_FFFF);
+
+    // Lane reset as a flit's data word enters the buffer, on lane p of each even port p, the last lane to write
+    // each word there. The word was never readable in the core domain, so the flit is lost and leaves a gap.
+    send_flits(8'h55, 40);
+    fork
+      reset_lane_after_flit(0, 0, 6);
+      reset_lane_after_flit(2, 2, 6);
+      reset_lane_after_flit(4, 4, 6);
+      reset_lane_after_flit(6, 6, 6);
+    join
+    core_cycles(20);
+    reg_expect(REG_LANE_UP, 32'hFFFB_FFFE);
+    reg_expect(REG_LANE_UP + 4, 32'hFFBF_FFEF);
+    @(negedge fab_clk);
+    for (int p = 0; p < 8; p += 2) begin
+      rx_rst_n[p][p] = 1;
+    end
+    wait_aligned(8'h55);
+    core_cycles(100);
+    for (int p = 0; p < 8; p += 2) begin
+      if (board.rx[p].next_expected != peer[p].cut_seq) begin
+        bench_fail($sformatf("port %0d expects %h after the lane reset that cut flit %h", p,
+                             board.rx[p].next_expected, peer[p].cut_seq));
+      end
+      reg_expect(REG_RX_NEXT_SEQ + 12'(4 * p), 32'(peer[p].cut_seq));
+      markers[p] = peer[p].block_markers;
+    end
+    for (int p = 0; p < 8; p += 2) begin
+      while (peer[p].block_markers < markers[p] + 2) begin
+        core_cycles(4);
+      end
+      void'(peer[p].rewind());
+    end
+    wait_quiet();
+    check_lanes_up();
+
+    // The rewind also sends flits that were resident, or have left since, so its duplicates and out-of-window drops
+    // are cleared.
+    for (int p = 0; p < 8; p += 2) begin
+      check_errors(p, 0, 0, 0, -1, -1, -1);
+      reg_write(error_address(p, ERR_DUPLICATE), 0);
+      reg_write(error_address(p, ERR_WINDOW), 0);
+    end
 
     // Fabric reset alone
     send_flits(8'hFF, 60);
@@ -1772,6 +1892,16 @@ module rob_tb;
         for (int p = 0; p < 8; p++) begin
           for (int l = 0; l < 8; l++) begin
             set_lane_clock(p, l, 0.0, phase);
+          end
+        end
+      end
+      "side_resets": begin
+        // On each even port p the lanes share one clock, and lane p runs 0.4 to 0.7 ns behind the others.
+        for (int p = 0; p < 8; p += 2) begin
+          ppm = random_ppm();
+          phase = longint'($urandom_range(300000));
+          for (int l = 0; l < 8; l++) begin
+            set_lane_clock(p, l, ppm, phase + ((l == p) ? 64'd714000 : longint'($urandom_range(300000))));
           end
         end
       end

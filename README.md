@@ -45,8 +45,8 @@ tree is open against the specification's skew and insertion targets. The layout 
 | Top bank channels | at most 12 um | 11.88 um | `make check-floorplan-rob_top`, run 013 |
 | Static IR drop | partition 1.0%, top 2.0% | partition 0.64%; top: see open items | sign-off ir, run 010 |
 | DRC and LVS | clean | partition clean; top: see open items | sign-off, run 010 |
-| Coverage | 90% of lines and branches | passes at both levels | sign-off coverage at commit `12d825d` |
-| Mutants | 85% of 30, 70% of 20 in control | partition 93.3% and 85.0%; top 93.3% and 90.0% | sign-off mutants at commit `12d825d` |
+| Coverage | 90% of lines and branches | partition 99.4% and 99.2%; top 98.9% and 98.3% | sign-off coverage at commit `40ea4cf` |
+| Mutants | 85% of 30, 70% of 20 in control | partition 100.0% and 90.0%; top 93.3% and 95.0% | sign-off mutants at commit `40ea4cf` |
 | Scan chains shift | every chain of both levels | 24 top chains through 8 partitions, 131,951 flops | `make check-scan_shift-rob_top`, run 013 |
 
 ## RTL freeze
@@ -82,7 +82,7 @@ Closed:
 - RTL of both levels at full size. The partition synthesizes to 38,666 cells at `EB_DEPTH` 16 against the plan's
   36,000. The top synthesizes to about 83,800 cells against the plan's 38,000, mostly the register block, the
   bitmap, the gather stages and the egress buffers.
-- The testbench's twelve runs pass on the RTL and on the partition's netlists (gate-level runs, 24 of 24).
+- The testbench's twelve runs pass on the RTL (17.9 to 18.4 s of simulator time in all).
 - The partition at its own level: every sign-off check passes (runs 010 and 015).
 - Placement of both levels within the period at the slow corner (runs 010 and 013).
 - Both levels through scan, clock trees, detailed routing and GDS. The top routes with no router violation and
@@ -109,11 +109,15 @@ Open (each stands in `signoff/pending` where CI meets it):
   top-level lane and partition items are not meaningful yet.
 - Lane clock skew by the project's own check (61.1 to 65.0 ps against 60 ps on estimated parasitics), where
   sign-off passes on extracted wires.
-- Mutants that survive while the scores pass (commit `12d825d`): in the partition, an elastic buffer's read valid
-  and reset hold terms, its write gate, the deskew valid term and a framer reset value; in the top, a write-queue
-  entry condition, the register read stage, the bus side's link state after a fabric reset and an elastic buffer's
-  write gate. The write gate's mutant (`!lane_hold` stuck at 1) writes entry 0 during a lane hold; it shows only
-  where the core side reads entry 0 in the few cycles before the hold reaches it. They want better tests.
+- Five mutants survive (commit `40ea4cf`): of the top's draw a write-queue entry condition, the register read
+  stage and one elastic-buffer write gate, and of the partition's another elastic-buffer write gate and the
+  framer's resend-slot flag. The plan (section Surviving mutants) argues for each, without a proof, why no test at
+  the ports can see it within the specification. The bus side's link state after a fabric reset and three of the
+  partition's survivors are now caught by the bench's wait-state, hunt and lane-cut checks.
+- The gate-level runs have not been repeated since the bench gained those checks (they passed 24 of 24 at commit
+  `1f23022`).
+- The `registers` run fails for seeds 9 and 11 ("port 5 sent sequence 0014 before a window was reported") on the
+  bench of commit `12d825d` as well; the seeds that CI and sign-off use pass, and the cause was not looked for.
 - The top's sign-off checks that fail or were not reached, in the readings below.
 
 ## Sign-off readings of the top
