@@ -18,7 +18,8 @@ the top's placement in `doc/images/rob_top_place.png` and its global-route conge
 
 **Status: not signed off.** The partition passes every sign-off check at its own level (run 010, read again at
 commit `4263e1a` as run 015). The top reaches placement within the period (-2.5 ps, run 013) and is routed with no
-router violation, hold met at both corners, and setup open by 56.4 ps on the PHY's `tx_ready` inputs alone. Its clock
+violation by the flow's own check, hold met at both corners, and setup open by 56.4 ps on the PHY's `tx_ready`
+inputs alone, but sign-off's routing check finds wiring faults that the flow's check does not report. Its clock
 tree is open against the specification's skew and insertion targets. The layout figures come from the flow at commit
 `d777482` (runs 013 and 015, which repeat it exactly at 8 threads); each row names its run.
 
@@ -29,7 +30,7 @@ tree is open against the specification's skew and insertion targets. The layout 
 | Placed setup of each level, slow corner, with scan, gates, 5% OCV and uncertainty | no worse than -34 ps | partition met; top -2.5 ps (TNS -2.5 ps) | flow placement stage, runs 010 and 013 |
 | Core clock setup and hold, partition, both modes | met at SS and FF | met | sign-off slack, run 015 |
 | Core clock setup and hold, top, after routing | met at SS and FF | -56.4 ps setup (SS, TNS -568.5 ps, only `tx_ready`); hold +11.7 ps (SS), +10.0 ps (FF) | flow final stage, run 013 |
-| Router violations, top | none | 0 | flow detailed routing, run 013 |
+| Router violations, top | none | 0 by the flow's own check; sign-off's routing check finds 419 faults on the part of the die it had read | flow detailed routing and sign-off routing, run 013 |
 | Ingress throughput | at least 1.0 flit per cycle | 1.000 | bench `test=workload`, sign-off bench at commit `12d825d` |
 | Egress throughput | at least 2.0 flits per cycle | 2.000 | bench `test=workload`, sign-off bench at commit `12d825d` |
 | Read latency, bank request register to egress register | at most 5 cycles | 5 for all 8 banks and both egresses | `make check-latency` on the routed top, run 013 |
@@ -85,8 +86,8 @@ Closed:
 - The testbench's twelve runs pass on the RTL (17.9 to 18.4 s of simulator time in all).
 - The partition at its own level: every sign-off check passes (runs 010 and 015).
 - Placement of both levels within the period at the slow corner (runs 010 and 013).
-- Both levels through scan, clock trees, detailed routing and GDS. The top routes with no router violation and
-  meets hold at both corners (run 013), and its routed netlist is equivalent to the RTL.
+- Both levels through scan, clock trees, detailed routing and GDS. The top routes with no violation by the flow's
+  own check and meets hold at both corners (run 013), and its routed netlist is equivalent to the RTL.
 - The project's checks on the routed top of run 013: floorplan, threshold mix, read latency, scan links, Gray
   buses, four-state simulation, scan shift through all chains and the self-test.
 
@@ -133,11 +134,11 @@ layout in groups of checks, one process at a time (`signoff run signoff/rob_top.
 | slack | open | func SS setup -55.5 ps on `tx_ready` (48 ends); functional hold met at every corner; shift mode fails (the test clock reaches the core tree over a repaired signal net of about 1.1 ns) |
 | parasitics | open (`tool:`) | the 4,752 PHY nets, whose top pins lie on the partition pins with no wire, get no parasitics from extraction; every other net is annotated |
 | electrical | fail | slew, capacitance and fanout pass; 5,017 ports have no buffer at the pin, 4,752 of them PHY ports on the partition pins (the partition's own port buffers are behind them) |
-| clocks | not yet read | |
-| routing, antenna | not yet read | |
-| ir | not yet read | |
-| drc, lvs | not yet read | |
-| crossings, placement, macros, grid, power, levels | not yet read | |
+| clocks | not ended | the reading had not ended after more than three hours; by the tree stage's own figures the top's skew (74.3 ps) and insertion (704.7 ps) miss |
+| routing, antenna | fail (partial) | on the strips read, 419 faults on signal wires (end-of-line keep-out, spacing and minimum width, mostly M3 and M5) that the flow's own check after routing did not report; antenna has no rules in the kit; the process peaked at 33 GB alone |
+| ir | not read | not started within this session |
+| drc, lvs | not read | not started within this session |
+| crossings, placement, macros, grid, power, levels | not read | placement and macros passed on the run 009 layout; crossings then failed on 207 crossings that have had entries since |
 | sdc, constrained, exceptions | pass (early) | on the routed DEF in CI's early reading (`test-early-rob_top`); the final layout not yet read |
 
 ## Building and testing
