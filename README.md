@@ -119,6 +119,10 @@ Open (each stands in `signoff/pending` where CI meets it):
   `1f23022`).
 - The `registers` run fails for seeds 9 and 11 ("port 5 sent sequence 0014 before a window was reported") on the
   bench of commit `12d825d` as well; the seeds that CI and sign-off use pass, and the cause was not looked for.
+- Sign-off's routing check finds end-of-line, spacing and minimum-width faults on the top's signal wires that the
+  flow's own check after routing reports as none; the cause is not known yet.
+- The top's own ports have no buffer at the pin, and in shift mode the test clock reaches the core tree over a
+  repaired signal net of about 1.1 ns.
 - The top's sign-off checks that fail or were not reached, in the readings below.
 
 ## Sign-off readings of the top
