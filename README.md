@@ -139,7 +139,7 @@ layout in groups of checks, one process at a time (`signoff run signoff/rob_top.
 | parasitics | open (`tool:`) | the 4,752 PHY nets, whose top pins lie on the partition pins with no wire, get no parasitics from extraction; every other net is annotated |
 | electrical | fail | slew, capacitance and fanout pass; 5,017 ports have no buffer at the pin, 4,752 of them PHY ports on the partition pins (the partition's own port buffers are behind them) |
 | clocks | not ended | the reading had not ended after more than three hours; by the tree stage's own figures the top's skew (74.3 ps) and insertion (704.7 ps) miss |
-| routing, antenna | fail (partial) | on the strips read, 419 faults on signal wires (end-of-line keep-out, spacing and minimum width, mostly M3 and M5) that the flow's own check after routing did not report; antenna has no rules in the kit; the process peaked at 33 GB alone |
+| routing, antenna | fail (partial) | on the strips read before the out-of-memory killer stopped it (84 minutes in, at 33 GB, with a bench run beside it), 419 faults on signal wires (end-of-line keep-out, spacing and minimum width, mostly M3 and M5) that the flow's own check after routing did not report; antenna has no rules in the kit |
 | ir | not read | not started within this session |
 | drc, lvs | not read | not started within this session |
 | crossings, placement, macros, grid, power, levels | not read | placement and macros passed on the run 009 layout; crossings then failed on 207 crossings that have had entries since |
