@@ -17,7 +17,7 @@ the top's placement in `doc/images/rob_top_place.png` and its global-route conge
 `doc/images/rob_top_congestion.png`.*
 
 **Status: not signed off.** The partition passes every sign-off check at its own level (run 010, read again at
-commit `4263e1a` as run 015). The top reaches placement within the period (-2.5 ps, run 013) and is routed with no
+commit `12d825d` as run 015). The top reaches placement within the period (-2.5 ps, run 013) and is routed with no
 violation by the flow's own check, hold met at both corners, and setup open by 56.4 ps on the PHY's `tx_ready`
 inputs alone, but sign-off's routing check finds wiring faults that the flow's check does not report. Its clock
 tree is open against the specification's skew and insertion targets. The layout figures come from the flow at commit
