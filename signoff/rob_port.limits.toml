@@ -45,3 +45,8 @@ output_ns = [0.020, 0.305]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
+
+# Outline frozen with the RTL: 178.0 x 70.47 um, for 68% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 12550

@@ -71,3 +71,8 @@ min = 2.0
 [[goal]]
 figure = "bench_ingress_flits_per_cycle"
 min = 1.0
+
+# Outline frozen with the RTL: 1,500 x 250 um
+[[goal]]
+figure = "die_area_um2"
+max = 375000
