@@ -2,6 +2,7 @@
 module rob_framer (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         enable,
   input  logic [7:0]   align_interval,
   input  logic [15:0]  rx_next_seq,
@@ -31,6 +32,10 @@ module rob_framer (
 
   logic produce;
   logic take;
+  logic word_enable;
+  logic [7:0] word_clk;
+  logic take_toggle;
+  logic take_seen;
   logic skid_valid;
   logic [255:0] skid_data;
   logic [1:0] skid_code;
@@ -182,25 +187,54 @@ module rob_framer (
   // PHY WORD REGISTER
   // Every lane carries the same code. The two high code bits are always zero but still leave flops, so
   // that every transmit output starts a timed path.
+  // tx_ready reaches only the enables of eight clock gates, one for each 32-bit lane of the word
+  // register; the first also clocks the code and the take toggle. A mux select on every bit had put a
+  // buffer tree of about 260 loads behind the pin, whose spread asked 163.5 ps of setup and 66.4 ps of
+  // hold at the slow corner, more than the PHY's input window leaves at the top (run 013).
+  // The skid register's state is two toggles: take_toggle flips on every taken cycle behind the gate,
+  // and take_seen follows it one cycle later on the free clock, so skid_valid, their match, is high
+  // exactly when the last cycle took nothing.
   assign take = tx_ready || !tx_valid;
+  assign word_enable = take || rst;
+  assign skid_valid = take_toggle == take_seen;
   assign tx_marker = {8{tx_code}};
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_word
+    rob_clk_gate u_gate (
+      .clk_in(clk),
+      .enable(word_enable),
+      .test_enable(scan_en),
+      .clk_out(word_clk[lane])
+    );
+
+    always_ff @(posedge word_clk[lane]) begin
+      if (rst) begin
+        tx_data[32*lane +: 32] <= '0;
+      end else if (skid_valid) begin
+        tx_data[32*lane +: 32] <= skid_data[32*lane +: 32];
+      end else begin
+        tx_data[32*lane +: 32] <= next_data[32*lane +: 32];
+      end
+    end
+  end
+
+  always_ff @(posedge word_clk[0]) begin
+    if (rst) begin
+      tx_code <= MK_IDLE;
+      take_toggle <= 1'b0;
+    end else begin
+      tx_code <= {2'b00, skid_valid ? skid_code : next_code};
+      take_toggle <= !take_toggle;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      tx_data <= '0;
-      tx_code <= MK_IDLE;
       tx_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      take_seen <= 1'b1;
     end else begin
-      if (take && skid_valid) begin
-        tx_data <= skid_data;
-        tx_code <= {2'b00, skid_code};
-      end else if (take) begin
-        tx_data <= next_data;
-        tx_code <= {2'b00, next_code};
-      end
       tx_valid <= 1'b1;
-      skid_valid <= !take;
+      take_seen <= take_toggle;
     end
   end
 

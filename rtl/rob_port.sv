@@ -327,6 +327,7 @@ module rob_port #(
   rob_framer u_framer (
     .clk(core_clk),
     .rst(rst),
+    .scan_en(scan_en),
     .enable(enable),
     .align_interval(align_interval),
     .rx_next_seq(rx_next_seq_q),

@@ -143,6 +143,31 @@ for {set lane 0} {$lane < 8} {incr lane} {
     }
 }
 
+# PHY WORD GATES
+# The framer's eight word-register gates each clock the 32 to 34 flops of one transmit lane. Told to
+# build core_clk alone, the tree builder leaves the gated nets unbuffered: an ICGx1 then gave those flops
+# a 428 ps edge, and the tree delayed every other register by about 100 ps to meet them (first trial of
+# run 014). Each gate becomes the lanes' gate cell with a leaf buffer of its own, as in the lanes.
+set word_cells {}
+set word_gates [lsort [lmap inst [$block getInsts] {
+    if {![string match u_framer* [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set inst
+}]]
+if {[llength $word_gates] != 8} {
+    error "expected 8 clock gates in the framer, found [llength $word_gates]"
+}
+set word 0
+foreach gate $word_gates {
+    $gate swapMaster $gate_master
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set name word${word}_clock
+    insert_buffer $block $leaf_master $name $gated_net [input_pins $gated_net]
+    lappend word_cells $name
+    incr word
+}
+
 # TEST CLOCK
 # test_clk reaches the eight lane muxes through one buffer at its pin.
 set test_net [[$block findBTerm test_clk] getNet]
@@ -153,7 +178,7 @@ $test_buffer setPlacementStatus PLACED
 detailed_placement
 
 # The hand-built cells stay as they are through repair.
-set_dont_touch [get_cells [concat $lane_clock_cells test_clock]]
+set_dont_touch [get_cells [concat $lane_clock_cells $word_cells test_clock]]
 
 # SCAN AND PORT WIRING
 # The chains' new nets run from the north pins into the lanes, and scan_en reaches every scan flop.
