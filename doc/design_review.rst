@@ -3,7 +3,8 @@ Corduroy-ROB design review
 
 Before design work began, the plan was reviewed against the requirements by reviewers who had no part in it. They
 worked concrete cases through it step by step, recomputed its budgets, and reported only faults they could show
-with a failing case (R1 to R14). A second review of the revised plan added six cases (C1 to C6). The plan was fixed
+with a failing case (R1 to R14). A second review of the revised plan added six cases (C1 to C6). After the first layouts, the closure plan was
+reviewed the same way (K1 to K5). The plan was fixed
 for every finding, and the table keeps the result. The last column gives each covering test's result at the commit that the README names.
 
 .. list-table::
@@ -164,3 +165,41 @@ for every finding, and the table keeps the result. The last column gives each co
      - minor
      - No change to the design. The integration notes keep sources off until both ends show the window valid.
      - None in the bench. Listed as an open weakness.
+   * - K1
+     - The budget of about 250 ps from the root to a trunk tap cannot be met. Taps 187.5 um apart need 656 um of
+       trunk, seven stages of 94 um, and at the 42 to 64 ps a stage measured in run 016 that is 294 to 448 ps. A
+       partition register then lands at up to 663 ps, 696 ps with the late derate, against 646 ps.
+     - serious
+     - The trunk is budgeted by stage delay on routed wires. With eight stages to a partition pin and the
+       partition's own 151 ps, 1.05 x (8 x stage + 151) <= 646 asks at most about 58 ps a stage. The trunk runs
+       just north of the SRAM row, so that a tap is one stage from its partition pin.
+     - Open. The trunk is being built as run 017. Covered by the clock report on extracted wires (stage delays and
+       the latest register of the hierarchy at SS with derate)
+   * - K2
+     - Sign-off's clocks check holds every register on a port path within 5% of the period or 30 ps of the
+       clock's mean arrival. The stream registers in the middle of the top and the partitions' PHY registers are
+       both on port paths, so a plan that lets them differ by up to 120 ps puts one group outside the band.
+     - serious
+     - The partition pin arrival is set so that the partitions' PHY registers land within that band of the top's
+       stream registers.
+     - Open. Sign-off clocks check at the top and the flat clock report, not yet read on a trunk layout
+   * - K3
+     - A register at the ``tx_ready`` pin was feared to worsen hold at the top.
+     - none (the case was wrong)
+     - None needed. The SDC times the port from the registers' mean arrival, and run 014 measured the pin's window
+       at 51.1 ps of setup and 16.2 ps of hold. Hold at the fast corner is checked at both levels, with a sized
+       delay ahead of the gates if the top's tree leaves it short.
+     - Partition sign-off slack at SS and FF (run 018): pass. Top: flow final stage and sign-off slack (run 019)
+   * - K4
+     - Cutting ``EB_DEPTH`` to 8 would leave the frozen partition outline near 61% utilization and the tolerated
+       lane skew under 4 words.
+     - serious
+     - ``EB_DEPTH`` stays at 16, and the partition's planned size is corrected to the measured count.
+     - Partition utilization in the run table (run 018)
+   * - K5
+     - Registers at the two ends of the top share only the root. With clock paths of 334 to 508 ps each, the 5%
+       derate alone is 33 to 51 ps between them.
+     - minor
+     - Skew is stated as the arrival spread, and the derate is charged in setup and hold with common-path
+       credit. The middle block is fed from one branch, so that its paths to both halves share the most tree.
+     - Flat timing at SS and FF, and the clock report. Open until the trunk layout is read

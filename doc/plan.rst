@@ -15,7 +15,10 @@ The block is built in ASAP7 at a 1.475 GHz core clock, in two levels:
 * ``rob_top``, with the 16 SRAM macros, the shared logic and the eight partitions, about 82,000 cells of its own
   at the first synthesis
 
-We had estimated 36,000 cells for the partition and 38,000 for the top's own logic. The top came out at more
+We had estimated 36,000 cells for the partition and 38,000 for the top's own logic. The partition's estimate is
+corrected to its measured count, 37,386 cells at ``EB_DEPTH`` 16 after the clock-gated PHY word register (sign-off
+of run 018). ``EB_DEPTH`` stays at 16, because the outline was frozen for 68% utilization at that count, and a
+depth of 8 would leave the partition near 61% and cut the tolerated lane skew from 12 words to under 4. The top came out at more
 than twice its estimate. The register block alone takes about 16,000 cells, and the resident bitmap, the gather
 buses and the egress buffers make up most of the rest. That is about 388,000 cells placed in all. What the ports
 and registers do is specified in the interface document, and the chip-level view is in the integration notes.
@@ -150,6 +153,12 @@ sequence, keeps the sequence of a resend, computes the CRC, and sends the two wo
 holds a new flit outside the peer's window, sends a resend ahead of queued flits, and sends idle words when it has
 nothing else. Every ``ALIGN_INTERVAL`` words it sends an alignment marker carrying ``rx_next_seq``, the
 scheduler's next expected sequence for this port.
+
+``tx_ready`` drives only the enables of eight clock gates, one for each 32-bit lane of the PHY word register, and
+the skid register's state is kept as a toggle behind the first gate and its copy on the free clock. With a mux
+select on every bit, the pin had a buffer tree of about 260 loads behind it, and the partition's slow timing view
+asked 166.8 ps of setup and 61.8 ps of hold (run 010), more than the PHY's input window left at the top (run 013).
+Behind the gates the view asks 51.1 ps and 16.2 ps (runs 014 and 018).
 
 The queue depth covers the credit loop. A credit leaves the replicator with the beat, which passes two spine
 stages and the partition's input register to the queue. The entry is stored, gets its body CRC and is sent as two

@@ -80,8 +80,9 @@ Closed:
   cases found since).
 - Murphi models of the link protocol and the scheduler pipeline (`make model`): no error, liveness proved, at the
   size `doc/protocol_model.rst` states; the pipeline model at 847,288 states with three announcement stages.
-- RTL of both levels at full size. The partition synthesizes to 38,666 cells at `EB_DEPTH` 16 against the plan's
-  36,000. The top synthesizes to about 83,800 cells against the plan's 38,000, mostly the register block, the
+- RTL of both levels at full size. The partition synthesizes to 37,386 cells at `EB_DEPTH` 16 against the plan's
+  36,000 (run 018); the plan's estimate is corrected to that count, and `EB_DEPTH` stays at 16 for the frozen
+  outline. The top synthesizes to about 83,800 cells against the plan's 38,000, mostly the register block, the
   bitmap, the gather stages and the egress buffers.
 - The testbench's twelve runs pass on the RTL (17.9 to 18.4 s of simulator time in all).
 - The partition at its own level: every sign-off check passes (runs 010 and 015).
