@@ -32,3 +32,10 @@ proc close_reachable_ends {} {
 proc repair_every_end {area_per_period} {
     set_opt_config -close_reachable 0 -area_per_period $area_per_period
 }
+
+# REPAIR ON A ROUTED LAYOUT
+# The ECO stage sizes and buffers in place: no cell moves, no rebuilt logic and no new placement of a
+# crowded die, so that few wires have to be routed again.
+proc eco_repair_options {} {
+    return {-skip_cell_moves -skip_remap -skip_placing_again}
+}
