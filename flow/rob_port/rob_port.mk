@@ -9,7 +9,7 @@ PORT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 .PHONY: rob_port-synth rob_port-floorplan rob_port-pdn rob_port-place rob_port-scan rob_port-cts rob_port-route \
-    rob_port-finish rob_port-views
+    rob_port-eco rob_port-finish rob_port-views
 
 # SYNTHESIS
 $(eval $(call content_stamp,$(PORT_BUILD)/synth.md5,$(PORT_RTL) $(PORT_SDC) tools/synth.tcl))
@@ -59,11 +59,21 @@ $(PORT_BUILD)/route.odb: $(PORT_BUILD)/route.md5
 	$(PORT_ENV) $(call layout,flow/rob_port/route.tcl,$(PORT_BUILD)/route.log)
 rob_port-route: $(PORT_BUILD)/route.odb
 
+# TIMING ECO
+# The routed wires are extracted in a session of their own, and the ECO session only reads them, so that
+# a layout with nothing to repair is written back exactly as it was routed.
+$(eval $(call content_stamp,$(PORT_BUILD)/eco.md5,$(PORT_BUILD)/route.odb $(PORT_SDC) $(PORT_SCRIPTS) \
+    flow/common/spef.tcl flow/common/eco.tcl flow/common/reports.tcl flow/rob_port/groups.tcl flow/rob_port/eco.tcl))
+$(PORT_BUILD)/eco.odb $(PORT_BUILD)/eco.def &: $(PORT_BUILD)/eco.md5
+	$(PORT_ENV) SPEF_LEVEL=rob_port SPEF_STAGE=route $(call layout,flow/common/spef.tcl,$(PORT_BUILD)/route_spef.log)
+	$(PORT_ENV) $(call layout,flow/rob_port/eco.tcl,$(PORT_BUILD)/eco.log)
+rob_port-eco: $(PORT_BUILD)/eco.odb
+
 # FINISH
 # The GDS takes the kit's cell layouts in by KLayout, with the kit's own layer map.
 PYTHON_EXE ?= python3
 PORT_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-$(eval $(call content_stamp,$(PORT_BUILD)/finish.md5,$(PORT_BUILD)/route.odb $(PORT_SDC) $(PORT_SCRIPTS) \
+$(eval $(call content_stamp,$(PORT_BUILD)/finish.md5,$(PORT_BUILD)/eco.odb $(PORT_SDC) $(PORT_SCRIPTS) \
     flow/rob_port/reports.tcl flow/rob_port/finish.tcl))
 $(PORT_BUILD)/final.odb $(PORT_BUILD)/final.def $(PORT_BUILD)/final.v &: $(PORT_BUILD)/finish.md5
 	$(PORT_ENV) $(call layout,flow/rob_port/finish.tcl,$(PORT_BUILD)/finish.log)
