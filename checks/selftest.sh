@@ -45,6 +45,12 @@ expect_failure flat_timing '^func_slow_setup +FAIL .*, 1 failing endpoints' \
 expect_failure stage_slack '^FAIL +rob_port final fast hold' \
     $CHECK_PYTHON checks/stage_slack.py rob_port tests/cases/stage_slack
 
+# The ECO stage leaves a hold miss at the fast corner.
+expect_failure eco_repair '^hold_met +FAIL .*-2.4' \
+    $CHECK_PYTHON checks/eco_repair.py tests/cases/eco_repair_hold_left.rpt
+expect_failure eco_repair_missing '^CHECK eco_repair FAIL cannot run' \
+    $CHECK_PYTHON checks/eco_repair.py $SELFTEST_DIR/missing.rpt
+
 # NETLIST
 expect_failure latency '^u_bank0 +FAIL .*egress0 6' \
     $CHECK_PYTHON checks/latency.py --banks 1 tests/cases/latency_extra_stage.v

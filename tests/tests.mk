@@ -6,7 +6,7 @@ SIGNOFF_JOBS ?= 8
 
 TEST_STEPS := test-function-rob_port test-function-rob_top test-mutants-rob_port test-mutants-rob_top \
     test-elastic-buffer \
-    test-flow check-selftest test-early-rob_port test-early-rob_top check-stage_slack-rob_port check-stage_slack-rob_top \
+    test-flow test-eco-rob_port check-selftest test-early-rob_port test-early-rob_top check-stage_slack-rob_port check-stage_slack-rob_top \
     check-floorplan-rob_port check-floorplan-rob_top check-vt_share check-latency check-scan_links check-gray_bus \
     check-clock_tree-rob_port check-four_state check-scan_shift check-scan_shift-rob_top equiv-rob_port equiv-rob_top
 
@@ -35,6 +35,18 @@ test-elastic-buffer:
 # so that router violations are seen while its setup is still open; check-stage_slack judges the slack.
 test-flow: rob_port-finish rob_port-views
 	$(MAKE) rob_top-route ROUTE_SETUP_GATE=1000
+
+# ECO STAGE
+# The routed partition, with the logic of its worst setup paths on slower cells and its worst hold paths
+# on faster ones, goes through the ECO stage in a folder of its own, which must mend hold and route clean.
+ECO_TEST := build/test/eco/rob_port
+test-eco-rob_port: rob_port-route
+	rm -rf $(ECO_TEST) && mkdir -p $(ECO_TEST)
+	PORT_BUILD=$(ECO_TEST) ECO_TEST_ROUTE=$(PORT_BUILD) ECO_TEST_BUILD=$(ECO_TEST) \
+	    $(call layout,tests/eco/slow_paths.tcl,$(ECO_TEST)/slow_paths.log)
+	PORT_BUILD=$(ECO_TEST) SPEF_LEVEL=rob_port SPEF_STAGE=route $(call layout,flow/common/spef.tcl,$(ECO_TEST)/route_spef.log)
+	PORT_BUILD=$(ECO_TEST) $(call layout,flow/rob_port/eco.tcl,$(ECO_TEST)/eco.log)
+	$(CHECK_PYTHON) checks/eco_repair.py $(ECO_TEST)/reports/eco.rpt
 
 # CONSTRAINTS ON THE LAYOUT
 test-early-rob_port: rob_port-finish
