@@ -27,7 +27,7 @@ $(TOP_BUILD)/reports/place.png: $(TOP_BUILD)/place.odb flow/image.tcl
 	IMAGE_LEFS='$(TOP_LEFS)' IMAGE_DEF=$(TOP_BUILD)/place.def IMAGE_PNG=$@ $(IMAGE) flow/image.tcl
 rob_top-place: $(TOP_BUILD)/place.odb $(TOP_BUILD)/reports/place.png
 
-.PHONY: rob_top-scan rob_top-cts rob_top-route rob_top-finish
+.PHONY: rob_top-scan rob_top-cts rob_top-route rob_top-eco rob_top-finish
 
 # SCAN CHAINS
 $(eval $(call content_stamp,$(TOP_BUILD)/scan.md5,$(TOP_BUILD)/place.odb $(TOP_SDC) $(TOP_SCRIPTS) \
@@ -55,11 +55,20 @@ $(TOP_BUILD)/reports/congestion.png: $(TOP_BUILD)/route.odb flow/congestion.py
 	    --report $(TOP_BUILD)/reports/congestion.rpt --out $@
 rob_top-route: $(TOP_BUILD)/route.odb $(TOP_BUILD)/reports/congestion.png
 
+# TIMING ECO
+# As at the partition: the routed wires are extracted in a session of their own.
+$(eval $(call content_stamp,$(TOP_BUILD)/eco.md5,$(TOP_BUILD)/route.odb $(TOP_SDC) $(TOP_SCRIPTS) \
+    flow/common/spef.tcl flow/common/eco.tcl flow/common/reports.tcl flow/rob_top/eco.tcl))
+$(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.def &: $(TOP_BUILD)/eco.md5
+	$(TOP_ENV) SPEF_LEVEL=rob_top SPEF_STAGE=route $(call layout,flow/common/spef.tcl,$(TOP_BUILD)/route_spef.log)
+	$(TOP_ENV) $(call layout,flow/rob_top/eco.tcl,$(TOP_BUILD)/eco.log)
+rob_top-eco: $(TOP_BUILD)/eco.odb
+
 # FINISH
 # The GDS takes the kit's cell layouts and the partition's routed GDS. The SRAMs have no layout in the
 # kit and keep their LEF view.
 TOP_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-$(eval $(call content_stamp,$(TOP_BUILD)/finish.md5,$(TOP_BUILD)/route.odb $(TOP_SDC) $(TOP_SCRIPTS) \
+$(eval $(call content_stamp,$(TOP_BUILD)/finish.md5,$(TOP_BUILD)/eco.odb $(TOP_SDC) $(TOP_SCRIPTS) \
     flow/common/reports.tcl flow/rob_top/finish.tcl))
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(TOP_BUILD)/finish.md5
 	$(TOP_ENV) $(call layout,flow/rob_top/finish.tcl,$(TOP_BUILD)/finish.log)

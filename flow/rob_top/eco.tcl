@@ -1,0 +1,93 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] .. common reports.tcl]
+source [file join [file dirname [info script]] .. common eco.tcl]
+
+# SETTINGS
+# Layers, adjustment and margins as at the route stage, so that new routes follow the same rules.
+set clock_layers M5-M7
+set route_adjustment 0.10
+set setup_margin 0
+set hold_margin 10
+set route_iterations 40
+
+# READ
+define_corners slow fast
+foreach corner {slow fast} {
+    foreach lib [dict get $libs $corner] {
+        read_liberty -corner $corner $lib
+    }
+}
+read_db $build_dir/route.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance $m8_resistance
+set_layer_rc -layer M9 -resistance $m9_resistance
+set_dont_use [lsearch -all -inline -not $dont_use_cells SDF*]
+set_routing_layers -signal $routing_layers -clock $clock_layers
+set_global_routing_layer_adjustment $routing_layers $route_adjustment
+set block [ord::get_db_block]
+
+# Repair policy of the route stage: no crosstalk buffers, every failing end, and the PHY nets other than
+# tx_ready kept as they are.
+repair_without_crosstalk
+repair_every_end 20
+set_dont_touch [get_nets {p*_tx_data[*] p*_tx_marker[*] p*_tx_valid p*_rx_data[*] p*_rx_marker[*]}]
+
+# PARASITICS
+# The routed wires were extracted in a session of their own, since extraction drops the router's patches
+# from the database that this session writes. One set of rules serves both corners.
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/route.spef
+}
+read_sdc $sdc_file
+set before [worst_slacks]
+dict for {key slack} $before {
+    puts [format "eco start %-10s wns %8.1f" $key $slack]
+}
+
+# REPAIR
+# Only misses are repaired. A layout that meets timing is written back as it was read.
+set setup_miss [expr {min([dict get $before "slow setup"], [dict get $before "fast setup"]) < 0}]
+set hold_miss [expr {min([dict get $before "slow hold"], [dict get $before "fast hold"]) < 0}]
+set snapshot [layout_snapshot $block]
+if {$setup_miss || $hold_miss} {
+    global_route -start_incremental
+    if {$setup_miss} {
+        repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning {*}[eco_repair_options]
+    }
+    if {$hold_miss} {
+        repair_timing -hold -hold_margin $hold_margin {*}[eco_repair_options]
+    }
+    legalize_changed_cells $block $snapshot
+    check_placement -verbose
+
+    # Nets whose pins changed or moved lose their wires, and are routed again from new guides.
+    set changes [layout_changes $block $snapshot]
+    foreach name [dict get $changes nets] {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $reports_dir/eco_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+} else {
+    set changes [layout_changes $block $snapshot]
+}
+
+# SAVE
+# Written ahead of extraction, which drops the router's patches.
+write_db $build_dir/eco.odb
+write_def $build_dir/eco.def
+
+# CHECKS
+set violations [router_violations $reports_dir/eco_drc.rpt]
+puts "router violations: $violations"
+if {[llength [dict get $changes nets]]} {
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    read_sdc $sdc_file
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+}
+report_stage eco
+write_eco_report $reports_dir/eco.rpt $before [worst_slacks] $changes $violations
