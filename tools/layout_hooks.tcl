@@ -39,3 +39,10 @@ proc repair_every_end {area_per_period} {
 proc eco_repair_options {} {
     return {-skip_cell_moves -skip_remap -skip_placing_again}
 }
+
+# NEW NETLIST ON A ROUTED LAYOUT
+# Registers, blocks and ports take the signals of the new netlist, cells that still serve stay, and new
+# cells are put near their place. Returns the number of nets whose pins changed.
+proc take_netlist {netlist top} {
+    return [update_netlist -top $top $netlist]
+}
