@@ -116,13 +116,7 @@ proc worst_slacks {} {
 }
 
 # ECO REPORT
-proc write_eco_report {file before after changes violations} {
-    set report [open $file w]
-    puts $report [format "%-12s %10s %10s" "worst slack" "before" "after"]
-    dict for {key value} $before {
-        puts $report [format "%-12s %10.1f %10.1f" $key $value [dict get $after $key]]
-    }
-    puts $report "router violations after the stage: $violations"
+proc write_change_list {report changes} {
     foreach kind {added removed resized moved nets} {
         set items [dict get $changes $kind]
         puts $report ""
@@ -132,5 +126,15 @@ proc write_eco_report {file before after changes violations} {
             puts $report "  $item"
         }
     }
+}
+
+proc write_eco_report {file before after changes violations} {
+    set report [open $file w]
+    puts $report [format "%-12s %10s %10s" "worst slack" "before" "after"]
+    dict for {key value} $before {
+        puts $report [format "%-12s %10.1f %10.1f" $key $value [dict get $after $key]]
+    }
+    puts $report "router violations after the stage: $violations"
+    write_change_list $report $changes
     close $report
 }

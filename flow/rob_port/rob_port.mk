@@ -87,6 +87,47 @@ $(PORT_BUILD)/final.spef: $(PORT_BUILD)/final.odb flow/common/spef.tcl
 	$(PORT_ENV) SPEF_LEVEL=rob_port $(call layout,flow/common/spef.tcl,$(PORT_BUILD)/spef.log)
 rob_port-finish: $(PORT_BUILD)/final.odb $(PORT_BUILD)/final.gds $(PORT_BUILD)/final.spef $(PORT_BUILD)/reports/final.png
 
+# FUNCTIONAL ECO
+# A change after the freeze is a patch, eco/NAME.patch (RTL or bench), applied to a copy of the sources in
+# build/eco/NAME/src and synthesized there. The new netlist, given the frozen layout's scan flops and
+# chains, goes into the frozen routed partition, which then passes the ECO and finish stages in
+# build/eco/NAME/rob_port. A name without a patch is an empty ECO and gives the frozen layout back.
+ECO ?= none
+ECO_BUILD := build/eco/$(ECO)
+ECO_SOURCES := $(ECO_BUILD)/src
+ECO_PATCH := $(wildcard eco/$(ECO).patch)
+PORT_ECO_BUILD := $(ECO_BUILD)/rob_port
+PORT_ECO_ENV := PORT_BUILD=$(PORT_ECO_BUILD) ECO_FROZEN=$(PORT_BUILD)
+
+$(eval $(call content_stamp,$(PORT_ECO_BUILD)/change.md5,$(ECO_PATCH) $(PORT_RTL) $(PORT_BUILD)/route.odb \
+    $(PORT_SDC) $(PORT_SCRIPTS) tools/synth.tcl flow/eco_design.py flow/common/scan.tcl flow/common/eco.tcl \
+    flow/rob_port/groups.tcl flow/rob_port/eco_scan.tcl flow/rob_port/eco_target.tcl flow/rob_port/eco_netlist.tcl))
+$(PORT_ECO_BUILD)/route.odb: $(PORT_ECO_BUILD)/change.md5
+	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES) && cp -r rtl tb sim designs $(ECO_SOURCES)
+	$(if $(ECO_PATCH),patch -p1 -d $(ECO_SOURCES) < $(ECO_PATCH))
+	$(PYTHON_EXE) flow/eco_design.py designs/rob_port.json $(ECO_SOURCES) $(ECO_SOURCES)/designs/rob_port.json
+	$(call synthesize,rob_port,$(PORT_SDC),,$(addprefix $(ECO_SOURCES)/,$(PORT_RTL)),$(PORT_ECO_BUILD))
+	$(PORT_ECO_ENV) $(call layout,flow/rob_port/eco_scan.tcl,$(PORT_ECO_BUILD)/eco_scan.log)
+	$(PORT_ECO_ENV) $(call layout,flow/rob_port/eco_target.tcl,$(PORT_ECO_BUILD)/eco_target.log)
+	$(PORT_ECO_ENV) $(call layout,flow/rob_port/eco_netlist.tcl,$(PORT_ECO_BUILD)/eco_netlist.log)
+$(PORT_ECO_BUILD)/eco.odb: $(PORT_ECO_BUILD)/route.odb flow/common/spef.tcl flow/rob_port/eco.tcl
+	$(PORT_ECO_ENV) SPEF_LEVEL=rob_port SPEF_STAGE=route $(call layout,flow/common/spef.tcl,$(PORT_ECO_BUILD)/route_spef.log)
+	$(PORT_ECO_ENV) $(call layout,flow/rob_port/eco.tcl,$(PORT_ECO_BUILD)/eco.log)
+$(PORT_ECO_BUILD)/final.odb $(PORT_ECO_BUILD)/final.def &: $(PORT_ECO_BUILD)/eco.odb flow/rob_port/finish.tcl
+	$(PORT_ECO_ENV) $(call layout,flow/rob_port/finish.tcl,$(PORT_ECO_BUILD)/finish.log)
+$(PORT_ECO_BUILD)/final.gds: $(PORT_ECO_BUILD)/final.def flow/rob_port/gds.py
+	$(PYTHON_EXE) flow/rob_port/gds.py --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	    --def $< --top rob_port --lef $(PORT_LEFS) --gds $(PORT_GDS) --out $@ > $(PORT_ECO_BUILD)/gds.log 2>&1 \
+	    || { tail -20 $(PORT_ECO_BUILD)/gds.log; exit 1; }
+
+.PHONY: eco-rob_port signoff-eco-rob_port
+eco-rob_port: $(PORT_ECO_BUILD)/final.gds
+	md5sum $(PORT_BUILD)/final.def $(PORT_ECO_BUILD)/final.def
+
+# Sign-off of the ECO's layout against the frozen one, with the partition's limits.
+signoff-eco-rob_port: eco-rob_port
+	$(SIGNOFF) run signoff/rob_port.eco.toml -D eco=$(ECO) -j $(SIGNOFF_JOBS) --out build/signoff/rob_port-eco-$(ECO)
+
 # VIEWS FOR THE TOP
 # One session a corner, since a session with both corners loaded writes the slow clock-to-output into
 # the fast view.

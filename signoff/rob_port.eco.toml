@@ -1,0 +1,103 @@
+include = "signoff/rob_port.limits.toml"
+design = "build/eco/$eco/src/designs/rob_port.json"
+
+# The ECO's name, as make's ECO gives it: its patch is eco/NAME.patch and its build is build/eco/NAME.
+[vars]
+eco = "none"
+
+[files]
+synth = "build/eco/$eco/rob_port/synth.v"
+def = "build/eco/$eco/rob_port/final.def"
+gds = "build/eco/$eco/rob_port/final.gds"
+
+# The ECO starts from the frozen routed partition and keeps its ports, pin shapes, pin order and outline,
+# so that the top and its views stay as they are.
+[frozen]
+start = "build/rob_port/route.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["build/eco/$eco/src/sim/fakeram7_256x256.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rob_port.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rob_port.shift.sdc"]
+
+# North-edge budgets, flop to flop across the partition boundary; derived in the partition's SDC.
+[[timing.port]]
+name = ["core_rst", "txf_valid", "txf_data*", "txf_resend", "wr_pop", "rx_next_seq*", "cfg_*"]
+modes = ["func"]
+input_ns = [0.0, 0.270]
+
+[[timing.port]]
+name = ["txf_credit", "txf_resend_credit", "wr_valid", "wr_seq*", "wr_data*", "sts_*"]
+modes = ["func"]
+output_ns = [-0.050, 0.260]
+
+[[timing.port]]
+name = ["tx_ready"]
+modes = ["func"]
+input_ns = [0.020, 0.305]
+
+[[timing.port]]
+name = ["scan_in*"]
+input_ns = [0.1, 2.4]
+
+# The lockup latch at each chain end releases the last bit on the falling edge of test_clk, halfway into
+# the 4 ns cycle, so scan_out gets 1.2 ns; the derivation is in the shift SDC.
+[[timing.port]]
+name = ["scan_out*"]
+output_ns = [0.0, 1.2]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.1, 2.4]
+output_ns = [0.0, 2.4]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "lockup latches at the chain ends, where each chain leaves its clock domain and the partition"
+
+[[allow]]
+what = "unread_input"
+names = ["txf_data[480]", "txf_data[481]", "txf_data[482]", "txf_data[483]", "txf_data[484]", "txf_data[485]", "txf_data[486]", "txf_data[487]", "txf_data[488]", "txf_data[489]", "txf_data[490]", "txf_data[491]", "txf_data[492]", "txf_data[493]", "txf_data[494]", "txf_data[495]", "txf_data[496]", "txf_data[497]", "txf_data[498]", "txf_data[499]", "txf_data[500]", "txf_data[501]", "txf_data[502]", "txf_data[503]", "txf_data[504]", "txf_data[505]", "txf_data[506]", "txf_data[507]", "txf_data[508]", "txf_data[509]", "txf_data[510]", "txf_data[511]"]
+reason = "the CRC field of a flit to send; the framer computes it afresh"
+
+[[retimed]]
+registers = ["u_txq.*", "u_framer.*", "u_check.u_crc.*"]
+reason = "synthesis moves bits of the flit between the transmit queue entries and the framer's word registers and restructures the CRC partial sums; the project's equivalence run proves the netlist equal to the RTL at every output"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.u_buffer.write_gray"]
+reason = "Gray write pointer of each lane's elastic buffer into core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane*.u_buffer.g_entry[*].held"]
+reason = "elastic buffer words, read in the core domain only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n"]
+to = ["u_lane*.u_core_rst_sync.stage*", "u_lane*.u_rst_sync.stage*"]
+reason = "lane reset from the PHY, synchronized into the lane and the core domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_lane*.buffer_core_rst", "u_lane*.u_buffer.lane_held"]
+reason = "reset levels of each buffer's two sides, each seen by the other side through a synchronizer"
