@@ -2,65 +2,208 @@ Corduroy-ROB integration notes
 ==============================
 
 Corduroy-ROB is placed on each die-to-die edge of the die, between the PHY row to the south and the compute tiles
-to the north. The eight port partitions form the south edge of the block, each directly over its PHY, so the
-PHY pins of port ``P`` are on the die edge under ``u_portP``. The outline and the pin sides are given in the plan,
-section Floorplan, and are fixed at RTL freeze.
+to the north. The chip sees one hard block, ``rob_top``, of 1,500 by 250 um. Its eight port partitions
+``u_port0`` to ``u_port7`` (master ``rob_port``, 178.0 by 70.47 um) form its south edge, each directly over its
+PHY, so the PHY pins of port ``P`` are on the die edge under ``u_portP``. The outline, the pin sides and the power
+grid are fixed since the RTL freeze. The timing figures below are read from the layouts of the runs they name.
+The top's will change with its next layouts, since its clock tree is still open (see Open items).
 
-Placement
----------
+Pins
+----
+
+Every signal pin of ``rob_top`` is on the north or the south edge. The table gives the places in the routed
+layout of run 013, in um from the block's south-west corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 34 10 10 46
 
    * - pins
+     - edge
+     - layer
      - place
-   * - ``pP_rx_*``, ``pP_tx_*``
-     - South edge, under partition ``P``, P = 0 at the west end.
-   * - ``core_clk``, ``core_rst_n``, ``ing_*``, ``egr0_*``, ``egr1_*``
-     - North edge, middle.
+   * - ``pP_rx_clk[L]``, ``pP_rx_rst_n[L]``, ``pP_rx_data``, ``pP_rx_marker``
+     - south
+     - M3, M5
+     - Under ``u_portP``, 1 to 105 um from the partition's west edge, lane 0 first.
+   * - ``pP_tx_data``, ``pP_tx_marker``
+     - south
+     - M3, M5
+     - Under ``u_portP``, 106 to 177 um from the partition's west edge.
+   * - ``pP_tx_valid``, ``pP_tx_ready``
+     - south
+     - M3
+     - Among the transmit pins.
+   * - ``core_clk``, ``core_rst_n``
+     - north
+     - M5
+     - x = 750.0 and 751.0.
+   * - ``egr0_*``, ``ing_*``, ``egr1_*``
+     - north
+     - M5
+     - x = 636.9 to 870.5, ``egr0`` west, ``ing`` in the middle, ``egr1`` east.
    * - ``fab_clk``, ``fab_rst_n``, ``ahb_*``
-     - North edge, east end.
-   * - ``test_clk``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - North edge, west end.
+     - north
+     - M5
+     - x = 1,375 to 1,495.
+   * - ``test_clk``, ``test_mode``, ``scan_en``, ``scan_in[23:0]``, ``scan_out[23:0]``
+     - north
+     - M5
+     - x = 5 to 105.
 
-The block uses every metal layer, M1 to M7 for signals and M8 and M9 for its power meshes, so chip signals do not
-cross it. The meshes are fed from bump pads every 50 um on each rail, and the chip's bumps over the block must land
-on that pitch.
+Partition ``P`` stands at x = 3.024 + 187.92 P um. Its PHY pins are the partition's own pins: the top draws
+each PHY port on the partition pin, with no wire between them, so the PHY wiring must meet each pin on its layer
+and at its place. The block routes signals on M1 to M7 over its whole outline and carries its power meshes on M8
+and M9, so chip signals must not cross it.
+
+The scan chains ``2P`` and ``2P+1`` pass partition ``P``, and chains 16 to 23 hold the top's own flops. Only two
+modes are constrained: ``func``, with ``test_mode`` and ``scan_en`` at 0, and ``shift``, with both at 1, in which
+a clock mux at every clock root selects ``test_clk``.
+
+Supplies and IR drop
+--------------------
+
+* ``rob_top`` has one supply pair, ``VDD`` and ``VSS``, on M8 and M9 meshes of 1.6 um straps, one strap of each rail
+  every 10 um. It is fed from bump pads 16 um wide, 50 um apart on each rail. ``VDD`` bumps stand at
+  x = 12.5 + 50 k um, ``VSS`` bumps 25 um east of them, and both in rows at y = 32.5 + 50 k um, so the chip's bumps
+  over the block must land on that grid.
+* ``rob_port`` has ``VDD`` and ``VSS`` pins on its M6 straps, and the top joins them from M7. They are used only
+  inside ``rob_top``.
+
+The drops of the two levels add. We share the 3% per rail as 1.0% inside a partition and 2.0% at the top, that is
+6.3 mV and 12.6 mV at 0.63 V, with the SRAMs at 8 mW each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - level
+     - limit
+     - static drop
+   * - ``rob_port``
+     - 1.0%
+     - 0.64%, sign-off of run 010 (the partition before the ``tx_ready`` clock gates). The present partition has
+       not been read.
+   * - ``rob_top``
+     - 2.0%
+     - Not read yet. Sign-off of the top stopped before its IR check in run 011, and did not reach it on run 013's
+       layout.
 
 Clocks
 ------
 
+Insertion runs from the block's pin to the clock pins of the registers, on extracted wires of the routed layout.
+The top's figures come from the layout of run 013, whose partition view is that of run 010. Inside a partition it
+is the view's clock-tree arc (first table entry) from the partition pin.
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 14 12 12 31 31
 
    * - clock
-     - source
-     - notes
+     - period
+     - setup uncertainty
+     - insertion, slow corner (SS)
+     - insertion, fast corner (FF)
    * - ``core_clk``
-     - Core PLL, over the top spine.
-     - 1.475 GHz. Also clocks the transmit side of every link.
+     - 678 ps
+     - 20 ps
+     - Top registers 588.4 to 663.7 ps (mean 635.3), SRAMs 616.4 to 661.9 ps, partition pins 443.5 to 482.3 ps.
+       Inside a partition 129.7 to 151.4 ps, and 143.6 to 170.0 ps with the ``tx_ready`` clock gates.
+     - Top registers 379.3 to 446.5 ps (mean 408.8), SRAMs 397.9 to 444.4 ps, partition pins 294.6 to 316.2 ps.
+       Inside a partition 77.0 to 93.7 ps, and 87.5 to 103.7 ps with the clock gates.
    * - ``pP_rx_clk[L]``
-     - PHY, recovered per lane, 64 in all.
-     - 700 MHz ±300 ppm. The receive words of lane ``L`` are sampled on it.
+     - 1.428 ns
+     - 40 ps
+     - 1.1 to 1.3 ps to the partition pin, then 66.2 to 136.3 ps to the lane's registers.
+     - 0.7 ps to the partition pin, then 37.9 to 81.3 ps.
    * - ``fab_clk``
-     - SoC fabric.
-     - 500 MHz. Clocks the AHB-Lite port and ``ahb_irq``.
+     - 2.0 ns
+     - 60 ps
+     - 701.4 to 791.5 ps.
+     - 448.6 to 533.2 ps.
    * - ``test_clk``
-     - Test controller.
-     - 250 MHz, scan shift only.
+     - 4.0 ns
+     - 120 ps
+     - Shift mode only. Its distribution at the top is not built yet.
+     -
 
-All clocks are asynchronous to each other, and the block generates or divides none. The transmit interface is in
-the core domain. The PHY takes ``pP_tx_data`` and ``pP_tx_marker`` on ``core_clk`` in each cycle in which it raises
-``pP_tx_ready``, which it does at its lane word rate. The port timing budgets are in the plan, section Port
-budgets.
+Hold uncertainty is 8 ps on every clock, and all clocks are asynchronous to each other. The lane clock's period is
+that of 700 MHz plus 300 ppm. The partition figures with the clock gates come from the partition of commit
+``f7d05ea`` (run 014's design), whose typical view gives 107.8 to 127.1 ps for ``core_clk``. The top has not been
+laid out on that partition yet. The specification asks for at most 646 ps of core insertion and 60 ps of skew at
+the top's registers, which run 013 does not meet.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - ports
+     - input max, min
+     - output max, min
+     - clock
+     - counted from
+   * - ``pP_rx_data[32L+31:32L]``, ``pP_rx_marker[4L+3:4L]``
+     - 570, 100 ps
+     -
+     - ``pP_rx_clk[L]``
+     - the clock at the pin
+   * - ``pP_tx_data``, ``pP_tx_marker``, ``pP_tx_valid``
+     -
+     - 305, 20 ps
+     - ``core_clk``
+     - mean register arrival
+   * - ``pP_tx_ready``
+     - 305, 20 ps
+     -
+     - ``core_clk``
+     - mean register arrival
+   * - ``ing_*``, ``egr0_*``, ``egr1_*``
+     - 340, 25 ps
+     - 340, 25 ps
+     - ``core_clk``
+     - mean register arrival
+   * - ``ahb_*``
+     - 1.0 ns, 100 ps
+     - 1.0 ns, 100 ps
+     - ``fab_clk``
+     - mean register arrival
+   * - ``scan_in``, ``scan_out``
+     - 1.0 ns, 100 ps
+     - 1.0 ns, 0
+     - ``test_clk``
+     - mean register arrival
+
+Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output loaded with 4 fF. Apart from the lane inputs, a
+budget counts from the mean clock arrival at the block's port registers, so the chip must balance its own
+registers at these interfaces to that arrival (635.3 ps at SS and 408.8 ps at FF for ``core_clk`` in run 013).
+The lane inputs are timed against the lane clock at the pin, so the PHY launches a lane's words and its clock
+together.
+
+PHY transmit handshake
+----------------------
+
+The PHY takes ``pP_tx_data`` and ``pP_tx_marker`` on ``core_clk`` in each cycle in which it raises
+``pP_tx_ready``, which it does at its lane word rate. The design assumes that the PHY launches ``pP_tx_ready``
+from a ``core_clk`` register balanced to the block's mean register arrival, so that the pin changes no earlier than
+20 ps and settles no later than 305 ps after the clock edge there, as the budget above states. The same window
+holds for every partition.
+
+Inside the partition, ``tx_ready`` drives only the enables of eight clock gates, one for each 32-bit lane of the
+PHY word register. At the partition pin the slow view asks for 51.1 ps of setup and 16.2 ps of hold (run 014), a
+window of 67.3 ps. Before the clock gates, the pin selected the load mux of each of the 260 bits and asked for
+166.8 ps and 61.8 ps, and the top's routed layout of run 013, built on that partition, misses setup on the eight
+``tx_ready`` inputs by 56.4 ps. On the gated partition ``tx_ready`` met at the top in run 014, but the top's tree
+moved against three other interfaces, so these figures will change with the next top layout.
 
 Reset sequencing
 ----------------
 
-The three resets are independent and can be asserted and released in any order. Their effects, and what each port
-does meanwhile, are given in the interface document, section Resets.
+The three resets are independent and can be asserted and released in any order. What each does, and what the
+ports do meanwhile, is given in the interface document, section Resets.
 
 * Hold ``core_rst_n`` low for at least 16 ``core_clk`` cycles with the core, lane and fabric clocks running. The
   reset passes a synchronizer and a registered tree before it reaches every core flop, and it must last long
@@ -75,10 +218,9 @@ fabric side sees the core out of reset, so software polls ``ID`` until it reads 
 #. Enable the ports at both ends of each link (``PORT_ENABLE``).
 #. Wait for ``ALIGN_STATUS[15:8]`` at both ends before the sources send to the port.
 
-The last step matters because of a known weakness. A port takes its peer window from the markers of a peer that
-is still disabled, so the window can show valid at one end before the other end accepts flits. A flit sent then
-is dropped at the disabled end and shows later as a gap. Software therefore keeps the sources off until both ends
-show the window valid.
+The last step is needed because a port takes its peer window from the markers of a peer that is still disabled,
+so the window can show valid at one end before the other end accepts flits. A flit sent then is dropped at the
+disabled end and shows later as a gap.
 
 Link restart after a core reset at one end
 ------------------------------------------
@@ -112,107 +254,57 @@ every new flit. The other ports of the far end are not affected.
 Software rules
 --------------
 
-Resend
-~~~~~~
-
-A flit that the peer reports missing is normally resent as an ingress beat with ``ing_tuser[0]`` set and a map
-naming exactly one port. It keeps its sequence and goes to the port's resend slot, ahead of queued flits.
-
-When a port is held by the window, its transmit queue returns no credits, and the next normal beat to that port
-stops at the head of the ingress slice, with the resend beat behind it. In that case resend through the register
-block:
-
-#. Write the flit into ``RESEND_DATA[0]`` to ``RESEND_DATA[15]``.
-#. Write ``RESEND_CTRL`` with go set and the port number.
-#. Wait for busy to drop before writing ``RESEND_DATA`` again.
-
-A resend behind the peer's window is discarded and counted as a stale resend, so software can resend without first
-checking that the flit is still missing.
-
-Software resends or skips only while the link is quiet, with no flit of that port on the wire, in the write queue
-or in the command path. A flit still in flight could otherwise be taken for a later sequence.
-
-Gaps and skips
-~~~~~~~~~~~~~~
-
-A gap bit in ``INT_STATUS[23:16]`` means the port has waited more than ``GAP_TIME`` cycles for its next expected
-flit while later flits are stored. ``RX_NEXT_SEQ[p]`` reads the missing sequence. Software then either has the far
-end resend that flit or, when it will never arrive, skips it:
-
-#. Write ``SKIP`` with the port and that sequence.
-#. Poll ``SKIP`` until busy drops.
-#. If refused, the flit arrived in the meantime or the sequence has moved on. Read ``RX_NEXT_SEQ[p]`` again before
-   deciding.
-
-A skip moves past one sequence. The chunk that contained the skipped flit is incomplete at the consumer.
-
-Settings
-~~~~~~~~
-
-* Change ``EGRESS_MAP`` only while the ports that move are disabled or idle. Flits already granted leave by the
-  old egress while new grants use the new one, so the order of a port's flits across the two egresses would be
-  lost.
-* ``RX_NEXT_SEQ`` and ``TX_NEXT_SEQ`` can be written only while the port is disabled, and otherwise get ERROR.
-* A completion bit cannot be cleared while its counter is still at or above its threshold. Load ``COMPLETION[r]``
-  or raise ``THRESHOLD[r]`` first, then write 1 to the bit.
-
-Scan and modes
---------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 20 20 40
-
-   * - pin
-     - ``func``
-     - ``shift``
-     - notes
-   * - ``test_mode``
-     - 0
-     - 1
-     - Selects ``test_clk`` at every clock root.
-   * - ``scan_en``
-     - 0
-     - 1
-     -
-   * - ``test_clk``
-     - unused
-     - 250 MHz
-     -
-   * - ``scan_in[23:0]``, ``scan_out[23:0]``
-     - unused
-     - chains
-     - Chains ``2P`` and ``2P+1`` pass partition ``P``, chains 16 to 23 the top's own flops.
-
-Only these two modes are constrained. Every functional flop is a scan flop with a synchronous reset, so shift does
-not depend on the reset inputs. The flops of the reset synchronizers are not in the chains. Lockup latches sit
-wherever a chain crosses a clock domain or a level boundary.
+* A flit that the peer reports missing is resent as an ingress beat with ``ing_tuser[0]`` set and a map naming
+  exactly one port. It keeps its sequence and goes to the port's resend slot, ahead of queued flits. When the port
+  is held by the window, the next normal beat to it stops at the head of the ingress slice with the resend behind
+  it. Resend through the register block then: write the flit into ``RESEND_DATA[0]`` to ``RESEND_DATA[15]``, write
+  ``RESEND_CTRL`` with go set and the port number, and wait for busy to drop before writing ``RESEND_DATA`` again.
+  A resend behind the peer's window is discarded and counted as stale.
+* A gap bit in ``INT_STATUS[23:16]`` means the port has waited more than ``GAP_TIME`` cycles for its next expected
+  flit while later flits are stored, and ``RX_NEXT_SEQ[p]`` reads the missing sequence. Software then has the far
+  end resend that flit or skips it: write ``SKIP`` with the port and the sequence, and poll ``SKIP`` until busy
+  drops. A refused skip means the flit arrived or the sequence moved on, so read ``RX_NEXT_SEQ[p]`` again. The
+  chunk with a skipped flit is incomplete at the consumer.
+* Software resends or skips only while the link is quiet, with no flit of that port on the wire, in the write
+  queue or in the command path, since a flit still in flight could be taken for a later sequence.
+* ``EGRESS_MAP`` is changed only while the ports that move are disabled or idle, because flits already granted
+  leave by the old egress and the order of a port's flits across the two egresses would be lost.
+  ``RX_NEXT_SEQ`` and ``TX_NEXT_SEQ`` can be written only while the port is disabled. A completion bit cannot be
+  cleared while its counter is at or above its threshold: load ``COMPLETION[r]`` or raise ``THRESHOLD[r]`` first.
 
 Hand-off views
 --------------
 
-The Makefile builds these views for both levels. The chip needs the ``rob_top`` views, and the ``rob_port`` views
-are the ones the top is built from.
+``make handoff`` builds the views of each level into ``build/handoff/<level>/`` from its finished layout. The
+chip needs the ``rob_top`` views, and the ``rob_port`` views are the ones the top is built from.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 20 80
 
    * - view
      - content
    * - GDS
-     - Layout, merged with the kit's cells and macros.
+     - Layout, merged with the kit's cells and the partition's GDS. The SRAMs keep their abstract.
    * - LEF
      - Abstract with pins, obstructions and supply pins (M6 for ``rob_port``, M8 and M9 for ``rob_top``).
    * - Liberty
-     - Timing model at the slow corner (SS, 0.63 V, 100 °C) and the fast corner.
-   * - netlist
-     - Verilog netlist after routing, with the scan chains.
+     - Timing models at the slow (SS, 0.63 V, 100 °C), typical and fast corners.
+   * - Verilog
+     - Netlist after routing, with the scan chains.
    * - SPEF
-     - Extracted parasitics, one per corner.
+     - Extracted parasitics, one file for each corner.
    * - SDC
-     - Constraints for ``func`` and for ``shift``.
+     - Constraints of the ``func`` and ``shift`` modes.
 
 The SRAMs are the kit's ``fakeram7_256x256``, whose timing model is generated rather than characterized, so
-timing through the SRAMs is an estimate until a characterized macro replaces them. Until sign-off passes, the views
-come from the best routed database, and the README gives the status.
+timing through the SRAMs is an estimate until a characterized macro replaces them. Until sign-off of the top
+passes, the views come from the latest routed layouts, and the README gives their status.
+
+Open items
+----------
+
+The README (section Closed and open) lists what is still open. For integration these matter most: the top's setup
+on ``pP_tx_ready``, its core clock insertion and skew, the top's IR drop, DRC and LVS, which sign-off has not read,
+the routing faults that sign-off finds on the top, the top's own ports, which have no buffer at the pin, and the
+test clock distribution in shift mode.
