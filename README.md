@@ -154,7 +154,8 @@ that names a tool lives in `tools/`.
 ```
 make test            # the CI entry: bench, unit bench, flow, early sign-off, own checks, equivalence
 make place           # both levels to placement
-make rob_port-finish # the partition to GDS, then make rob_port-views for the top's views
+make rob_port-finish # the partition to GDS, through the timing ECO stage (rob_port-eco), then make rob_port-views
+make eco-rob_port ECO=NAME   # a functional ECO, eco/NAME.patch, on the frozen routed partition (eco/README.rst)
 make model           # the Murphi models of the link protocol and the scheduler (outside CI)
 make signoff         # every level from a clean checkout to GDS, then the sign-off command and own checks
 ```
@@ -175,8 +176,9 @@ A whole `make signoff` of the top needs more memory than this machine's 47 GB (r
 | `sim/` | simulation models of the SRAM and of the kit cells behind the wrappers |
 | `model/` | Murphi models of the link protocol and the scheduler pipeline |
 | `constraints/` | SDC for each level and mode |
-| `flow/` | floorplan, grid, placement, scan, clock tree, routing and finish scripts, by level |
+| `flow/` | floorplan, grid, placement, scan, clock tree, routing, ECO and finish scripts, by level |
 | `checks/` | the project's own checks of what sign-off does not measure |
+| `eco/` | functional ECOs after the freeze, as patches, and how they are built |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | the plan, the interface specification, integration notes, the review table, the protocol model |
 | `runs/` | the run table and a record of each run that decided something |
