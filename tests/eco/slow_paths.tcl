@@ -22,8 +22,8 @@ set block [ord::get_db_block]
 
 # THRESHOLD SWAPS
 # The logic of the worst setup paths goes to regular threshold, and every cell of the worst hold paths at
-# the fast corner, registers too, to super-low threshold. The masters keep their outline and pins, so the wires still fit
-# and the layout misses both setup and hold.
+# the fast corner, registers too, to super-low threshold. The masters keep their outline and pins, so the
+# wires still fit and the layout misses both setup and hold.
 proc swap_path_cells {paths suffix flops} {
     set swapped 0
     foreach path $paths {
