@@ -42,7 +42,8 @@ set snapshot [layout_snapshot $block]
 if {$setup_miss || $hold_miss} {
     global_route -start_incremental
     if {$setup_miss} {
-        repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning {*}[eco_repair_options]
+        repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning \
+            {*}[eco_repair_options]
     }
     if {$hold_miss} {
         repair_timing -hold -hold_margin $hold_margin {*}[eco_repair_options]

@@ -28,7 +28,8 @@ proc swap_path_cells {paths suffix flops} {
     set swapped 0
     foreach path $paths {
         foreach point [get_property $path points] {
-            set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects [get_property $point pin]]]]
+            set cell [get_cells -of_objects [get_property $point pin]]
+            set inst [[ord::get_db_block] findInst [get_full_name $cell]]
             if {$inst eq "NULL" || [$inst isDoNotTouch]} {
                 continue
             }
