@@ -130,8 +130,9 @@ is the view's clock-tree arc (first table entry) from the partition pin.
 
 Hold uncertainty is 8 ps on every clock, and all clocks are asynchronous to each other. The lane clock's period is
 that of 700 MHz plus 300 ppm. The partition figures with the clock gates come from the partition of commit
-``f7d05ea`` (run 014's design), whose typical view gives 107.8 to 127.1 ps for ``core_clk``. The top has not been
-laid out on that partition yet. The specification asks for at most 646 ps of core insertion and 60 ps of skew at
+``f7d05ea`` (run 014's design), whose typical view gives 107.8 to 127.1 ps for ``core_clk``. The top was laid
+out on that partition only in the trial of run 014, whose tree stage clocked the top's registers at 658.3 to
+730.3 ps at the slow corner. The specification asks for at most 646 ps of core insertion and 60 ps of skew at
 the top's registers, which run 013 does not meet.
 
 Port budgets
