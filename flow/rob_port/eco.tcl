@@ -23,8 +23,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
 # PARASITICS
-# The routed wires were extracted in a session of their own, since extraction drops the router's patches
-# from the database that this session writes. One set of rules serves both corners.
+# The routed wires were extracted in a session of their own and are only read here, since sign-off's
+# layout help (section routing) says that extraction drops the router's patches. One set of rules serves
+# both corners.
 foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/route.spef
 }

@@ -35,8 +35,9 @@ repair_every_end 20
 set_dont_touch [get_nets {p*_tx_data[*] p*_tx_marker[*] p*_tx_valid p*_rx_data[*] p*_rx_marker[*]}]
 
 # PARASITICS
-# The routed wires were extracted in a session of their own, since extraction drops the router's patches
-# from the database that this session writes. One set of rules serves both corners.
+# The routed wires were extracted in a session of their own and are only read here, since sign-off's
+# layout help (section routing) says that extraction drops the router's patches. One set of rules serves
+# both corners.
 foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/route.spef
 }
