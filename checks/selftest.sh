@@ -41,6 +41,28 @@ expect_failure flat_timing '^func_slow_setup +FAIL .*, 1 failing endpoints' \
     CHECK_PARTITION=flat_part CHECK_MODES=func CHECK_TOP_SDC=tests/cases/flat_timing_slow_link_top.sdc \
     CHECK_PORT_SDC=tests/cases/flat_timing_slow_link_port.sdc $CHECK_PNR checks/flat_timing.tcl
 
+# HAND-OFF VIEWS
+# A setup arc 12 ps away from the level's timing, a pin moved by one track, and exceptions with no reason.
+expect_failure handoff_arc '^slow +setup +din\[0\] .* FAIL' \
+    $CHECK_PYTHON checks/handoff_views.py compare \
+    --corner slow=tests/cases/handoff_block.lib,tests/cases/handoff_block_slow_setup.tsv \
+    --sdc tests/cases/handoff_block.sdc --lef tests/cases/handoff_block.lef --def tests/cases/handoff_block.def \
+    --report $SELFTEST_DIR/handoff_arc.rpt
+expect_failure handoff_pin '^pins_shape +FAIL +1: dout' \
+    $CHECK_PYTHON checks/handoff_views.py compare \
+    --corner slow=tests/cases/handoff_block.lib,tests/cases/handoff_block_timing.tsv \
+    --sdc tests/cases/handoff_block.sdc --lef tests/cases/handoff_block_moved.lef \
+    --def tests/cases/handoff_block.def --report $SELFTEST_DIR/handoff_pin.rpt
+expect_failure handoff_sdc '^sdc_reasons +FAIL .*2 without a reason' \
+    $CHECK_PYTHON checks/handoff_views.py compare \
+    --corner slow=tests/cases/handoff_block.lib,tests/cases/handoff_block_timing.tsv \
+    --sdc tests/cases/handoff_block.sdc --sdc-view tests/cases/handoff_block_bare.sdc \
+    --report $SELFTEST_DIR/handoff_sdc.rpt
+expect_failure handoff_missing '^CHECK handoff_views FAIL cannot run' \
+    $CHECK_PYTHON checks/handoff_views.py compare \
+    --corner slow=$SELFTEST_DIR/missing.lib,tests/cases/handoff_block_timing.tsv \
+    --sdc tests/cases/handoff_block.sdc --report $SELFTEST_DIR/handoff_missing.rpt
+
 # FLOW STAGES
 expect_failure stage_slack '^FAIL +rob_port final fast hold' \
     $CHECK_PYTHON checks/stage_slack.py rob_port tests/cases/stage_slack
