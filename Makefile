@@ -40,6 +40,7 @@ rob_top-synth: $(TOP_BUILD)/synth.v
 
 include flow/rob_top/rob_top.mk
 include checks/checks.mk
+include flow/handoff.mk
 include tests/tests.mk
 
 # BOTH LEVELS
