@@ -9,13 +9,14 @@ foreach {name value} {THREADS 4 PORT_BUILD build/rob_port TOP_BUILD build/rob_to
 source flow/$level/settings.tcl
 
 # LIBRARIES
-# Slow corner only.
+# The slow corner, unless CHECK_CORNER names another that the level's settings list.
+set check_corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "slow"}]
 if {[info exists libs]} {
-    set slow [dict get $libs slow]
+    set check_libs [dict get $libs $check_corner]
 } else {
-    set slow [concat $slow_libs [list $sram_lib]]
+    set check_libs [concat $slow_libs [list $sram_lib]]
 }
-foreach lib $slow {
+foreach lib $check_libs {
     read_liberty $lib
 }
 
@@ -28,7 +29,7 @@ if {$::env(CHECK_DEF) ne ""} {
     if {$level eq "rob_top"} {
         read_lef $sram_lef
         read_lef $port_lef
-        read_liberty $port_slow_lib
+        read_liberty $port_views/rob_port_$check_corner.lib
     }
     if {![file exists $::env(CHECK_DEF)]} {
         error "no DEF $::env(CHECK_DEF)"
