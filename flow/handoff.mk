@@ -116,3 +116,51 @@ $(eval $(call handoff_check,rob_port,$(PORT_BUILD),PORT_VIEW_SDC,$(PORT_HANDOFF_
 $(eval $(call handoff_check,rob_top,$(TOP_BUILD),TOP_VIEW_SDC,$(TOP_HANDOFF_VIEWS)))
 handoff-check-rob_port: $(PORT_HANDOFF)/check.rpt
 handoff-check-rob_top: $(TOP_HANDOFF)/check.rpt
+
+# HAND-OFF REPORTS
+# Each calls the project's own checks on the flow's final layouts, on extracted wires, and keeps their
+# lines. A check's FAIL is recorded, and one that cannot run stops the report.
+HANDOFF_REPORT := flow/handoff_report.sh
+handoff-reports: handoff-gray_bus handoff-clock handoff-latency
+
+# Every Gray pointer bus and reset level of the 64 lanes, in the flat top at both corners.
+handoff-gray_bus:
+	$(HANDOFF_REPORT) --start $(HANDOFF_REPORTS)/gray_bus.rpt "Gray pointer buses and reset levels, flat top" \
+	    $(FLAT_NETLISTS) $(TOP_BUILD)/final.spef $(PORT_BUILD)/final.spef
+	for corner in slow fast; do \
+	    $(HANDOFF_REPORT) $(HANDOFF_REPORTS)/gray_bus.rpt gray_bus "flat top, $$corner corner" env CHECK_CORNER=$$corner \
+	        CHECK_REPORT=$(HANDOFF_REPORTS)/gray_bus_$$corner.rpt $(MAKE) --no-print-directory check-gray_bus-flat \
+	        || exit 1; \
+	done
+
+# Core and lane clocks of each level on its own SPEF, and of the flat top, at both corners.
+handoff-clock:
+	$(HANDOFF_REPORT) --start $(HANDOFF_REPORTS)/clock.rpt "Core and lane clocks by level and across the hierarchy" \
+	    $(TOP_TREE_DEF) $(PORT_TREE_DEF) $(FLAT_NETLISTS) $(TOP_BUILD)/final.spef $(PORT_BUILD)/final.spef
+	for corner in slow fast; do \
+	    $(HANDOFF_REPORT) $(HANDOFF_REPORTS)/clock.rpt clock_tree "rob_port, $$corner corner, $(PORT_BUILD)/final.spef" \
+	        env CHECK_CORNER=$$corner CHECK_SPEF=$(PORT_BUILD)/final.spef \
+	        $(MAKE) --no-print-directory check-clock_tree-rob_port || exit 1; \
+	    $(HANDOFF_REPORT) $(HANDOFF_REPORTS)/clock.rpt clock_tree "rob_top, $$corner corner, $(TOP_BUILD)/final.spef" \
+	        env CHECK_CORNER=$$corner CHECK_SPEF=$(TOP_BUILD)/final.spef \
+	        $(MAKE) --no-print-directory check-clock_tree-rob_top || exit 1; \
+	    $(HANDOFF_REPORT) $(HANDOFF_REPORTS)/clock.rpt clock_tree "flat top, $$corner corner" env CHECK_CORNER=$$corner \
+	        $(MAKE) --no-print-directory check-clock_tree-flat || exit 1; \
+	done
+
+# Bank request register to egress register, for every bank and both egresses, in the top's netlist.
+handoff-latency:
+	$(HANDOFF_REPORT) --start $(HANDOFF_REPORTS)/latency.rpt "Read latency, bank request to egress register" \
+	    $(TOP_CHECK_NETLIST)
+	$(HANDOFF_REPORT) $(HANDOFF_REPORTS)/latency.rpt latency "rob_top netlist" \
+	    $(MAKE) --no-print-directory check-latency
+
+# EXCERPTS
+# Short excerpts of the reports for doc/reports. HANDOFF_LAYOUTS names the runs the layouts come from.
+HANDOFF_LAYOUTS ?= $(error name the runs of the layouts, e.g. HANDOFF_LAYOUTS='rob_top run 013')
+handoff-excerpts:
+	@mkdir -p doc/reports
+	for kind in gray_bus clock latency; do \
+	    $(CHECK_PYTHON) flow/handoff_excerpt.py $$kind $(HANDOFF_REPORTS)/$$kind.rpt --layouts "$(HANDOFF_LAYOUTS)" \
+	        --out doc/reports/$$kind.txt || exit 1; \
+	done
