@@ -252,7 +252,8 @@ def lef_pins(path, dbu):
         elif keyword == "END" and len(words) > 1 and words[1] == pin:
             pin = None
         elif keyword == "OBS":
-            pin = None
+            pin = "OBS"
+            pins[pin] = {"use": "OBS", "shapes": set()}
     if macro is None:
         raise CheckError(f"{path}: no MACRO")
     return macro, size, pins
@@ -343,6 +344,19 @@ def compare_pins(lef_path, def_path, lines):
     dbu, die, placed = def_pins(def_path)
     macro, size, abstract = lef_pins(lef_path, dbu)
     failures = 0
+
+    # Every pin and obstruction shape of the abstract must lie inside its outline.
+    outside = sorted({name for name, pin in abstract.items() for layer, x1, y1, x2, y2 in pin["shapes"]
+                      if size is None or x1 < 0 or y1 < 0 or x2 > size[0] or y2 > size[1]})
+    if outside:
+        failures += 1
+        worst = min(min(x1, y1, size[0] - x2, size[1] - y2) for name in outside
+                    for layer, x1, y1, x2, y2 in abstract[name]["shapes"])
+        lines.append(f"outline         FAIL  shapes of {len(outside)} pins or obstructions reach {-worst / dbu:.3f} um "
+                     f"outside the outline: {', '.join(outside[:8])}")
+    else:
+        lines.append("outline         PASS  every pin and obstruction shape inside the outline")
+    abstract.pop("OBS", None)
     if size != die:
         lines.append(f"size            FAIL  LEF {size}, DEF die {die} (database units)")
         failures += 1

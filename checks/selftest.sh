@@ -42,7 +42,8 @@ expect_failure flat_timing '^func_slow_setup +FAIL .*, 1 failing endpoints' \
     CHECK_PORT_SDC=tests/cases/flat_timing_slow_link_port.sdc $CHECK_PNR checks/flat_timing.tcl
 
 # HAND-OFF VIEWS
-# A setup arc 12 ps away from the level's timing, a pin moved by one track, and exceptions with no reason.
+# A setup arc 12 ps away from the level's timing, a pin moved by one track, an obstruction past the outline,
+# and exceptions with no reason.
 expect_failure handoff_arc '^slow +setup +din\[0\] .* FAIL' \
     $CHECK_PYTHON checks/handoff_views.py compare \
     --corner slow=tests/cases/handoff_block.lib,tests/cases/handoff_block_slow_setup.tsv \
@@ -53,6 +54,11 @@ expect_failure handoff_pin '^pins_shape +FAIL +1: dout' \
     --corner slow=tests/cases/handoff_block.lib,tests/cases/handoff_block_timing.tsv \
     --sdc tests/cases/handoff_block.sdc --lef tests/cases/handoff_block_moved.lef \
     --def tests/cases/handoff_block.def --report $SELFTEST_DIR/handoff_pin.rpt
+expect_failure handoff_outline '^outline +FAIL .*0.009 um outside' \
+    $CHECK_PYTHON checks/handoff_views.py compare \
+    --corner slow=tests/cases/handoff_block.lib,tests/cases/handoff_block_timing.tsv \
+    --sdc tests/cases/handoff_block.sdc --lef tests/cases/handoff_block_outside.lef \
+    --def tests/cases/handoff_block.def --report $SELFTEST_DIR/handoff_outline.rpt
 expect_failure handoff_sdc '^sdc_reasons +FAIL .*2 without a reason' \
     $CHECK_PYTHON checks/handoff_views.py compare \
     --corner slow=tests/cases/handoff_block.lib,tests/cases/handoff_block_timing.tsv \
