@@ -109,14 +109,15 @@ if {[catch {
     }
 
     # INSERTION
-    # Earliest and latest arrival at the clock's register pins, as report_clock_latency gives them.
+    # Earliest and latest arrival at the clock's register pins, with the clock tree inside each macro, as the
+    # model counts it: a lane clock of the top reaches registers only inside the partitions.
     foreach arc $arcs {
         lassign $arc kind pin clock_pin
         if {$kind ne "insertion"} {
             continue
         }
         set clock [dict get $clock_of $clock_pin]
-        with_output_to_variable text [list report_clock_latency -clock $clock -digits 4]
+        with_output_to_variable text [list report_clock_latency -clock $clock -include_internal_latency -digits 4]
         foreach edge {rise fall} {
             set found [regexp -line "^$edge -> $edge\\n(?:.*\\n)*?\\s*(\[-0-9.\]+)\\s+(\[-0-9.\]+)\\s+latency\$" \
                 $text -> early late]

@@ -156,12 +156,15 @@ def interpolate(index, values, at):
 
 # MODEL FIGURES
 # Every figure is read at zero slew on the clock and data pins, since the views are written without port
-# drivers, and at the SDC's output load. Early figures stand in the groups with an sdf_cond.
+# drivers. An output is read at the SDC's load plus the pin's own capacitance, which the reader adds to the
+# net as well: at a port with no buffer that is the whole wire inside the level. Early figures stand in the
+# groups with an sdf_cond.
 def model_figures(model, load):
-    point = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0, "input_net_transition": 0.0,
-             "total_output_net_capacitance": load}
     figures = {}
     for pin in model.pins:
+        own = float(model.pins[pin][2].get("capacitance", 0.0))
+        point = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0, "input_net_transition": 0.0,
+                 "total_output_net_capacitance": load + own}
         for timing in model.arcs(pin):
             kind = timing[2].get("timing_type")
             related = timing[2].get("related_pin", pin)
@@ -486,7 +489,7 @@ def command_compare(args):
     lines.append("")
     verdict = "FAIL" if failures else "PASS"
     lines.append(f"CHECK handoff_views {verdict}" + (f" {failures} items" if failures else ""))
-    notes = ["Model arcs are read at zero slew on the clock and data pins and at the SDC's output load.",
+    notes = ["Model arcs are read at zero slew on the clock and data pins, and outputs at the SDC's load plus the pin's own.",
              "Setup arcs are compared with the SDC's derates, which the model folds into its checks, and",
              "clock to output and insertion without them, since the model leaves those to the level that reads it."]
     text = "\n".join([args.title, ""] + notes + [""] + lines) + "\n"
