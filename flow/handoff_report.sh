@@ -39,5 +39,5 @@ if grep -q "^CHECK $check FAIL cannot run" "$log" || ! grep -qE "^CHECK $check (
     rm -f "$log"
     exit 1
 fi
-grep -E "^CHECK $check (PASS|FAIL)" "$log" | sed "s/^/$label: /"
+grep -E "^CHECK $check (PASS|FAIL)" "$log" | while IFS= read -r line; do echo "$label: $line"; done
 rm -f "$log"
