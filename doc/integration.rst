@@ -191,27 +191,52 @@ wherever a chain crosses a clock domain or a level boundary.
 Hand-off views
 --------------
 
-The Makefile builds these views for both levels. The chip needs the ``rob_top`` views, and the ``rob_port`` views
-are the ones the top is built from.
+``make handoff`` gathers the views of both levels from the flow's final databases into ``build/handoff/rob_port``
+and ``build/handoff/rob_top`` and checks them, with the result in ``check.rpt`` beside them. The chip needs the
+``rob_top`` views, and the ``rob_port`` views are the ones the top is built from.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 15 30 55
 
    * - view
+     - file
      - content
    * - GDS
-     - Layout, merged with the kit's cells and macros.
+     - ``LEVEL.gds``
+     - Layout, merged with the kit's cells. The top's holds the partitions' layouts and the SRAMs' abstracts.
    * - LEF
-     - Abstract with pins, obstructions and supply pins (M6 for ``rob_port``, M8 and M9 for ``rob_top``).
+     - ``LEVEL.lef``
+     - Abstract with pins, supply pins and every layer obstructed over the outline. Supplies are on M6 for
+       ``rob_port``, and on the M8 and M9 meshes for ``rob_top``, each with the ends of the lower straps and rails.
    * - Liberty
-     - Timing model at the slow corner (SS, 0.63 V, 100 °C) and the fast corner.
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - Timing model at SS (0.63 V, 100 °C), TT and FF, one session a corner, with the clock pins' insertion.
    * - netlist
+     - ``LEVEL.v``
      - Verilog netlist after routing, with the scan chains.
    * - SPEF
-     - Extracted parasitics, one per corner.
+     - ``LEVEL_rc0.spef``
+     - Extracted parasitics with coupling capacitances, one for each model of the extraction rules. The kit's rules
+       hold one model, so this SPEF serves every timing corner.
    * - SDC
-     - Constraints for ``func`` and for ``shift``.
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - Constraints for ``func`` and ``shift``, each exception with its reason.
+
+The timing models are written from the SDC without its port drivers, because the model would otherwise count the
+clock port's driver into every arc. Their setup and hold checks include the level's 5% derates, while the clock to
+output arcs and the clock insertion are nominal, so the reader applies its own derate to them, as the top does for
+the partitions. The SDCs count port budgets from the mean clock arrival at the registers (``at_mean_arrival``),
+which they take from the sign-off helper, so that helper must be present where they are read.
+
+The check times the level itself on the hand-off SPEF at each corner and compares it with the model: for each clock
+the three largest setup and clock to output arcs and three more spread over the pins, and the insertion of every
+clock pin. Ports under an exception of their own (scan, test and resets) are left out. It fails on a difference over
+3 ps, on a LEF pin whose shapes differ from the DEF's, on a shape outside the outline, and on an exception without a
+reason.
+
+``make handoff-reports`` writes the Gray pointer bus, clock tree and read latency reports of the final layouts into
+``build/handoff/reports``, and ``make handoff-excerpts`` puts short excerpts of them into ``doc/reports``.
 
 The SRAMs are the kit's ``fakeram7_256x256``, whose timing model is generated rather than characterized, so
 timing through the SRAMs is an estimate until a characterized macro replaces them. Until sign-off passes, the views

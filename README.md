@@ -156,6 +156,8 @@ make test            # the CI entry: bench, unit bench, flow, early sign-off, ow
 make place           # both levels to placement
 make rob_port-finish # the partition to GDS, then make rob_port-views for the top's views
 make model           # the Murphi models of the link protocol and the scheduler (outside CI)
+make handoff         # both levels' views for chip integration into build/handoff, each level checked
+make handoff-reports # Gray buses, clock trees and read latency of the final layouts, into build/handoff/reports
 make signoff         # every level from a clean checkout to GDS, then the sign-off command and own checks
 ```
 
