@@ -127,6 +127,11 @@ handoff-reports: handoff-gray_bus handoff-clock handoff-latency
 handoff-gray_bus:
 	$(HANDOFF_REPORT) --start $(HANDOFF_REPORTS)/gray_bus.rpt "Gray pointer buses and reset levels, flat top" \
 	    $(FLAT_NETLISTS) $(TOP_BUILD)/final.spef $(PORT_BUILD)/final.spef
+	printf '%s\n' "Each lane's write pointer crosses into core_clk as a Gray bus. No pointer crosses from core_clk" \
+	    "into a lane clock: the read pointer stays on the core side, where the buffer also finds overflow, so" \
+	    "the lane side never needs it. One reset level crosses each way: lane_held into core_clk, and the" \
+	    "buffer's core reset into the lane clock. The check fails on any other multi-bit synchronizer." "" \
+	    >> $(HANDOFF_REPORTS)/gray_bus.rpt
 	for corner in slow fast; do \
 	    $(HANDOFF_REPORT) $(HANDOFF_REPORTS)/gray_bus.rpt gray_bus "flat top, $$corner corner" env CHECK_CORNER=$$corner \
 	        CHECK_REPORT=$(HANDOFF_REPORTS)/gray_bus_$$corner.rpt $(MAKE) --no-print-directory check-gray_bus-flat \
