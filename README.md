@@ -158,6 +158,8 @@ make place           # both levels to placement
 make rob_port-finish # the partition to GDS, through the timing ECO stage (rob_port-eco), then make rob_port-views
 make eco-rob_port ECO=NAME   # a functional ECO, eco/NAME.patch, on the frozen routed partition (eco/README.rst)
 make model           # the Murphi models of the link protocol and the scheduler (outside CI)
+make handoff         # both levels' views for chip integration into build/handoff, each level checked
+make handoff-reports # Gray buses, clock trees and read latency of the final layouts, into build/handoff/reports
 make signoff         # every level from a clean checkout to GDS, then the sign-off command and own checks
 ```
 
