@@ -100,11 +100,12 @@ detailed_route -output_drc $reports_dir/route_drc.rpt -droute_end_iter $route_it
 check_antennas -report_file $reports_dir/antenna.rpt
 
 # SAVE
-# Written ahead of extraction, which drops the router's patches.
+# Written ahead of extraction, which drops the router's patches, so that the rules can be checked on the
+# detailed route alone and on the repaired one.
 set violations [router_violations $reports_dir/route_check.rpt]
 puts "router violations: $violations"
-write_db $build_dir/route.odb
-write_def $build_dir/route.def
+write_db $build_dir/droute.odb
+write_def $build_dir/droute.def
 
 # REPAIR ON EXTRACTED WIRES
 # Repair reroutes what it changes, which pays only on a clean route.
@@ -113,7 +114,7 @@ read_sdc $sdc_file
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 if {$violations == 0} {
     routed_timing_repair $platform/rcx_patterns.rules $setup_margin $hold_margin
-    write_db $build_dir/route.odb
-    write_def $build_dir/route.def
 }
+write_db $build_dir/route.odb
+write_def $build_dir/route.def
 report_stage route

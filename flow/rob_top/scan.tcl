@@ -177,6 +177,51 @@ if {$stitched != $scan_flops || $stitched != $swapped} {
     error "$stitched of $scan_flops scan flops are on a chain, $swapped swapped"
 }
 
+# PORT BUFFERS
+# Every switching port of the top that meets logic gets a buffer at its pin, so that no port drives or
+# loads logic or a long wire directly. This comes after stitching, since the chains make the scan ports'
+# nets. The PHY ports lie on the partitions' pins, which have their own port buffers, and the top has no
+# rows within 70 um of them. Clock ports are buffered by their trees.
+set port_master [$db findMaster BUFx4_ASAP7_75t_L]
+set core_top [expr {$die_height - $core_top_margin}]
+set port_buffers 0
+foreach pin [$block getBTerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$pin getSigType] ne "SIGNAL" || [regexp {^(p\d_|core_clk$|fab_clk$|test_clk$)} [$pin getName]]} {
+        continue
+    }
+    set masters [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+    if {![llength $masters] || [llength [lsearch -all -inline -regexp $masters {^(BUF|TIE)}]] == [llength $masters]} {
+        continue
+    }
+    set name port_[regsub -all {\W+} [$pin getName] _]
+    set buffer [odb::dbInst_create $block $port_master $name]
+    if {[$pin getIoType] eq "INPUT"} {
+        set inner [odb::dbNet_create $block ${name}_out]
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+    } else {
+        set inner [odb::dbNet_create $block ${name}_in]
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm Y] connect $net
+    }
+    set box [$pin getBBox]
+    set x [expr {min(max([$box xMin], $dbu), round(($die_width - 2) * $dbu))}]
+    $buffer setLocation $x [expr {round(($core_top - 0.27) * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    incr port_buffers
+}
+puts "port buffers added: $port_buffers"
+
 # LEGALIZE AND REPAIR
 # The constraints are read only now, since their exceptions would lose the pins of the swapped flops.
 # scan_en reaches every flop, and the chain nets run between bands and pins, so both get buffers.
