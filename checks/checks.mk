@@ -6,9 +6,9 @@ CHECK_PYTHON := python3
 
 # INPUTS
 # The latest layout of each level as DEF, the latest one with a clock tree, and the netlists.
-latest_def = $(firstword $(wildcard $(addprefix build/$(1)/,final.def route.def cts.def scan.def place.def)) \
+latest_def = $(firstword $(wildcard $(addprefix build/$(1)/,final.def eco.def route.def cts.def scan.def place.def)) \
     build/$(1)/floorplan.def)
-tree_def = $(firstword $(wildcard $(addprefix build/$(1)/,final.def route.def)) build/$(1)/cts.def)
+tree_def = $(firstword $(wildcard $(addprefix build/$(1)/,final.def eco.def route.def)) build/$(1)/cts.def)
 PORT_CHECK_DEF ?= $(call latest_def,rob_port)
 TOP_CHECK_DEF ?= $(call latest_def,rob_top)
 PORT_TREE_DEF ?= $(call tree_def,rob_port)
@@ -123,3 +123,15 @@ check-selftest: $(TOP_SCAN_NETLIST) $(PORT_SCAN_NETLIST)
 	SCAN_SHIFT_TOP_SIMULATE='$(call simulate,rob_top_scan_tb,$(SELFTEST_DIR)/scan_shift_top/files.f)' \
 	SCAN_SHIFT_TOP_NETLIST=$(TOP_SCAN_NETLIST) SCAN_SHIFT_PORT_NETLIST=$(PORT_SCAN_NETLIST) \
 	    bash checks/selftest.sh
+
+# ROUTING RULES
+# The open router's checker on the routed DEF before fill, in strips, with the technology LEF's rules. The
+# layout tool's own check reported none on run 019's top where this reading and sign-off's found faults.
+ROUTE_RULES = CHECK_LEFS='$(2)' CHECK_DEF=$(1) CHECK_REPORT=$(3) openroad -no_splash -threads $(THREADS) -exit \
+    flow/common/route_check.tcl > $(3).log 2>&1 || { grep -E '^(CHECK|route check)' $(3).log; \
+    grep 'violation type' $(3) | sort | uniq -c; exit 1; }; grep '^CHECK' $(3).log
+.PHONY: check-route_rules-rob_port check-route_rules-rob_top
+check-route_rules-rob_port: $(PORT_BUILD)/eco.def
+	$(call ROUTE_RULES,$<,,$(PORT_BUILD)/reports/route_rules.rpt)
+check-route_rules-rob_top: $(TOP_BUILD)/eco.def
+	$(call ROUTE_RULES,$<,$(TOP_MACRO_LEFS),$(TOP_BUILD)/reports/route_rules.rpt)

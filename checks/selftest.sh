@@ -26,6 +26,11 @@ expect_failure floorplan_missing '^CHECK floorplan FAIL cannot run' \
     env CHECK_LEVEL=rob_port CHECK_DEF=$SELFTEST_DIR/missing.def $CHECK_PNR checks/floorplan.tcl
 expect_failure vt_share '^slvt_share FAIL' $CHECK_PYTHON checks/vt_share.py tests/cases/vt_share_slvt.def
 
+# An 8 nm patch beside an M3 wire breaks the minimum width and area.
+expect_failure route_rules '^route check markers: 2$' \
+    env CHECK_LEFS= CHECK_DEF=tests/cases/route_rules_min_width.def CHECK_REPORT=$SELFTEST_DIR/route_rules.rpt \
+    openroad -no_splash -threads 1 -exit flow/common/route_check.tcl
+
 # TIMING
 expect_failure gray_bus '^u_lane0 +FAIL .*spread' \
     env CHECK_LEVEL=rob_port CHECK_NETLIST=tests/cases/gray_bus_skewed.v CHECK_TOP=gray_skewed \
