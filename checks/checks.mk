@@ -81,6 +81,13 @@ check-stage_slack-rob_port:
 check-stage_slack-rob_top:
 	$(CHECK_PYTHON) checks/stage_slack.py rob_top
 
+# CELL ACCOUNTING
+# Cells of the routed top by the step that added them, the stage that first holds them and their net
+# group, from the synthesized netlist and the DEF of every stage.
+.PHONY: check-cell_count-rob_top
+check-cell_count-rob_top:
+	$(CHECK_PYTHON) checks/cell_count.py $(TOP_BUILD) --lef $(TOP_LEFS) --report $(TOP_BUILD)/reports/cell_count.rpt
+
 # THRESHOLD MIX
 check-vt_share:
 	$(CHECK_PYTHON) checks/vt_share.py $(PORT_CHECK_DEF)

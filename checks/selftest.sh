@@ -53,6 +53,12 @@ expect_failure scan_links '^scan_in\[1\] +FAIL .*second/D' \
 expect_failure scan_links_missing '^CHECK scan_links FAIL cannot run' \
     $CHECK_PYTHON checks/scan_links.py $SELFTEST_DIR/missing.v
 
+# CELL ACCOUNTING
+# The routed DEF ends in the middle of its nets, as a stage cut off while it was written leaves it.
+expect_failure cell_count_truncated '^CHECK cell_count FAIL cannot run: .*final.def' \
+    $CHECK_PYTHON checks/cell_count.py tests/cases/cell_count_truncated \
+    --lef "$FLOW_HOME"/platforms/asap7/lef/asap7sc7p5t_28_{L,R,SL}_1x_220121a.lef
+
 # SIMULATION
 expect_failure four_state '^ahb_irq +FAIL' \
     env CHECK_SIMULATE="$FOUR_STATE_SIMULATE" bash checks/four_state.sh "$SELFTEST_DIR/four_state" \
