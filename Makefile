@@ -6,7 +6,16 @@ export THREADS
 # The layout picture is drawn by OpenROAD's own GUI code, headless.
 IMAGE := QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
-.PHONY: all synth floorplan pdn place views model test clean FORCE
+# PICTURES
+# Each layout picture is drawn at 0.1 um a pixel into build/. Its copy for doc/images is averaged down to
+# 1,600 pixels wide and kept to a palette of 32 colours, or fewer where that stays over 350 kB.
+DOC_IMAGE_WIDTH := 1600
+# $(call draw_layout,LEFS,DEF,PNG) also writes PNG's _small twin.
+draw_layout = IMAGE_LEFS='$(1)' IMAGE_DEF=$(2) IMAGE_PNG=$(3) IMAGE_DRAFT=$(3:.png=_draft.ppm) $(IMAGE) flow/image.tcl && \
+    $(PYTHON_EXE) flow/image_palette.py $(3:.png=_draft.ppm) --width $(DOC_IMAGE_WIDTH) --source $(2) \
+    --out $(3:.png=_small.png)
+
+.PHONY: all synth floorplan pdn place views images model test clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -48,6 +57,15 @@ floorplan: rob_port-floorplan rob_top-floorplan
 pdn: rob_port-pdn rob_top-pdn
 place: rob_port-place rob_top-place
 views: rob_port-views
+
+# DOCUMENTS' PICTURES
+DOC_IMAGES := $(addprefix doc/images/,rob_port_final.png rob_port_place.png rob_top_final.png rob_top_place.png \
+    rob_top_congestion.png)
+doc/images/rob_port_%.png: $(PORT_BUILD)/reports/%_small.png
+	cp $< $@
+doc/images/rob_top_%.png: $(TOP_BUILD)/reports/%_small.png
+	cp $< $@
+images: $(DOC_IMAGES)
 
 # MODELS
 model:

@@ -10,6 +10,7 @@ parser.add_argument("--lef", nargs="+", required=True, help="LEFs of the macros 
 parser.add_argument("--report", required=True, help="congestion report of the global router")
 parser.add_argument("--out", required=True)
 parser.add_argument("--width", type=int, default=3000)
+parser.add_argument("--draft", required=True, help="the same picture as a PPM, for the palette step")
 args = parser.parse_args()
 
 # MACRO OUTLINES
@@ -73,3 +74,12 @@ view.zoom_fit()
 height = int(args.width * (die[3] - die[1]) / (die[2] - die[0]))
 view.save_image(args.out, args.width, height)
 print(f"wrote {args.out}: {count} congested gcell edges")
+
+# DOCUMENTS' COPY
+# The pixel buffer's bytes are its size and then BGRA words.
+words = view.get_pixels(args.width, height).to_bytes()[-4 * args.width * height:]
+rgb = bytearray(3 * args.width * height)
+for channel in range(3):
+    rgb[channel::3] = words[2 - channel::4]
+with open(args.draft, "wb") as handle:
+    handle.write(f"P6\n{args.width} {height}\n255\n".encode() + rgb)

@@ -35,8 +35,9 @@ $(eval $(call content_stamp,$(PORT_BUILD)/place.md5,$(PORT_BUILD)/pdn.odb $(PORT
     flow/rob_port/groups.tcl flow/rob_port/place.tcl))
 $(PORT_BUILD)/place.odb: $(PORT_BUILD)/place.md5
 	$(PORT_ENV) $(call layout,flow/rob_port/place.tcl,$(PORT_BUILD)/place.log)
-$(PORT_BUILD)/reports/place.png: $(PORT_BUILD)/place.odb flow/image.tcl
-	IMAGE_LEFS='$(PORT_LEFS)' IMAGE_DEF=$(PORT_BUILD)/place.def IMAGE_PNG=$@ $(IMAGE) flow/image.tcl
+$(PORT_BUILD)/reports/place.png $(PORT_BUILD)/reports/place_small.png &: $(PORT_BUILD)/place.odb flow/image.tcl \
+    flow/image_palette.py
+	$(call draw_layout,$(PORT_LEFS),$(PORT_BUILD)/place.def,$(PORT_BUILD)/reports/place.png)
 rob_port-place: $(PORT_BUILD)/place.odb $(PORT_BUILD)/reports/place.png
 
 # SCAN CHAINS
@@ -71,8 +72,9 @@ $(PORT_BUILD)/final.gds: $(PORT_BUILD)/final.def flow/rob_port/gds.py
 	$(PYTHON_EXE) flow/rob_port/gds.py --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	    --def $< --top rob_port --lef $(PORT_LEFS) --gds $(PORT_GDS) --out $@ > $(PORT_BUILD)/gds.log 2>&1 \
 	    || { tail -20 $(PORT_BUILD)/gds.log; exit 1; }
-$(PORT_BUILD)/reports/final.png: $(PORT_BUILD)/final.def flow/image.tcl
-	IMAGE_LEFS='$(PORT_LEFS)' IMAGE_DEF=$< IMAGE_PNG=$@ $(IMAGE) flow/image.tcl
+$(PORT_BUILD)/reports/final.png $(PORT_BUILD)/reports/final_small.png &: $(PORT_BUILD)/final.def flow/image.tcl \
+    flow/image_palette.py
+	$(call draw_layout,$(PORT_LEFS),$<,$(PORT_BUILD)/reports/final.png)
 $(PORT_BUILD)/final.spef: $(PORT_BUILD)/final.odb flow/common/spef.tcl
 	$(PORT_ENV) SPEF_LEVEL=rob_port $(call layout,flow/common/spef.tcl,$(PORT_BUILD)/spef.log)
 rob_port-finish: $(PORT_BUILD)/final.odb $(PORT_BUILD)/final.gds $(PORT_BUILD)/final.spef $(PORT_BUILD)/reports/final.png

@@ -23,8 +23,9 @@ $(eval $(call content_stamp,$(TOP_BUILD)/place.md5,$(TOP_BUILD)/pdn.odb $(TOP_VI
     flow/rob_top/place.tcl))
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.md5
 	$(TOP_ENV) $(call layout,flow/rob_top/place.tcl,$(TOP_BUILD)/place.log)
-$(TOP_BUILD)/reports/place.png: $(TOP_BUILD)/place.odb flow/image.tcl
-	IMAGE_LEFS='$(TOP_LEFS)' IMAGE_DEF=$(TOP_BUILD)/place.def IMAGE_PNG=$@ $(IMAGE) flow/image.tcl
+$(TOP_BUILD)/reports/place.png $(TOP_BUILD)/reports/place_small.png &: $(TOP_BUILD)/place.odb flow/image.tcl \
+    flow/image_palette.py
+	$(call draw_layout,$(TOP_LEFS),$(TOP_BUILD)/place.def,$(TOP_BUILD)/reports/place.png)
 rob_top-place: $(TOP_BUILD)/place.odb $(TOP_BUILD)/reports/place.png
 
 .PHONY: rob_top-scan rob_top-cts rob_top-route rob_top-finish
@@ -50,9 +51,13 @@ $(eval $(call content_stamp,$(TOP_BUILD)/route.md5,$(TOP_BUILD)/cts.odb $(TOP_SD
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.md5
 	$(TOP_ENV) $(call layout,flow/rob_top/route.tcl,$(TOP_BUILD)/route.log)
 TOP_MACRO_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef $(PORT_VIEWS)/rob_port.lef
-$(TOP_BUILD)/reports/congestion.png: $(TOP_BUILD)/route.odb flow/congestion.py
+$(TOP_BUILD)/reports/congestion.png $(TOP_BUILD)/reports/congestion_small.png &: $(TOP_BUILD)/route.odb \
+    flow/congestion.py flow/image_palette.py
 	$(PYTHON_EXE) flow/congestion.py --def $(TOP_BUILD)/route.def --lef $(TOP_MACRO_LEFS) \
-	    --report $(TOP_BUILD)/reports/congestion.rpt --out $@
+	    --report $(TOP_BUILD)/reports/congestion.rpt --out $(TOP_BUILD)/reports/congestion.png \
+	    --draft $(TOP_BUILD)/reports/congestion_draft.ppm
+	$(PYTHON_EXE) flow/image_palette.py $(TOP_BUILD)/reports/congestion_draft.ppm --width $(DOC_IMAGE_WIDTH) \
+	    --source $(TOP_BUILD)/route.def --out $(TOP_BUILD)/reports/congestion_small.png
 rob_top-route: $(TOP_BUILD)/route.odb $(TOP_BUILD)/reports/congestion.png
 
 # FINISH
@@ -67,8 +72,9 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(PORT_BUILD)/final.gds flow/rob_
 	$(PYTHON_EXE) flow/rob_top/gds.py --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	    --def $< --top rob_top --lef $(TOP_LEFS) --gds $(TOP_GDS) --block rob_port=$(PORT_BUILD)/final.gds \
 	    --abstract fakeram7_256x256 --out $@ > $(TOP_BUILD)/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/gds.log; exit 1; }
-$(TOP_BUILD)/reports/final.png: $(TOP_BUILD)/final.def flow/image.tcl
-	IMAGE_LEFS='$(TOP_LEFS)' IMAGE_DEF=$< IMAGE_PNG=$@ $(IMAGE) flow/image.tcl
+$(TOP_BUILD)/reports/final.png $(TOP_BUILD)/reports/final_small.png &: $(TOP_BUILD)/final.def flow/image.tcl \
+    flow/image_palette.py
+	$(call draw_layout,$(TOP_LEFS),$<,$(TOP_BUILD)/reports/final.png)
 $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb flow/common/spef.tcl
 	$(TOP_ENV) SPEF_LEVEL=rob_top $(call layout,flow/common/spef.tcl,$(TOP_BUILD)/spef.log)
 rob_top-finish: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.spef $(TOP_BUILD)/reports/final.png

@@ -10,11 +10,12 @@ hardened as two levels: the port partition `rob_port`, placed eight times along 
 
 ![Routed rob_top](doc/images/rob_top_final.png)
 
-*The routed `rob_top` (1,500 x 250 um) of run 013, drawn by `make rob_top-finish`: the eight partitions on the
-south edge, the 16 SRAMs above them in pairs around their bank channels, the logic band on top with the scheduler
-in the middle and the register block at the east end. The routed partition is in `doc/images/rob_port_final.png`,
-the top's placement in `doc/images/rob_top_place.png` and its global-route congestion in
-`doc/images/rob_top_congestion.png`.*
+*The routed `rob_top` (1,500 x 250 um) of run 013, drawn by `make rob_top-finish` and scaled to 1,600 pixels by
+`make images`: the eight partitions on the south edge, the 16 SRAMs above them in pairs around their bank
+channels, the logic band on top with the scheduler in the middle and the register block at the east end. The
+routed partition of commit `f7d05ea` is in `doc/images/rob_port_final.png`, the top's placement in
+`doc/images/rob_top_place.png` and its global-route congestion in `doc/images/rob_top_congestion.png`. The
+full-size pictures stay in `build/*/reports/`.*
 
 **Status: not signed off.** The partition passes every sign-off check at its own level (run 010, read again at
 commit `12d825d` as run 015). The top reaches placement within the period (-2.5 ps, run 013) and is routed with no
@@ -155,6 +156,7 @@ that names a tool lives in `tools/`.
 make test            # the CI entry: bench, unit bench, flow, early sign-off, own checks, equivalence
 make place           # both levels to placement
 make rob_port-finish # the partition to GDS, then make rob_port-views for the top's views
+make images          # doc/images from the flow's layout pictures, 1,600 pixels wide
 make model           # the Murphi models of the link protocol and the scheduler (outside CI)
 make signoff         # every level from a clean checkout to GDS, then the sign-off command and own checks
 ```
