@@ -5,14 +5,13 @@ CHECK_PNR = $(PNR) -threads $(THREADS) -no_splash -exit
 CHECK_PYTHON := python3
 
 # INPUTS
-# The latest layout of each level as DEF, the latest one with a clock tree, and the netlists.
+# The latest layout of each level as DEF, the routed partition with its parasitics, and the netlists.
 latest_def = $(firstword $(wildcard $(addprefix build/$(1)/,final.def route.def cts.def scan.def place.def)) \
     build/$(1)/floorplan.def)
-tree_def = $(firstword $(wildcard $(addprefix build/$(1)/,final.def route.def)) build/$(1)/cts.def)
 PORT_CHECK_DEF ?= $(call latest_def,rob_port)
 TOP_CHECK_DEF ?= $(call latest_def,rob_top)
-PORT_TREE_DEF ?= $(call tree_def,rob_port)
-TOP_TREE_DEF ?= $(call tree_def,rob_top)
+PORT_FINAL_DEF ?= build/rob_port/final.def
+PORT_SPEF ?= build/rob_port/final.spef
 TOP_CHECK_NETLIST ?= $(firstword $(wildcard build/rob_top/final.v) build/rob_top/synth.v)
 PORT_SCAN_NETLIST ?= $(firstword $(wildcard build/rob_port/final.v) $(CHECK_BUILD)/rob_port/stitched.v)
 TOP_SCAN_NETLIST ?= $(firstword $(wildcard build/rob_top/final.v) $(CHECK_BUILD)/rob_top/stitched.v)
@@ -31,7 +30,7 @@ FLAT_SPEF ?= build/rob_top/final.spef $(foreach port,0 1 2 3 4 5 6 7,u_port$(por
 clocks_of = $(if $(filter %/final.def %/route.def %/cts.def,$(1)),propagated,ideal)
 
 .PHONY: check-floorplan check-floorplan-rob_port check-floorplan-rob_top check-vt_share check-gray_bus \
-    check-gray_bus-flat check-clock_tree check-clock_tree-rob_port check-clock_tree-rob_top check-clock_tree-flat \
+    check-gray_bus-flat check-clock_tree check-clock_tree-rob_port check-clock_tree-rob_top \
     check-flat_timing check-latency check-four_state check-scan_shift check-scan_shift-rob_top check-selftest
 
 # FLOORPLAN AND SCAN TARGETS
@@ -49,13 +48,19 @@ check-gray_bus-flat:
 	CHECK_LEVEL=rob_top CHECK_NETLIST='$(FLAT_NETLISTS)' CHECK_SPEF='$(FLAT_SPEF)' $(CHECK_PNR) checks/gray_bus.tcl
 
 # CLOCK TREES
+# On extracted wires at the slow and the fast corner, one session a corner. The partition is read from its
+# routed DEF, and the top through the hierarchy, so that only registers count as sinks at both levels.
+CLOCK_CORNERS := slow fast
+# $(call each_corner,COMMAND) runs COMMAND with CHECK_CORNER set to each corner and fails as its worst run.
+each_corner = status=0; for corner in $(CLOCK_CORNERS); do CHECK_CORNER=$$corner $(1) \
+    || { code=$$?; [ $$code -gt $$status ] && status=$$code; }; done; exit $$status
 check-clock_tree: check-clock_tree-rob_port check-clock_tree-rob_top
 check-clock_tree-rob_port:
-	CHECK_LEVEL=rob_port CHECK_DEF=$(PORT_TREE_DEF) $(CHECK_PNR) checks/clock_tree.tcl
+	$(call each_corner,CHECK_LEVEL=rob_port CHECK_DEF=$(PORT_FINAL_DEF) CHECK_SPEF=$(PORT_SPEF) \
+	    $(CHECK_PNR) checks/clock_tree.tcl)
 check-clock_tree-rob_top:
-	CHECK_LEVEL=rob_top CHECK_DEF=$(TOP_TREE_DEF) $(CHECK_PNR) checks/clock_tree.tcl
-check-clock_tree-flat:
-	CHECK_LEVEL=rob_top CHECK_NETLIST='$(FLAT_NETLISTS)' CHECK_SPEF='$(FLAT_SPEF)' $(CHECK_PNR) checks/clock_tree.tcl
+	$(call each_corner,CHECK_LEVEL=rob_top CHECK_NETLIST='$(FLAT_NETLISTS)' CHECK_SPEF='$(FLAT_SPEF)' \
+	    $(CHECK_PNR) checks/clock_tree.tcl)
 
 # FLAT TIMING
 # Both modes at the slow and the fast corner over the top and its eight partitions in one netlist.

@@ -1,7 +1,7 @@
 # INPUTS
 set level $::env(CHECK_LEVEL)
 foreach {name value} {THREADS 4 PORT_BUILD build/rob_port TOP_BUILD build/rob_top PORT_VIEWS build/rob_port/views
-    CHECK_CLOCKS propagated CHECK_SPEF {} CHECK_DEF {} CHECK_NETLIST {} CHECK_SDC {} CHECK_TOP {}} {
+    CHECK_CLOCKS propagated CHECK_CORNER slow CHECK_SPEF {} CHECK_DEF {} CHECK_NETLIST {} CHECK_SDC {} CHECK_TOP {}} {
     if {![info exists ::env($name)]} {
         set ::env($name) $value
     }
@@ -9,13 +9,16 @@ foreach {name value} {THREADS 4 PORT_BUILD build/rob_port TOP_BUILD build/rob_to
 source flow/$level/settings.tcl
 
 # LIBRARIES
-# Slow corner only.
-if {[info exists libs]} {
-    set slow [dict get $libs slow]
-} else {
-    set slow [concat $slow_libs [list $sram_lib]]
+# One corner a session. A flat top links each partition to its netlist, so the partition's timing view is
+# left out there.
+set corner $::env(CHECK_CORNER)
+if {![dict exists $libs $corner]} {
+    error "no corner $corner in flow/$level/settings.tcl"
 }
-foreach lib $slow {
+foreach lib [dict get $libs $corner] {
+    if {$::env(CHECK_DEF) eq "" && [info exists port_views] && [string match $port_views/* $lib]} {
+        continue
+    }
     read_liberty $lib
 }
 
@@ -28,7 +31,6 @@ if {$::env(CHECK_DEF) ne ""} {
     if {$level eq "rob_top"} {
         read_lef $sram_lef
         read_lef $port_lef
-        read_liberty $port_slow_lib
     }
     if {![file exists $::env(CHECK_DEF)]} {
         error "no DEF $::env(CHECK_DEF)"
@@ -57,8 +59,17 @@ read_sdc $sdc
 set parasitics none
 if {$::env(CHECK_SPEF) ne ""} {
     foreach entry $::env(CHECK_SPEF) {
-        if {[regexp {^([^=]+)=(.+)$} $entry -> path file]} {
-            read_spef -path $path $file
+        set path {}
+        regexp {^([^=]+)=(.+)$} $entry -> path entry
+        if {![file exists $entry]} {
+            error "no SPEF $entry"
+        }
+        # A SPEF written before the DEF belongs to an earlier layout.
+        if {$::env(CHECK_DEF) ne "" && [file mtime $entry] < [file mtime $::env(CHECK_DEF)]} {
+            error "SPEF $entry is older than $::env(CHECK_DEF)"
+        }
+        if {$path ne ""} {
+            read_spef -path $path $entry
         } else {
             read_spef $entry
         }

@@ -34,6 +34,22 @@ expect_failure clock_tree '^core_skew +FAIL' \
     env CHECK_LEVEL=rob_port CHECK_NETLIST=tests/cases/clock_tree_unbalanced.v CHECK_TOP=clock_unbalanced \
     CHECK_SDC=tests/cases/clock_tree_unbalanced.sdc $CHECK_PNR checks/clock_tree.tcl
 
+# The lane clock's wire to one flop is long in the SPEF alone, and the same layout extracted without that
+# wire leaves a loaded driver with no parasitics.
+expect_failure clock_tree_lane_wire '^rx_clk0_skew +FAIL' \
+    env CHECK_LEVEL=rob_port CHECK_NETLIST=tests/cases/clock_tree_lane_wire.v CHECK_TOP=clock_lane_wire \
+    CHECK_SDC=tests/cases/clock_tree_lane_wire.sdc CHECK_SPEF=tests/cases/clock_tree_lane_wire.spef CHECK_CORNER=slow \
+    $CHECK_PNR checks/clock_tree.tcl
+expect_failure clock_tree_unextracted '^parasitics +FAIL .*lane_buffer/Y' \
+    env CHECK_LEVEL=rob_port CHECK_NETLIST=tests/cases/clock_tree_lane_wire.v CHECK_TOP=clock_lane_wire \
+    CHECK_SDC=tests/cases/clock_tree_lane_wire.sdc CHECK_SPEF=tests/cases/clock_tree_lane_unextracted.spef \
+    CHECK_CORNER=fast $CHECK_PNR checks/clock_tree.tcl
+
+# Each partition and the top are balanced on their own, but u_port1's clock pin comes 12 buffers late.
+expect_failure clock_tree_flat '^flat_core_skew +FAIL' \
+    env CHECK_LEVEL=rob_top CHECK_NETLIST=tests/cases/clock_tree_flat_late_port.v CHECK_TOP=clock_flat_top \
+    CHECK_SDC=tests/cases/clock_tree_flat_late_port.sdc $CHECK_PNR checks/clock_tree.tcl
+
 # The link into u_port1 misses setup. Both instances' lane crossings would fail as well, were the
 # partition's exceptions not carried into them, so exactly one endpoint fails.
 expect_failure flat_timing '^func_slow_setup +FAIL .*, 1 failing endpoints' \

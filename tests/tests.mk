@@ -55,5 +55,5 @@ signoff-rob_top: signoff-rob_port rob_top-finish
 	$(SIGNOFF) run signoff/rob_top.toml -j $(SIGNOFF_JOBS)
 signoff-checks: signoff-rob_top
 	tests/run_steps.sh check-floorplan-rob_port check-floorplan-rob_top check-gray_bus check-gray_bus-flat \
-	    check-clock_tree-rob_port check-clock_tree-rob_top check-clock_tree-flat check-flat_timing check-latency \
+	    check-clock_tree-rob_port check-clock_tree-rob_top check-flat_timing check-latency \
 	    check-vt_share check-four_state check-scan_shift check-scan_shift-rob_top equiv-rob_port equiv-rob_top
