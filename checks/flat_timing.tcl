@@ -1,7 +1,8 @@
 # INPUTS
 foreach {name value} {THREADS 4 PORT_BUILD build/rob_port TOP_BUILD build/rob_top PORT_VIEWS build/rob_port/views
     CHECK_LEVEL rob_top CHECK_TOP rob_top CHECK_PARTITION rob_port CHECK_NETLIST {} CHECK_SPEF {}
-    CHECK_MODES {func shift} CHECK_TOP_SDC constraints/rob_top.%s.sdc CHECK_PORT_SDC constraints/rob_port.%s.sdc} {
+    CHECK_MODES {func shift} CHECK_TOP_SDC constraints/rob_top.%s.sdc CHECK_PORT_SDC constraints/rob_port.%s.sdc
+    CHECK_REPORT build/checks/flat_timing_parasitics.rpt} {
     if {![info exists ::env($name)]} {
         set ::env($name) $value
     }
@@ -10,6 +11,8 @@ set top $::env(CHECK_TOP)
 set partition $::env(CHECK_PARTITION)
 set corners {slow fast}
 set path_count 3
+set report_file $::env(CHECK_REPORT)
+file mkdir [file dirname $report_file]
 
 set failures {}
 proc item {name ok detail} {
@@ -307,24 +310,74 @@ if {[catch {
             error "SPEF given for $instance, which is no instance of $partition"
         }
     }
-    with_output_to_variable annotation {report_parasitic_annotation}
-    regexp {(\d+) unannotated drivers} $annotation -> unannotated
-    regexp {(\d+) partially unannotated drivers} $annotation -> partial
-    if {![info exists unannotated] || ![info exists partial]} {
-        error "no parasitic annotation count in '[string trim $annotation]'"
+    # Drivers without parasitics are sorted, and every one is listed in the report. An output that drives
+    # nothing has no wire to extract. A top port whose net reaches partition pins alone lies on them, with
+    # no wire at the top, so its net must take its wire from the partition's SPEF. Any other driver without
+    # parasitics, or with parasitics on part of its net, fails.
+    with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+    set counts {}
+    set section {}
+    set unloaded {}
+    set loaded {}
+    foreach line [split $annotation \n] {
+        if {[regexp {Found (\d+) (unannotated|partially unannotated) drivers} $line -> count section]} {
+            dict set counts $section $count
+            continue
+        }
+        set name [string trim $line]
+        if {$section eq "" || $name eq ""} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        set net [get_nets -quiet -of_objects $pin]
+        if {$section eq "unannotated" && $pin ne "" && ($net eq ""
+                || (![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+                    && ![llength [get_ports -quiet -of_objects $net]]))} {
+            lappend unloaded $name
+        } else {
+            lappend loaded "$name ($section)"
+        }
     }
+    if {[dict size $counts] != 2} {
+        error "no parasitic annotation count in '[string trim [lindex [split $annotation \n] 0]]'"
+    }
+    set on_partition_pins {}
+    foreach port [get_ports *] {
+        set net [get_nets -quiet -of_objects $port]
+        set pins [get_pins -quiet -of_objects $net]
+        if {![llength $pins] || [llength [lsearch -all -inline -not -regexp [lmap pin $pins {get_full_name $pin}] \
+                "^([join $instances |])/"]]} {
+            continue
+        }
+        lappend on_partition_pins [get_full_name $port]
+        with_output_to_variable text {report_net -digits 4 [get_full_name $net]}
+        if {![regexp {Wire capacitance: ([\d.eE+-]+)} $text -> wire] || $wire == 0} {
+            lappend loaded "[get_full_name $port] (no wire from the partition's SPEF)"
+        }
+    }
+    set report [open $report_file w]
+    foreach {title names} [list "loaded drivers without parasitics" $loaded \
+            "outputs that drive nothing, with no wire to extract" $unloaded \
+            "top ports whose nets reach partition pins alone, wired by the partition's SPEF" $on_partition_pins] {
+        puts $report "# [llength $names] $title"
+        puts $report [join $names \n]
+    }
+    close $report
     set spef_errors [messages $spef_text ERROR]
     set spef_warnings [messages $spef_text WARNING]
     set detail "[llength $top_spef] top SPEF, [dict size $instance_spef] partition SPEF;\
-        $unannotated drivers without parasitics, $partial in part"
+        [llength $loaded] loaded drivers without parasitics or with part, [llength $unloaded] outputs that drive\
+        nothing, [llength $on_partition_pins] top ports on partition pins; listed in $report_file"
+    if {[llength $loaded]} {
+        append detail "; [first_lines $loaded 3]"
+    }
     if {[llength $missing]} {
         append detail "; no SPEF for [join $missing {, }]"
     }
     if {[llength $spef_errors]} {
         append detail "; [first_lines $spef_errors 2]"
     }
-    item parasitics [expr {![llength $missing] && ![llength $spef_errors] && $unannotated == 0 && $partial == 0}] \
-        $detail
+    item parasitics [expr {![llength $missing] && ![llength $spef_errors] && ![llength $loaded]}] $detail
     if {[llength $spef_warnings]} {
         set kinds {}
         foreach line $spef_warnings {
@@ -444,6 +497,17 @@ if {[catch {
                     puts [format "    %-24s %s" $direction [path_text $row]]
                 }
             }
+        }
+
+        # CHAIN LINKS
+        # The top's chain-link exceptions pass through partition pins, which bound the lockup latch to
+        # scan input paths only where the timer carries a hierarchical pin as a -through point.
+        set scan_outputs [get_pins -quiet [lmap instance $instances {set pattern "$instance/scan_out\[*\]"}]]
+        if {[llength $scan_outputs]} {
+            set rows [path_rows [find_timing_paths -through $scan_outputs -path_delay max -group_path_count 100000 \
+                -endpoint_path_count 1]]
+            info_line ${mode}_chain_links "[llength $rows] ends behind the partitions' scan outputs, worst\
+                [path_text [lindex $rows 0]]"
         }
 
         # UNCONSTRAINED ENDPOINTS

@@ -55,7 +55,16 @@ expect_failure clock_tree_flat '^flat_core_skew +FAIL' \
 expect_failure flat_timing '^func_slow_setup +FAIL .*, 1 failing endpoints' \
     env CHECK_LEVEL=rob_top CHECK_NETLIST=tests/cases/flat_timing_slow_link.v CHECK_TOP=flat_top \
     CHECK_PARTITION=flat_part CHECK_MODES=func CHECK_TOP_SDC=tests/cases/flat_timing_slow_link_top.sdc \
-    CHECK_PORT_SDC=tests/cases/flat_timing_slow_link_port.sdc $CHECK_PNR checks/flat_timing.tcl
+    CHECK_PORT_SDC=tests/cases/flat_timing_slow_link_port.sdc CHECK_REPORT=$SELFTEST_DIR/flat_timing.rpt \
+    $CHECK_PNR checks/flat_timing.tcl
+
+# The top's SPEF has no wire for long_wire[5], which long_5 drives.
+expect_failure flat_timing_unextracted '^parasitics +FAIL .*long_5/Y' \
+    env CHECK_LEVEL=rob_top CHECK_NETLIST=tests/cases/flat_timing_slow_link.v CHECK_TOP=flat_top \
+    CHECK_PARTITION=flat_part CHECK_MODES=func CHECK_TOP_SDC=tests/cases/flat_timing_slow_link_top.sdc \
+    CHECK_PORT_SDC=tests/cases/flat_timing_slow_link_port.sdc CHECK_SPEF="tests/cases/flat_timing_unextracted_top.spef \
+    u_port0=tests/cases/flat_timing_slow_link_port.spef u_port1=tests/cases/flat_timing_slow_link_port.spef" \
+    CHECK_REPORT=$SELFTEST_DIR/flat_timing_unextracted.rpt $CHECK_PNR checks/flat_timing.tcl
 
 # FLOW STAGES
 expect_failure stage_slack '^FAIL +rob_port final fast hold' \
