@@ -36,10 +36,11 @@ tree is open against the specification's skew and insertion targets. The layout 
 | Egress throughput | at least 2.0 flits per cycle | 2.000 | bench `test=workload`, sign-off bench at commit `12d825d` |
 | Read latency, bank request register to egress register | at most 5 cycles | 5 for all 8 banks and both egresses | `make check-latency` on the routed top, run 013 |
 | Core clock skew within the partition | at most 60 ps | passes | sign-off clocks, run 015 |
-| Core clock skew within the top | at most 60 ps | 74.3 ps (630.4 to 704.7 ps at the registers, estimated wires, SS) | clock tree stage, run 013 |
-| Core insertion from the top root | at most 646 ps | 704.7 ps at the top's registers | clock tree stage, run 013 |
-| Lane clock skew | at most 60 ps | passes in sign-off; 61.1 to 65.0 ps by `make check-clock_tree-rob_port` | run 010, listed open |
-| Lane clock insertion from the partition pin | at most 380 ps | 146.4 to 149.7 ps | `make check-clock_tree-rob_port`, run 010 |
+| Core clock skew within the top | at most 60 ps | 74.3 ps (630.4 to 704.7 ps at the registers, estimated wires, SS); 75.2 ps (SS) and 67.2 ps (FF) on extracted wires | clock tree stage, run 013; `make check-clock_tree-rob_top` on run 013's top with the partition of commit `f7d05ea` |
+| Core clock skew across the hierarchy | at most 120 ps | 80.8 ps (SS), 67.2 ps (FF) | `make check-clock_tree-rob_top`, the same layouts |
+| Core insertion from the top root | at most 646 ps | 704.7 ps at the top's registers; 669.3 ps (SS) to the latest register of both levels on extracted wires | clock tree stage, run 013; `make check-clock_tree-rob_top`, the same layouts |
+| Lane clock skew | at most 60 ps | passes in sign-off; 58.8 to 63.3 ps at SS (lanes 0, 3, 4 and 7 over) and 37.5 to 40.6 ps at FF by `make check-clock_tree-rob_port` on extracted wires | partition of commit `f7d05ea`, listed open |
+| Lane clock insertion from the partition pin | at most 380 ps | 145.4 ps at most (SS) | `make check-clock_tree-rob_port`, partition of commit `f7d05ea` |
 | Gray pointer bits, each | at most 600 ps | 145.3 to 215.5 ps | `make check-gray_bus` on the routed partition, run 010 |
 | Gray bus arrival spread | at most 120 ps | 18.3 to 89.0 ps | `make check-gray_bus`, run 010 |
 | SLVT share | at most 32% of cells | 4.5% partition, 19.8% top | `make check-vt_share` on the routed layouts, runs 010 and 013 |
@@ -90,7 +91,8 @@ Closed:
 - Both levels through scan, clock trees, detailed routing and GDS. The top routes with no violation by the flow's
   own check and meets hold at both corners (run 013), and its routed netlist is equivalent to the RTL.
 - The project's checks on the routed top of run 013: floorplan, threshold mix, read latency, scan links, Gray
-  buses, four-state simulation, scan shift through all chains and the self-test.
+  buses, four-state simulation, scan shift through all chains and the self-test. `make check-cell_count-rob_top`
+  tables its cells by the repair step and stage that added them and by net group.
 
 Open (each stands in `signoff/pending` where CI meets it):
 
@@ -99,18 +101,18 @@ Open (each stands in `signoff/pending` where CI meets it):
   mux selects of the PHY word register; with the input budget's 285 ps window and 5% derate on both clock paths it
   does not fit. The clock-gated word register of run 014 brings the pin to 51.1 and 16.2 ps.
 - The top's core clock tree: 74.3 ps of skew and 704.7 ps of insertion at its registers, against 60 and 646 ps
-  (run 013). It is one tree from the mux at the north edge over a 1,500 um die, and moves with every change of the
+  (run 013). On extracted wires through the hierarchy, with the partition of commit `f7d05ea`, the top's
+  registers see 75.2 ps of skew at SS and 67.2 ps at FF, and the latest register of both levels 669.3 ps at SS. It is one tree from the mux at the north edge over a 1,500 um die, and moves with every change of the
   partition's view (run 014). The plan's trunk to eight column taps (run 016, not merged) met 44.8 ps of skew at
   the tree stage, but routed its east half came 55 ps late (registers at 735.5 to 848.1 ps) and the top ended
   at -80.8 ps of setup and -18.0 ps of hold; its wires were not routed at the width of their rule.
-- Flat timing across the hierarchy was last read on run 011's layout; the check fails on two of its own inputs (the
-  functional SDC's chain-link exceptions end at partition pins, which are not endpoints in a flat netlist, and
-  drivers in the top's SPEF without parasitics), and in shift mode the test clock distribution at the top is not
-  built.
-- The project's clock tree check at the top counts each partition's clock pins as registers of every clock, so its
-  top-level lane and partition items are not meaningful yet.
-- Lane clock skew by the project's own check (61.1 to 65.0 ps against 60 ps on estimated parasitics), where
-  sign-off passes on extracted wires.
+- Flat timing across the hierarchy (`make check-flat_timing`, run 013's top with the partition of commit
+  `f7d05ea`): in func mode setup misses by 30.3 ps at SS (TNS -550.7 ps, 44 ends, `ing_tvalid` into the
+  replicator's slot clock gates) and hold by 0.2 ps at FF (one write-data input of bank 3's SRAM). Shift mode fails
+  at both corners (setup -763.9 ps at SS behind the partitions' scan outputs, hold -1,453.5 ps), since the test
+  clock distribution at the top is not built.
+- Lane clock skew by the project's own check on extracted wires: 58.8 to 63.3 ps at SS against 60 ps, four lanes
+  of eight over, where sign-off passes.
 - Five mutants survive (commit `40ea4cf`): of the top's draw a write-queue entry condition, the register read
   stage and one elastic-buffer write gate, and of the partition's another elastic-buffer write gate and the
   framer's resend-slot flag. The plan (section Surviving mutants) argues for each, without a proof, why no test at
