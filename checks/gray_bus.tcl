@@ -149,7 +149,7 @@ if {[catch {
     set report_file [expr {[info exists ::env(CHECK_REPORT)] ? $::env(CHECK_REPORT) : "build/$level/reports/gray_bus.rpt"}]
     file mkdir [file dirname $report_file]
     set report [open $report_file w]
-    puts $report "Gray write pointer buses and reset levels, $check_corner corner, $::env(CHECK_CLOCKS) clocks, $parasitics parasitics"
+    puts $report "Gray write pointer buses and reset levels, $corner corner, $::env(CHECK_CLOCKS) clocks, $parasitics parasitics"
     puts $report "design $source_name, constraints $sdc"
     puts $report [format "limits: delay %.0f ps for each bit and level, spread %.0f ps across a bus" $delay_limit \
         $spread_limit]

@@ -39,12 +39,37 @@ expect_failure clock_tree '^core_skew +FAIL' \
     env CHECK_LEVEL=rob_port CHECK_NETLIST=tests/cases/clock_tree_unbalanced.v CHECK_TOP=clock_unbalanced \
     CHECK_SDC=tests/cases/clock_tree_unbalanced.sdc $CHECK_PNR checks/clock_tree.tcl
 
+# The lane clock's wire to one flop is long in the SPEF alone, and the same layout extracted without that
+# wire leaves a loaded driver with no parasitics.
+expect_failure clock_tree_lane_wire '^rx_clk0_skew +FAIL' \
+    env CHECK_LEVEL=rob_port CHECK_NETLIST=tests/cases/clock_tree_lane_wire.v CHECK_TOP=clock_lane_wire \
+    CHECK_SDC=tests/cases/clock_tree_lane_wire.sdc CHECK_SPEF=tests/cases/clock_tree_lane_wire.spef CHECK_CORNER=slow \
+    $CHECK_PNR checks/clock_tree.tcl
+expect_failure clock_tree_unextracted '^parasitics +FAIL .*lane_buffer/Y' \
+    env CHECK_LEVEL=rob_port CHECK_NETLIST=tests/cases/clock_tree_lane_wire.v CHECK_TOP=clock_lane_wire \
+    CHECK_SDC=tests/cases/clock_tree_lane_wire.sdc CHECK_SPEF=tests/cases/clock_tree_lane_unextracted.spef \
+    CHECK_CORNER=fast $CHECK_PNR checks/clock_tree.tcl
+
+# Each partition and the top are balanced on their own, but u_port1's clock pin comes 12 buffers late.
+expect_failure clock_tree_flat '^flat_core_skew +FAIL' \
+    env CHECK_LEVEL=rob_top CHECK_NETLIST=tests/cases/clock_tree_flat_late_port.v CHECK_TOP=clock_flat_top \
+    CHECK_SDC=tests/cases/clock_tree_flat_late_port.sdc $CHECK_PNR checks/clock_tree.tcl
+
 # The link into u_port1 misses setup. Both instances' lane crossings would fail as well, were the
 # partition's exceptions not carried into them, so exactly one endpoint fails.
 expect_failure flat_timing '^func_slow_setup +FAIL .*, 1 failing endpoints' \
     env CHECK_LEVEL=rob_top CHECK_NETLIST=tests/cases/flat_timing_slow_link.v CHECK_TOP=flat_top \
     CHECK_PARTITION=flat_part CHECK_MODES=func CHECK_TOP_SDC=tests/cases/flat_timing_slow_link_top.sdc \
-    CHECK_PORT_SDC=tests/cases/flat_timing_slow_link_port.sdc $CHECK_PNR checks/flat_timing.tcl
+    CHECK_PORT_SDC=tests/cases/flat_timing_slow_link_port.sdc CHECK_REPORT=$SELFTEST_DIR/flat_timing.rpt \
+    $CHECK_PNR checks/flat_timing.tcl
+
+# The top's SPEF has no wire for long_wire[5], which long_5 drives.
+expect_failure flat_timing_unextracted '^parasitics +FAIL .*long_5/Y' \
+    env CHECK_LEVEL=rob_top CHECK_NETLIST=tests/cases/flat_timing_slow_link.v CHECK_TOP=flat_top \
+    CHECK_PARTITION=flat_part CHECK_MODES=func CHECK_TOP_SDC=tests/cases/flat_timing_slow_link_top.sdc \
+    CHECK_PORT_SDC=tests/cases/flat_timing_slow_link_port.sdc CHECK_SPEF="tests/cases/flat_timing_unextracted_top.spef \
+    u_port0=tests/cases/flat_timing_slow_link_port.spef u_port1=tests/cases/flat_timing_slow_link_port.spef" \
+    CHECK_REPORT=$SELFTEST_DIR/flat_timing_unextracted.rpt $CHECK_PNR checks/flat_timing.tcl
 
 # HAND-OFF VIEWS
 # A setup arc 12 ps away from the level's timing, a pin moved by one track, an obstruction past the outline,
@@ -91,6 +116,12 @@ expect_failure scan_links '^scan_in\[1\] +FAIL .*second/D' \
     $CHECK_PYTHON checks/scan_links.py --chains 2 tests/cases/scan_links_data_pin.v
 expect_failure scan_links_missing '^CHECK scan_links FAIL cannot run' \
     $CHECK_PYTHON checks/scan_links.py $SELFTEST_DIR/missing.v
+
+# CELL ACCOUNTING
+# The routed DEF ends in the middle of its nets, as a stage cut off while it was written leaves it.
+expect_failure cell_count_truncated '^CHECK cell_count FAIL cannot run: .*final.def' \
+    $CHECK_PYTHON checks/cell_count.py tests/cases/cell_count_truncated \
+    --lef "$FLOW_HOME"/platforms/asap7/lef/asap7sc7p5t_28_{L,R,SL}_1x_220121a.lef
 
 # SIMULATION
 expect_failure four_state '^ahb_irq +FAIL' \
