@@ -138,7 +138,9 @@ check-selftest: $(TOP_SCAN_NETLIST) $(PORT_SCAN_NETLIST)
 
 # ROUTING RULES
 # The open router's checker on the routed DEF before fill, in strips, with the technology LEF's rules. The
-# layout tool's own check reported none on run 019's top where this reading and sign-off's found faults.
+# layout tool's own check reported none on run 019's top where this reading found the faults that sign-off
+# reports. The bare reading is stricter than sign-off's, which passed the partition of run 018 where this
+# one finds 148 markers, so it is a reading for the routing record and not a step of the tests.
 ROUTE_RULES = CHECK_LEFS='$(2)' CHECK_DEF=$(1) CHECK_REPORT=$(3) openroad -no_splash -threads $(THREADS) -exit \
     flow/common/route_check.tcl > $(3).log 2>&1 || { grep -E '^(CHECK|route check)' $(3).log; \
     grep 'violation type' $(3) | sort | uniq -c; exit 1; }; grep '^CHECK' $(3).log

@@ -68,4 +68,5 @@ signoff-rob_top: signoff-rob_port rob_top-finish
 signoff-checks: signoff-rob_top
 	tests/run_steps.sh check-floorplan-rob_port check-floorplan-rob_top check-gray_bus check-gray_bus-flat \
 	    check-clock_tree-rob_port check-clock_tree-rob_top check-flat_timing check-latency \
-	    check-vt_share check-four_state check-scan_shift check-scan_shift-rob_top equiv-rob_port equiv-rob_top
+	    check-vt_share check-four_state check-scan_shift check-scan_shift-rob_top equiv-rob_port equiv-rob_top \
+	    check-cell_count-rob_top

@@ -28,7 +28,7 @@ $(TOP_BUILD)/reports/place.png $(TOP_BUILD)/reports/place_small.png &: $(TOP_BUI
 	$(call draw_layout,$(TOP_LEFS),$(TOP_BUILD)/place.def,$(TOP_BUILD)/reports/place.png)
 rob_top-place: $(TOP_BUILD)/place.odb $(TOP_BUILD)/reports/place.png
 
-.PHONY: rob_top-scan rob_top-cts rob_top-route rob_top-eco rob_top-finish
+.PHONY: rob_top-scan rob_top-cts rob_top-route rob_top-eco rob_top-rules rob_top-finish
 
 # SCAN CHAINS
 $(eval $(call content_stamp,$(TOP_BUILD)/scan.md5,$(TOP_BUILD)/place.odb $(TOP_SDC) $(TOP_SCRIPTS) \
@@ -69,11 +69,36 @@ $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.def &: $(TOP_BUILD)/eco.md5
 	$(TOP_ENV) $(call layout,flow/rob_top/eco.tcl,$(TOP_BUILD)/eco.log)
 rob_top-eco: $(TOP_BUILD)/eco.odb
 
+# ROUTING RULES
+# The layout tool's own check passes routes that the open router's checker and sign-off fault (run 019).
+# Each round checks the routed DEF with the open checker and routes the nets of its markers again, up to
+# four rounds. What is left stays listed in reports/rules.rpt, and finish goes on from the last round.
+RULES_ROUNDS := 1 2 3 4
+RULES_CHECK = CHECK_LEFS='$(TOP_MACRO_LEFS)' CHECK_DEF=$(TOP_BUILD)/rules.def CHECK_REPORT=$(1) \
+    openroad -no_splash -threads $(THREADS) -exit flow/common/route_check.tcl > $(1).log 2>&1
+$(eval $(call content_stamp,$(TOP_BUILD)/rules.md5,$(TOP_BUILD)/eco.odb $(TOP_SDC) $(TOP_SCRIPTS) \
+    flow/common/reports.tcl flow/common/route_check.tcl flow/rob_top/rules.tcl))
+$(TOP_BUILD)/rules.odb $(TOP_BUILD)/rules.def &: $(TOP_BUILD)/rules.md5
+	cp $(TOP_BUILD)/eco.odb $(TOP_BUILD)/rules.odb
+	cp $(TOP_BUILD)/eco.def $(TOP_BUILD)/rules.def
+	for round in $(RULES_ROUNDS); do \
+	    report=$(TOP_BUILD)/reports/rules_round$$round.rpt; \
+	    if $(call RULES_CHECK,$$report); then break; fi; \
+	    grep -q '^route check markers' $$report.log || { tail -5 $$report.log; exit 1; }; \
+	    grep '^route check markers' $$report.log | sed "s/^/round $$round: /"; \
+	    grep srcs $$report | grep -o 'net:[^ ]*' | sed 's/^net://' | sort -u > $$report.nets; \
+	    $(TOP_ENV) RULES_NETS=$$report.nets $(call layout,flow/rob_top/rules.tcl,$(TOP_BUILD)/rules_round$$round.log); \
+	done
+	$(call RULES_CHECK,$(TOP_BUILD)/reports/rules.rpt) || true
+	grep -q '^route check markers' $(TOP_BUILD)/reports/rules.rpt.log || { tail -5 $(TOP_BUILD)/reports/rules.rpt.log; exit 1; }
+	grep '^route check markers' $(TOP_BUILD)/reports/rules.rpt.log
+rob_top-rules: $(TOP_BUILD)/rules.odb
+
 # FINISH
 # The GDS takes the kit's cell layouts and the partition's routed GDS. The SRAMs have no layout in the
 # kit and keep their LEF view.
 TOP_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-$(eval $(call content_stamp,$(TOP_BUILD)/finish.md5,$(TOP_BUILD)/eco.odb $(TOP_SDC) $(TOP_SCRIPTS) \
+$(eval $(call content_stamp,$(TOP_BUILD)/finish.md5,$(TOP_BUILD)/rules.odb $(TOP_SDC) $(TOP_SCRIPTS) \
     flow/common/reports.tcl flow/rob_top/finish.tcl))
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(TOP_BUILD)/finish.md5
 	$(TOP_ENV) $(call layout,flow/rob_top/finish.tcl,$(TOP_BUILD)/finish.log)
