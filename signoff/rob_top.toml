@@ -17,6 +17,13 @@ lef = "build/rob_port/views/rob_port.lef"
 gds = "build/rob_port/final.gds"
 lib = { slow = "build/rob_port/views/rob_port_slow.lib", typical = "build/rob_port/views/rob_port_typical.lib", fast = "build/rob_port/views/rob_port_fast.lib" }
 
+# The registers run with seeds 9 and 11, under which port 5 is disabled between the two words of a flit. The
+# design's bench already has the twelve runs that sign-off takes, so these run in the coverage and mutant checks.
+[[extra_bench]]
+top = "rob_tb"
+files = ["tb/rob_model.sv", "tb/rob_peer.sv", "tb/rob_ahb_master.sv", "tb/rob_tb.sv"]
+plusargs = ["+test=registers +seed=9", "+test=registers +seed=11"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rob_top.func.sdc"]

@@ -71,6 +71,8 @@ package rob_peer_pkg;
     bit         reported_valid;
     bit         word0_held;
     word_t      word0 = '0;
+    bit         word0_reported;          // a window was reported when word 0 left
+    bit [15:0]  word0_window;
     int         block_gap;
     int         spacing_skip = 0;
     int         block_interval;
@@ -435,6 +437,8 @@ package rob_peer_pkg;
           end
           word0 = data;
           word0_held = 1;
+          word0_reported = reported_valid;
+          word0_window = reported_window;
         end
         MK_DATA: begin
           if (!word0_held) begin
@@ -443,11 +447,13 @@ package rob_peer_pkg;
           end
           word0_held = 0;
           flit = {data, word0};
-          if (!reported_valid) begin
+          // The window is judged as it stood when word 0 left. A disable that lands between the two words
+          // still lets word 1 go, and the bench marks the port disabled only once the write has returned.
+          if (!word0_reported) begin
             bench_fail($sformatf("port %0d sent sequence %h before a window was reported", port, seq_of(flit)));
-          end else if (!in_window(seq_of(flit), reported_window)) begin
+          end else if (!in_window(seq_of(flit), word0_window)) begin
             bench_fail($sformatf("port %0d sent sequence %h outside the reported window %h", port, seq_of(flit),
-                                 reported_window));
+                                 word0_window));
           end
           text = board.tx[port].receive(flit, was_resend);
           if (text != "") begin
