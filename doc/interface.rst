@@ -578,7 +578,8 @@ Normal operation
 ~~~~~~~~~~~~~~~~
 
 ``tx_valid`` is high in every cycle the port is out of core reset, because the port always has a word to offer: a
-flit word, a marker or an idle word. Its first word after the reset is an alignment marker. A word is transferred
+flit word, a marker or an idle word. During the reset ``tx_data`` and ``tx_marker`` hold an idle word (all zeros
+with ``MK_IDLE`` on every lane). Its first word after the reset is an alignment marker. A word is transferred
 in each cycle with ``tx_valid`` and ``tx_ready`` high, and ``tx_data`` and ``tx_marker`` hold until then. The two
 words of a flit are transferred in consecutive transfers, with no other word between them.
 

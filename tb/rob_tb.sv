@@ -423,6 +423,9 @@ module rob_tb;
           if (tx_valid[p] !== 1'b0) begin
             bench_fail($sformatf("port %0d tx_valid is not low during core reset", p));
           end
+          if (tx_data[p] !== '0 || tx_marker[p] !== {8{MK_IDLE}}) begin
+            bench_fail($sformatf("port %0d does not offer an idle word during core reset", p));
+          end
         end
       end
     end else begin
