@@ -10,12 +10,13 @@ gds = "build/rob_port/final.gds"
 name = "fakeram7_256x256"
 model = ["sim/fakeram7_256x256.sv"]
 
-# The registers run with seeds 9 and 11, under which port 5 is disabled between the two words of a flit. The
-# design's bench already has the twelve runs that sign-off takes, so these run in the coverage and mutant checks.
+# The design's bench already has the twelve runs that sign-off takes, so these run in the coverage and mutant
+# checks only. Seeds 9 and 11 of the registers run disable port 5 between the two words of a flit. The workload
+# at a 1.0 ns core period brings a flit every 2.86 cycles, which fills the write queues to four entries with pops.
 [[extra_bench]]
 top = "rob_tb"
 files = ["rtl/rob_ahb_bridge.sv", "rtl/rob_bank.sv", "rtl/rob_bitmap.sv", "rtl/rob_command_pipe.sv", "rtl/rob_egress.sv", "rtl/rob_event_counter.sv", "rtl/rob_gather.sv", "rtl/rob_regs.sv", "rtl/rob_replicator.sv", "rtl/rob_reset_tree.sv", "rtl/rob_scheduler.sv", "rtl/rob_sram.sv", "rtl/rob_top.sv", "tb/rob_model.sv", "tb/rob_peer.sv", "tb/rob_ahb_master.sv", "tb/rob_tb.sv"]
-plusargs = ["+test=registers +seed=9", "+test=registers +seed=11"]
+plusargs = ["+test=registers +seed=9", "+test=registers +seed=11", "+test=workload +period_ns=1.0"]
 
 [[mode]]
 name = "func"

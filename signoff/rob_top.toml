@@ -17,12 +17,13 @@ lef = "build/rob_port/views/rob_port.lef"
 gds = "build/rob_port/final.gds"
 lib = { slow = "build/rob_port/views/rob_port_slow.lib", typical = "build/rob_port/views/rob_port_typical.lib", fast = "build/rob_port/views/rob_port_fast.lib" }
 
-# The registers run with seeds 9 and 11, under which port 5 is disabled between the two words of a flit. The
-# design's bench already has the twelve runs that sign-off takes, so these run in the coverage and mutant checks.
+# The design's bench already has the twelve runs that sign-off takes, so these run in the coverage and mutant
+# checks only. Seeds 9 and 11 of the registers run disable port 5 between the two words of a flit. The workload
+# at a 1.0 ns core period brings a flit every 2.86 cycles, which fills the write queues to four entries with pops.
 [[extra_bench]]
 top = "rob_tb"
 files = ["tb/rob_model.sv", "tb/rob_peer.sv", "tb/rob_ahb_master.sv", "tb/rob_tb.sv"]
-plusargs = ["+test=registers +seed=9", "+test=registers +seed=11"]
+plusargs = ["+test=registers +seed=9", "+test=registers +seed=11", "+test=workload +period_ns=1.0"]
 
 [[mode]]
 name = "func"

@@ -191,6 +191,7 @@ module rob_tb;
   longint    cycle = 0;
   int        reset_cycles = 0;
   int        watchdog_us = 30;
+  bit        nominal_clock = 1;
 
   longint    lane_period_fs [8][8];
   longint    lane_phase_fs [8][8];
@@ -1382,7 +1383,7 @@ module rob_tb;
     repeat (4) @(negedge test_clk);
     test_mode = 0;
     test_clock_on = 0;
-    u_ahb.check_wait_states = 1;
+    u_ahb.check_wait_states = nominal_clock;
   endtask
 
   // The marked data word is captured on the next rising edge of the lane clock and written into the buffer on the
@@ -1957,6 +1958,9 @@ module rob_tb;
     if ($value$plusargs("period_ns=%f", core_period_ns)) begin
       core_half_ps = int'(core_period_ns * 500.0);
     end
+    // The wait-state table holds at the nominal core period only.
+    nominal_clock = core_period_ns > 0.671 && core_period_ns < 0.685;
+    u_ahb.check_wait_states = nominal_clock;
     for (int p = 0; p < 8; p++) begin
       rx_rst_n[p] = '0;
       tx_ready[p] = 0;
