@@ -588,6 +588,15 @@ Testbench runs
 In every run the bus master holds each register access to the wait states of the interface's bus behaviour
 table.
 
+Sign-off takes twelve runs from the design's bench, so three more stand as an extra bench in both sign-off
+configurations, where the coverage and mutant checks run them:
+
+* ``test=registers`` with seeds 9 and 11, whose port 5 is disabled between the two words of a flit
+* ``test=workload`` at a 1.0 ns core period, where a flit arrives every 2.86 cycles and each write queue is popped
+  with three entries and a push, or with four
+
+The wait-state table holds at the nominal core period only, so the bus master checks it only there.
+
 The elastic buffer has a separate unit testbench at depths 4 and 16, at the skew limit and one word beyond it. It is
 not a sign-off run.
 
@@ -626,25 +635,58 @@ before the first reset.
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-We argue, without a proof, that some of the mutants that sign-off draws change nothing that a test at the ports can
-see within the specification. We leave them as survivors rather than test the implementation's own cycle timing:
+The mutant draw follows the text of each expression, so the framer's clock-gated word register (commit
+``f7d05ea``) moved the partition's draw. We reran both draws on the bench of commit ``d416d0d`` and again at
+``aa43f9f``, after the tests below were added:
 
-* Entry 2 of a port's write queue takes entry 3 on a pop only when a flit is pushed into it in the same cycle, and
-  then in place of that flit (``rob_write_queue``, the load condition of each entry). This matters only when a pop
-  meets four entries, or three entries and a push. Flits arrive at most one per 4.21 cycles and an entry waits
-  about nine, so no fourth flit comes before the head leaves. In the twelve runs the queues hold at most three
-  entries, pushes come at least 4 cycles apart and no entry waits more than 9 cycles.
-* The register block starts a read again in its second and third cycles (``rob_regs``, ``access``). The read then
-  returns the register as it stands two core cycles later in the same access, with the same wait states. The
-  interface does not fix the core cycle in which a read samples a register.
-* An elastic buffer entry is written while the lane side is held (``rob_elastic_buffer``, ``entry_write``). Only
-  entry 0, and on the first held lane edge the entry at the write pointer, are written then. Neither is read before
-  it is written again. The entry at the write pointer is not readable yet, the core side stops reading within one
-  core cycle of a lane reset and before the lane side sees a core reset, and after the reset the core reads an
-  entry only once the restarted write pointer has passed it.
-* The resend slot counts as settled from its first cycle (``rob_framer``, ``slot_settled``). The slot is loaded one
-  edge before it becomes valid, so its window flags already belong to the new flit, and a resend can only leave
-  one cycle earlier, as word 0 on ``tx_data`` from edge 3, which the interface allows.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - draw
+     - ``d416d0d``
+     - ``aa43f9f``
+   * - partition
+     - 96.7% of 30, 90.0% of 20 in control
+     - 100.0% of 30, 90.0% of 20 in control
+   * - top
+     - 93.3% of 30, 95.0% of 20 in control
+     - 96.7% of 30, 95.0% of 20 in control
+
+A release counts the design's own bench alone, which catches 93.3% of the top's 30 at ``aa43f9f``, since the
+write-queue survivor falls only to the extra bench. Each survivor of the first runs is listed below with what now catches or leaves it, and the command that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - mutant
+     - draw
+     - status
+   * - ``rob_write_queue``: the load condition of entry 2 inverted (survivor 20)
+     - top
+     - Caught by ``test=workload`` at 1.0 ns in the extra bench (``make test-mutants-rob_top``). At the nominal
+       period the queues never hold more than three entries, so the design's own runs do not reach it.
+   * - ``rob_framer``: one bit of the PHY word register resets to 1 (survivor 31)
+     - partition
+     - Caught in every run by the bench's check that each port offers an idle word during core reset
+       (``make test-mutants-rob_port``).
+   * - ``rob_regs``: ``access`` fires again in the second and third read cycles (survivor 28)
+     - top
+     - Survives. The response is loaded twice more after ``ack`` rises, so a read returns the register as it
+       stands two core cycles later. The output changes, so no equivalence proof exists. A test would have to
+       fix the core cycle in which a read samples its register, which the interface leaves open.
+   * - ``rob_elastic_buffer``: ``entry_write`` ignores the held lane side (survivors 101 and 95)
+     - top (``u_port4.u_lane4``) and partition (``u_lane6``)
+     - Survive. Entry 0, and the entry at the write pointer on the first held edge, are written while the lane side
+       is held. Neither is read before it is written again, but ``rd_word`` shows entry 0 while ``rd_valid`` is
+       low, so the buffer's ports differ and a proof would have to cover the lane and the deskew across both
+       clocks. That proof was not attempted.
+   * - ``rob_framer``: ``slot_settled`` resets to 1 (survivor 99)
+     - partition
+     - Survives. The flag is read only together with ``slot_valid``, which the transmit queue clears on the same
+       reset edge, and from the second cycle both forms compute it from the same inputs. This has not been
+       proved. A proof needs the transmit queue and the framer together, with the word register's clock gates.
 
 Targets
 -------

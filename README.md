@@ -47,7 +47,7 @@ tree is open against the specification's skew and insertion targets. The layout 
 | Static IR drop | partition 1.0%, top 2.0% | partition 0.64%; top: see open items | sign-off ir, run 010 |
 | DRC and LVS | clean | partition clean; top: see open items | sign-off, run 010 |
 | Coverage | 90% of lines and branches | partition 99.4% and 99.2%; top 98.9% and 98.3% | sign-off coverage at commit `40ea4cf` |
-| Mutants | 85% of 30, 70% of 20 in control | partition 100.0% and 90.0%; top 93.3% and 95.0% | sign-off mutants at commit `40ea4cf` |
+| Mutants | 85% of 30, 70% of 20 in control | partition 100.0% and 90.0%; top 96.7% and 95.0% | sign-off mutants at commit `aa43f9f` |
 | Scan chains shift | every chain of both levels | 24 top chains through 8 partitions, 131,951 flops | `make check-scan_shift-rob_top`, run 013 |
 
 ## RTL freeze
@@ -84,6 +84,9 @@ Closed:
   36,000. The top synthesizes to about 83,800 cells against the plan's 38,000, mostly the register block, the
   bitmap, the gather stages and the egress buffers.
 - The testbench's twelve runs pass on the RTL (17.9 to 18.4 s of simulator time in all).
+- The `registers` run with seeds 9 and 11. The bench judged a flit's window when its word 1 arrived, after it had
+  marked port 5 disabled, where the block may still send word 1 of a flit begun before. It now judges the window as
+  it stood when word 0 left, and both seeds run in an extra bench of both sign-off configurations.
 - The partition at its own level: every sign-off check passes (runs 010 and 015).
 - Placement of both levels within the period at the slow corner (runs 010 and 013).
 - Both levels through scan, clock trees, detailed routing and GDS. The top routes with no violation by the flow's
@@ -110,15 +113,12 @@ Open (each stands in `signoff/pending` where CI meets it):
   top-level lane and partition items are not meaningful yet.
 - Lane clock skew by the project's own check (61.1 to 65.0 ps against 60 ps on estimated parasitics), where
   sign-off passes on extracted wires.
-- Five mutants survive (commit `40ea4cf`): of the top's draw a write-queue entry condition, the register read
-  stage and one elastic-buffer write gate, and of the partition's another elastic-buffer write gate and the
-  framer's resend-slot flag. The plan (section Surviving mutants) argues for each, without a proof, why no test at
-  the ports can see it within the specification. The bus side's link state after a fabric reset and three of the
-  partition's survivors are now caught by the bench's wait-state, hunt and lane-cut checks.
-- The gate-level runs have not been repeated since the bench gained those checks (they passed 24 of 24 at commit
-  `1f23022`).
-- The `registers` run fails for seeds 9 and 11 ("port 5 sent sequence 0014 before a window was reported") on the
-  bench of commit `12d825d` as well; the seeds that CI and sign-off use pass, and the cause was not looked for.
+- Four mutants survive (sign-off mutants at commit `aa43f9f`): of the top's draw the register read stage and one
+  elastic-buffer write gate, and of the partition's another elastic-buffer write gate and the reset value of the
+  framer's resend-slot flag. None is proved equivalent. The plan (section Surviving mutants) gives each one's
+  state, and which tests now catch the top's write-queue survivor and the partition's new word-register survivor.
+- The gate-level runs have not been repeated since the bench gained those checks and the idle-word check during
+  core reset (they passed 24 of 24 at commit `1f23022`).
 - Sign-off's routing check finds end-of-line, spacing and minimum-width faults on the top's signal wires that the
   flow's own check after routing reports as none; the cause is not known yet.
 - The top's own ports have no buffer at the pin, and in shift mode the test clock reaches the core tree over a
