@@ -42,6 +42,6 @@ The same nets come back round after round, so more rounds of the same kind would
 tool's check reports 0 on every round.
 
 The final stage after the rules stage: setup -57.2 ps (TNS -2,083 ps), hold +12.3 ps (SS) and +1.0 ps (FF).
-The whole flow from routing took 51 minutes, most of it in the four checks.
+The stages from the ECO stage to GDS took 51 minutes, most of it in the checks of the rules stage.
 
 Sign-off's routing check on this layout is run 021.
