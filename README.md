@@ -10,52 +10,54 @@ hardened as two levels: the port partition `rob_port`, placed eight times along 
 
 ![Routed rob_top](doc/images/rob_top_final.png)
 
-*The routed `rob_top` (1,500 x 250 um) of run 013, drawn by `make rob_top-finish` and scaled to 1,600 pixels by
+*The routed `rob_top` (1,500 x 250 um) of run 020, drawn by `make rob_top-finish` and scaled to 1,600 pixels by
 `make images`: the eight partitions on the south edge, the 16 SRAMs above them in pairs around their bank
 channels, the logic band on top with the scheduler in the middle and the register block at the east end. The
-routed partition of commit `f7d05ea` is in `doc/images/rob_port_final.png`, the top's placement in
+routed partition (run 018) is in `doc/images/rob_port_final.png`, the top's placement in
 `doc/images/rob_top_place.png` and its global-route congestion in `doc/images/rob_top_congestion.png`. The
 full-size pictures stay in `build/*/reports/`.*
 
-**Status: not signed off.** The partition passes every sign-off check at its own level (run 010, read again at
-commit `12d825d` as run 015). The top reaches placement within the period (-2.5 ps, run 013) and is routed with no
-violation by the flow's own check, hold met at both corners, and setup open by 56.4 ps on the PHY's `tx_ready`
-inputs alone, but sign-off's routing check finds wiring faults that the flow's check does not report. Its clock
-tree is open against the specification's skew and insertion targets. The layout figures come from the flow at commit
-`d777482` (runs 013 and 015, which repeat it exactly at 8 threads); each row names its run.
+**Status: not signed off.** The partition passes every sign-off check at its own level (run 018, SIGNOFF PASS,
+27 checks, at commit `f7d05ea`). The top is routed and finished on that partition (runs 019 and 020, flow of commit
+`db7d48b`, 8 threads): the PHY's `tx_ready` now meets, hold is met at both corners, and setup misses by 57.2 ps on
+the ingress valid into the replicator's slot clock gates, behind a core clock tree that misses its skew and
+insertion targets. Shift mode has no test clock distribution yet. The detailed route carries end-of-line, spacing
+and minimum-width faults that the router's own check passes; a rules stage cuts them from 456 to 121 by the open
+router's checker. Each row below names the run of its figure.
 
 ## Targets and results
 
 | Target (the specification's) | Limit | Result | Run |
 |---|---|---|---|
-| Placed setup of each level, slow corner, with scan, gates, 5% OCV and uncertainty | no worse than -34 ps | partition met; top -2.5 ps (TNS -2.5 ps) | flow placement stage, runs 010 and 013 |
-| Core clock setup and hold, partition, both modes | met at SS and FF | met | sign-off slack, run 015 |
-| Core clock setup and hold, top, after routing | met at SS and FF | -56.4 ps setup (SS, TNS -568.5 ps, only `tx_ready`); hold +11.7 ps (SS), +10.0 ps (FF) | flow final stage, run 013 |
-| Router violations, top | none | 0 by the flow's own check; sign-off's routing check finds 419 faults on the part of the die it had read | flow detailed routing and sign-off routing, run 013 |
-| Ingress throughput | at least 1.0 flit per cycle | 1.000 | bench `test=workload`, sign-off bench at commit `12d825d` |
-| Egress throughput | at least 2.0 flits per cycle | 2.000 | bench `test=workload`, sign-off bench at commit `12d825d` |
-| Read latency, bank request register to egress register | at most 5 cycles | 5 for all 8 banks and both egresses | `make check-latency` on the routed top, run 013 |
-| Core clock skew within the partition | at most 60 ps | passes | sign-off clocks, run 015 |
-| Core clock skew within the top | at most 60 ps | 74.3 ps (630.4 to 704.7 ps at the registers, estimated wires, SS); 75.2 ps (SS) and 67.2 ps (FF) on extracted wires | clock tree stage, run 013; `make check-clock_tree-rob_top` on run 013's top with the partition of commit `f7d05ea` |
-| Core clock skew across the hierarchy | at most 120 ps | 80.8 ps (SS), 67.2 ps (FF) | `make check-clock_tree-rob_top`, the same layouts |
-| Core insertion from the top root | at most 646 ps | 704.7 ps at the top's registers; 669.3 ps (SS) to the latest register of both levels on extracted wires | clock tree stage, run 013; `make check-clock_tree-rob_top`, the same layouts |
-| Lane clock skew | at most 60 ps | passes in sign-off; 58.8 to 63.3 ps at SS (lanes 0, 3, 4 and 7 over) and 37.5 to 40.6 ps at FF by `make check-clock_tree-rob_port` on extracted wires | partition of commit `f7d05ea`, listed open |
-| Lane clock insertion from the partition pin | at most 380 ps | 145.4 ps at most (SS) | `make check-clock_tree-rob_port`, partition of commit `f7d05ea` |
-| Gray pointer bits, each | at most 600 ps | 145.3 to 215.5 ps | `make check-gray_bus` on the routed partition, run 010 |
-| Gray bus arrival spread | at most 120 ps | 18.3 to 89.0 ps | `make check-gray_bus`, run 010 |
-| SLVT share | at most 32% of cells | 4.5% partition, 19.8% top | `make check-vt_share` on the routed layouts, runs 010 and 013 |
-| Partition utilization | 68% | 66.0% | sign-off placement, run 010 |
+| Placed setup of each level, slow corner, with scan, gates, 5% OCV and uncertainty | no worse than -34 ps | partition met; top -108.0 ps (TNS -998.6 ps), one buffered wire that later repair mends; -2.5 ps on run 013's partition | flow placement stage, runs 018, 019 and 013 |
+| Core clock setup and hold, partition, both modes | met at SS and FF | met: setup +36.8 ps, hold +9.4 ps | sign-off slack, run 018 |
+| Core clock setup and hold, top, after routing | met at SS and FF | setup -57.2 ps (SS, TNS -2,083 ps, `ing_tvalid` into the slot clock gates); hold +12.3 ps (SS), +1.0 ps (FF); sign-off reads -61.6 ps and -1.2 ps (FF) on run 019 | flow final stage, run 020; sign-off slack, run 019 |
+| Router violations, top | none | 0 by the router's own check; 121 markers by the open router's checker after the rules stage (456 before) | runs 019 and 020 |
+| Ingress throughput | at least 1.0 flit per cycle | 1.000 | bench `test=workload`, sign-off bench, run 018 |
+| Egress throughput | at least 2.0 flits per cycle | 2.000 | bench `test=workload`, sign-off bench, run 018 |
+| Read latency, bank request register to egress register | at most 5 cycles | 5 for all 8 banks and both egresses | hand-off latency report on the top of run 019 |
+| Core clock skew within the partition | at most 60 ps | 18.6 ps (SS), 12.6 ps (FF) on extracted wires; sign-off clocks pass | `make check-clock_tree-rob_port`, run 018 |
+| Core clock skew within the top | at most 60 ps | 107.5 ps at the tree stage (668.6 to 776.1 ps at the registers, SS); 113.3 ps on extracted wires | clock tree stage and hand-off clock report, run 019 |
+| Core clock skew across the hierarchy | at most 120 ps | 113.3 ps (SS) | hand-off clock report, run 019 |
+| Core insertion from the top root | at most 646 ps | 766.9 ps at the top's registers (SS, extracted) | hand-off clock report, run 019 |
+| Lane clock skew | at most 60 ps | passes in sign-off; 58.8 to 63.3 ps at SS (lanes 0, 3, 4 and 7 over) and 37.5 to 40.6 ps at FF by `make check-clock_tree-rob_port` on extracted wires | run 018, listed open |
+| Lane clock insertion from the partition pin | at most 380 ps | 145.4 ps at most (SS) | `make check-clock_tree-rob_port`, run 018 |
+| Gray pointer bits, each | at most 600 ps | 123.7 to 208.4 ps (SS), 56.1 to 92.9 ps (FF) | hand-off Gray report, run 019 |
+| Gray bus arrival spread | at most 120 ps | 28.5 to 80.7 ps (SS) | hand-off Gray report, run 019 |
+| SLVT share | at most 32% of cells | 4.5% partition, 18.5% top at placement | `make check-vt_share` (run 010), top placement report (run 019) |
+| Partition utilization | 68% | 65.4% | sign-off placement, run 018 |
 | Top bank channels | at most 12 um | 11.88 um | `make check-floorplan-rob_top`, run 013 |
-| Static IR drop | partition 1.0%, top 2.0% | partition 0.64%; top: see open items | sign-off ir, run 010 |
-| DRC and LVS | clean | partition clean; top: see open items | sign-off, run 010 |
-| Coverage | 90% of lines and branches | partition 99.4% and 99.2%; top 98.9% and 98.3% | sign-off coverage at commit `40ea4cf` |
+| Static IR drop | partition 1.0%, top 2.0% | partition 0.44%; top not read | sign-off ir, run 018 |
+| DRC and LVS | clean | partition clean; top not read | sign-off, run 018 |
+| Coverage | 90% of lines and branches | partition 99.4% and 99.2% (run 018); top 98.9% and 98.3% | sign-off coverage, run 018 and commit `40ea4cf` |
 | Mutants | 85% of 30, 70% of 20 in control | partition 100.0% and 90.0%; top 96.7% and 95.0% | sign-off mutants at commit `aa43f9f` |
 | Scan chains shift | every chain of both levels | 24 top chains through 8 partitions, 131,951 flops | `make check-scan_shift-rob_top`, run 013 |
+| Cells at the top | about 110,000 placed, without taps and fill | 177,091 (83,078 synthesized, 51,921 design repair, 26,459 setup repair, 12,227 hold, 1,909 tree, 1,462 port buffers) | `make check-cell_count-rob_top`, run 019 |
 
 ## RTL freeze
 
 The RTL was frozen at commit `1f23022`. Since then an RTL change needs a reason from a report, a review finding or
-a failing test, and its commit names the run that gives it. Two have landed:
+a failing test, and its commit names the run that gives it. Three have landed:
 
 - Commit `8e57829`: a third announcement stage, a second column stage for the partition settings, a fourth status
   stage and a registered egress credit return, from the top's placement report of run 009 (-126.4 ps on its own
@@ -63,13 +65,13 @@ a failing test, and its commit names the run that gives it. Two have landed:
 - Commit `cc04fbe`: one clock gate per 32-bit slice of each ingress slot and egress head, in place of one gate for
   the whole slot, from the routed reports of run 012 (gate enables -87 and -60 ps).
 
-A third change, a clock-gated PHY word register in the partition, closes the `tx_ready` window at the top but moves
-the top's tree against three other interfaces; it is recorded in run 014 and not merged. It waits for a top tree
-that holds its port budgets.
+- Commit `f7d05ea`: the PHY word register clock-gated from `tx_ready` (eight gates, one for each 32-bit lane),
+  from run 013's routed top, where `tx_ready` into the partitions missed setup by 56.4 ps. It was tried in run
+  014 and rebuilt and signed off in run 018.
 
 | Level | Outline | Derivation |
 |---|---|---|
-| `rob_port` | 178.0 x 70.47 um (12,542.5 um2) | 1.3 times the synthesized cell area over 0.68, on the 3,296-site width under each PHY; it ends at 66.0% after scan, trees and repair (run 010) |
+| `rob_port` | 178.0 x 70.47 um (12,542.5 um2) | 1.3 times the synthesized cell area over 0.68, on the 3,296-site width under each PHY; it ends at 65.4% after scan, trees and repair (run 018) |
 | `rob_top` | 1,500 x 250 um (0.375 mm2) | eight partitions with 10 um channels in a row, a 27.0 um strip, the 84 um SRAMs and a 68.5 um band; 215 um did not route (runs 006, 008 and 009) |
 
 The die is the top's outline, 1,500 x 250 um.
@@ -78,8 +80,8 @@ The die is the top's outline, 1,500 x 250 um.
 
 Closed:
 
-- Specification, interface and integration notes in `doc/`, with the review table (R1 to R14, C1 to C6, and two
-  cases found since).
+- Specification, interface and integration notes in `doc/`, with the review table (R1 to R14, C1 to C6, two
+  cases found since, and K1 to K5 of the closure plan).
 - Murphi models of the link protocol and the scheduler pipeline (`make model`): no error, liveness proved, at the
   size `doc/protocol_model.rst` states; the pipeline model at 847,288 states with three announcement stages.
 - RTL of both levels at full size. The partition synthesizes to 37,386 cells at `EB_DEPTH` 16 against the plan's
@@ -90,64 +92,73 @@ Closed:
 - The `registers` run with seeds 9 and 11. The bench judged a flit's window when its word 1 arrived, after it had
   marked port 5 disabled, where the block may still send word 1 of a flit begun before. It now judges the window as
   it stood when word 0 left, and both seeds run in an extra bench of both sign-off configurations.
-- The partition at its own level: every sign-off check passes (runs 010 and 015).
-- Placement of both levels within the period at the slow corner (runs 010 and 013).
-- Both levels through scan, clock trees, detailed routing and GDS. The top routes with no violation by the flow's
-  own check and meets hold at both corners (run 013), and its routed netlist is equivalent to the RTL.
-- The project's checks on the routed top of run 013: floorplan, threshold mix, read latency, scan links, Gray
-  buses, four-state simulation, scan shift through all chains and the self-test. `make check-cell_count-rob_top`
-  tables its cells by the repair step and stage that added them and by net group.
+- The partition at its own level: every sign-off check passes (runs 010, 015 and 018).
+- The `tx_ready` window at the top: the clock-gated PHY word register, signed off in the partition (run 018),
+  meets at the top (runs 019 and 020, and sign-off's slack reading of run 019).
+- Both levels through scan, clock trees, detailed routing, the timing ECO stage and GDS (runs 018 and 020).
+- Every switching top port but the PHY's has a buffer at its pin (run 019; sign-off's port buffer item lists only
+  PHY ports since).
+- Hand-off views of both levels (`make handoff`), each checked against its level: the partition's models match its
+  own timing within 1.6 ps; the top's within 0.8 ps, but its check fails on M9 supply shapes 9 nm past the die's
+  south edge.
+- The functional ECO flow for the partition: an empty ECO rebuilds the frozen layout exactly (`eco/`).
+- The project's checks on the routed layouts: floorplan, threshold mix, read latency, scan links, Gray buses,
+  four-state simulation, scan shift through all chains and the self-test. `make check-cell_count-rob_top` tables
+  the top's cells by the repair step and stage that added them and by net group.
 
 Open (each stands in `signoff/pending` where CI meets it):
 
-- The top's setup after routing, -56.4 ps on the PHY's `tx_ready` inputs into the partitions (run 013). The
-  partition pin asks 166.8 ps of setup and 61.8 ps of hold at the slow corner, behind a buffer tree over the 260 load
-  mux selects of the PHY word register; with the input budget's 285 ps window and 5% derate on both clock paths it
-  does not fit. The clock-gated word register of run 014 brings the pin to 51.1 and 16.2 ps.
-- The top's core clock tree: 74.3 ps of skew and 704.7 ps of insertion at its registers, against 60 and 646 ps
-  (run 013). On extracted wires through the hierarchy, with the partition of commit `f7d05ea`, the top's
-  registers see 75.2 ps of skew at SS and 67.2 ps at FF, and the latest register of both levels 669.3 ps at SS. It is one tree from the mux at the north edge over a 1,500 um die, and moves with every change of the
-  partition's view (run 014). The plan's trunk to eight column taps (run 016, not merged) met 44.8 ps of skew at
-  the tree stage, but routed its east half came 55 ps late (registers at 735.5 to 848.1 ps) and the top ended
-  at -80.8 ps of setup and -18.0 ps of hold; its wires were not routed at the width of their rule.
-- Flat timing across the hierarchy (`make check-flat_timing`, run 013's top with the partition of commit
-  `f7d05ea`): in func mode setup misses by 30.3 ps at SS (TNS -550.7 ps, 44 ends, `ing_tvalid` into the
-  replicator's slot clock gates) and hold by 0.2 ps at FF (one write-data input of bank 3's SRAM). Shift mode fails
-  at both corners (setup -763.9 ps at SS behind the partitions' scan outputs, hold -1,453.5 ps), since the test
-  clock distribution at the top is not built.
+- The top's core clock tree: 107.5 ps of skew and 776.1 ps of insertion at its registers at the tree stage on run
+  018's partition (run 019), 113.3 ps and 766.9 ps on extracted wires, against 60 and 646 ps. Its clock gates are
+  clocked early, and the ingress valid into the replicator's slot gates misses setup by 57.2 ps (run 020); the
+  timing ECO stage cannot mend that with sizing and buffers. The plan's trunk over the SRAM row is being built and is
+  not merged.
+- Shift mode at the top: no test clock distribution yet, so `scan_out` output setup (-519 ps) and hold on the AHB
+  inputs (-107 ps at SS) fail (sign-off reading of run 019).
+- Routing faults: the detailed route carries 456 faults by the open router's checker (end-of-line keep-out,
+  spacing, minimum width, mostly M3 and M5), the same before and after extraction and repair, which the router's
+  own check passes (run 019). The rules stage routes the marked nets again and leaves 121 (run 020). The bare check
+  is stricter than sign-off's reading, which passes the partition where it finds 148 (run 018), so it is a
+  reading (`make check-route_rules-rob_top`), not a test step. Sign-off's routing check on run 020 is run 021.
+- Cells at the top: 177,091 without taps and fill, against a budget of about 110,000 (run 019). Design repair
+  at placement buffers long nets about every 40 um for timing; setup repair alone asks even more repeaters, and
+  moving the long nets to M6 and M7 cut only 12,000 at the cost of congestion (run 019). The 6.6 million fillers
+  in the 89% of the rows with no cell make the final database 2.0 GB.
+- One whole sign-off run of the top has not been made. Read in groups: slack, electrical and parasitics took 62
+  minutes and 20.7 GB at most (run 019); routing took 33 GB (run 013).
+- The PHY ports lie on the partition pins with no wire and no top buffer, so sign-off's electrical check lists
+  4,688 ports without a buffer and its parasitics check 4,752 nets without parasitics. The short wire from a
+  die-edge port is not built. Two slew faults remain (477 and 453 ps against 320 ps).
 - Lane clock skew by the project's own check on extracted wires: 58.8 to 63.3 ps at SS against 60 ps, four lanes
   of eight over, where sign-off passes.
+- Flat timing across the hierarchy was last read on run 013's top with the partition of commit `f7d05ea`: func
+  setup -30.3 ps at SS (`ing_tvalid` into the slot gates), hold -0.2 ps at FF; shift mode fails at both corners.
 - Four mutants survive (sign-off mutants at commit `aa43f9f`): of the top's draw the register read stage and one
   elastic-buffer write gate, and of the partition's another elastic-buffer write gate and the reset value of the
   framer's resend-slot flag. None is proved equivalent. The plan (section Surviving mutants) gives each one's
-  state, and which tests now catch the top's write-queue survivor and the partition's new word-register survivor.
-- The gate-level runs have not been repeated since the bench gained those checks and the idle-word check during
-  core reset (they passed 24 of 24 at commit `1f23022`).
-- Sign-off's routing check finds end-of-line, spacing and minimum-width faults on the top's signal wires that the
-  flow's own check after routing reports as none; the cause is not known yet.
-- The top's own ports have no buffer at the pin, and in shift mode the test clock reaches the core tree over a
-  repaired signal net of about 1.1 ns.
+  state.
+- The gate-level runs of the whole bench were last made in run 018's sign-off (24 of 24 pass) on the partition,
+  before the idle-word check and the 1.0 ns workload were added; the top's were not repeated.
 - The top's sign-off checks that fail or were not reached, in the readings below.
 
 ## Sign-off readings of the top
 
-The whole sign-off of the top needs more memory than this machine's 47 GB (run 011), so it was read on the run 013
-layout in groups of checks, one process at a time (`signoff run signoff/rob_top.toml --only ...`), at commit
-`12d825d`. The function checks come from CI's steps on a clean checkout of the same commit.
+One whole sign-off of the top has not been run, because its groups took up to 33 GB each and the whole run more
+than this machine's 47 GB (run 011). The groups below were read one process at a time
+(`signoff run signoff/rob_top.toml --only ...`).
 
 | Check | Verdict | Reading |
 |---|---|---|
 | lock, design, bench, coverage, mutants | pass | CI steps `test-function-rob_top` and `test-mutants-rob_top` |
-| corners | pass | slow corner at maximum RC and fast at minimum, as claimed |
-| slack | open | func SS setup -55.5 ps on `tx_ready` (48 ends); functional hold met at every corner; shift mode fails (the test clock reaches the core tree over a repaired signal net of about 1.1 ns) |
-| parasitics | open (`tool:`) | the 4,752 PHY nets, whose top pins lie on the partition pins with no wire, get no parasitics from extraction; every other net is annotated |
-| electrical | fail | slew, capacitance and fanout pass; 5,017 ports have no buffer at the pin, 4,752 of them PHY ports on the partition pins (the partition's own port buffers are behind them) |
-| clocks | not ended | the reading had not ended after more than three hours; by the tree stage's own figures the top's skew (74.3 ps) and insertion (704.7 ps) miss |
-| routing, antenna | fail (partial) | on the strips read before the out-of-memory killer stopped it (84 minutes in, at 33 GB, with a bench run beside it), 419 faults on signal wires (end-of-line keep-out, spacing and minimum width, mostly M3 and M5) that the flow's own check after routing did not report; antenna has no rules in the kit |
-| ir | not read | not started within this session |
-| drc, lvs | not read | not started within this session |
-| crossings, placement, macros, grid, power, levels | not read | placement and macros passed on the run 009 layout; crossings then failed on 207 crossings that have had entries since |
-| sdc, constrained, exceptions | pass (early) | on the routed DEF in CI's early reading (`test-early-rob_top`); the final layout not yet read |
+| corners | pass | run 013 layout: slow corner at maximum RC and fast at minimum, as claimed |
+| slack | open | run 019: func SS setup -61.6 ps (`ing_tvalid` into the slot clock gates, 86 ends), FF hold -1.2 ps (one end); `tx_ready` meets; shift mode fails |
+| parasitics | open | run 019: the 4,752 PHY nets, whose top pins lie on the partition pins with no wire, get no parasitics |
+| electrical | open | run 019: 4,688 PHY ports without a buffer; two slew faults; capacitance and fanout pass |
+| clocks | not read | not read on runs 019 or 020; the run 013 reading had not ended after three hours |
+| routing, antenna | open | run 013: 419 faults on the strips read; run 020: run 021; antenna has no rules in the kit |
+| ir, drc, lvs | not read | the partition's pass (run 018) |
+| crossings, placement, macros, grid, power, levels | not read | placement and macros passed on the run 009 layout |
+| sdc, constrained, exceptions | pass (early) | CI's early reading of the routed DEF (`test-early-rob_top`) |
 
 ## Building and testing
 
