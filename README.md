@@ -13,8 +13,8 @@ hardened as two levels: the port partition `rob_port`, placed eight times along 
 *The routed `rob_top` (1,500 x 250 um) of run 020, drawn by `make rob_top-finish` and scaled to 1,600 pixels by
 `make images`: the eight partitions on the south edge, the 16 SRAMs above them in pairs around their bank
 channels, the logic band on top with the scheduler in the middle and the register block at the east end. The
-routed partition (run 018) is in `doc/images/rob_port_final.png`, the top's placement in
-`doc/images/rob_top_place.png` and its global-route congestion in `doc/images/rob_top_congestion.png`. The
+routed partition (run 018) is in `doc/images/rob_port_final.png`, and run 013's top placement and global-route
+congestion in `doc/images/rob_top_place.png` and `doc/images/rob_top_congestion.png`. The
 full-size pictures stay in `build/*/reports/`.*
 
 **Status: not signed off.** The partition passes every sign-off check at its own level (run 018, SIGNOFF PASS,
