@@ -137,8 +137,8 @@ Open (each stands in `signoff/pending` where CI meets it):
   elastic-buffer write gate, and of the partition's another elastic-buffer write gate and the reset value of the
   framer's resend-slot flag. None is proved equivalent. The plan (section Surviving mutants) gives each one's
   state.
-- The gate-level runs of the whole bench were last made in run 018's sign-off (24 of 24 pass) on the partition,
-  before the idle-word check and the 1.0 ns workload were added; the top's were not repeated.
+- Gate-level runs: the partition's final netlist passes sign-off's gatesim, 24 of 24, with the bench of commit
+  `db7d48b` (the idle-word check included); the top's final netlist was not run again.
 - The top's sign-off checks that fail or were not reached, in the readings below.
 
 ## Sign-off readings of the top
