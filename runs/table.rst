@@ -46,6 +46,10 @@ Run    Level     Stage reached   WNS      TNS        Hold     Overflow  DRC     
 016    rob_top   final           -80.8    -5,245     -18.0    114       0        n/a    trial: core trunk to eight column taps,
                                                                                         skew 44.8 ps at the tree stage; routed
                                                                                         east half 55 ps late; not merged
+017    rob_top   final           -105.9   -34,078    -19.3    320       228      n/a    trial A: trunk over the SRAM row, rule
+                                                                                        kept (M6 least width, M7 0.16 um); routed
+                                                                                        registers 610.4-710.9 ps, root groups late;
+                                                                                        not merged
 018    rob_port  full sign-off   +36.8    0          +9.4     0         0        65.4%  gated PHY word register merged: SIGNOFF
                                                                                         PASS, 27 checks; tx_ready 51.1 / 16.2 ps
 019    rob_top   final           -58.8    -2,281     +1.0     n/a       0        11.2%  top on run 018's views, port buffers:
