@@ -173,8 +173,8 @@ for every finding, and the table keeps the result. The last column gives each co
      - The trunk is budgeted by stage delay on routed wires. With eight stages to a partition pin and the
        partition's own 151 ps, 1.05 x (8 x stage + 151) <= 646 asks at most about 58 ps a stage. The trunk runs
        just north of the SRAM row, so that a tap is one stage from its partition pin.
-     - Open. The trunk is being built as run 017. Covered by the clock report on extracted wires (stage delays and
-       the latest register of the hierarchy at SS with derate)
+     - Open. Run 017's trunk, read on extracted wires: 38 to 44 ps for the root and tap stages, 67 to 83 ps for
+       the 187.5 um and 93.75 um runs at SS, latest top register 710.9 ps. Not merged
    * - K2
      - Sign-off's clocks check holds every register on a port path within 5% of the period or 30 ps of the
        clock's mean arrival. The stream registers in the middle of the top and the partitions' PHY registers are
@@ -182,14 +182,16 @@ for every finding, and the table keeps the result. The last column gives each co
      - serious
      - The partition pin arrival is set so that the partitions' PHY registers land within that band of the top's
        stream registers.
-     - Open. Sign-off clocks check at the top and the flat clock report, not yet read on a trunk layout
+     - Open. Run 017 set the partition pins 179 to 202 ps (SS) ahead of the top's register mean for a view
+       insertion of 150 to 177 ps; sign-off's clocks check was not read on it
    * - K3
      - A register at the ``tx_ready`` pin was feared to worsen hold at the top.
      - none (the case was wrong)
      - None needed. The SDC times the port from the registers' mean arrival, and run 014 measured the pin's window
        at 51.1 ps of setup and 16.2 ps of hold. Hold at the fast corner is checked at both levels, with a sized
        delay ahead of the gates if the top's tree leaves it short.
-     - Partition sign-off slack at SS and FF (run 018): pass. Top: flow final stage and sign-off slack (run 019)
+     - Partition sign-off slack at SS and FF (run 018): pass. Top: sign-off slack of run 019, no ``tx_ready`` end
+       among the misses; flow final stage of run 020, hold +1.0 ps at FF
    * - K4
      - Cutting ``EB_DEPTH`` to 8 would leave the frozen partition outline near 61% utilization and the tolerated
        lane skew under 4 words.
@@ -202,4 +204,5 @@ for every finding, and the table keeps the result. The last column gives each co
      - minor
      - Skew is stated as the arrival spread, and the derate is charged in setup and hold with common-path
        credit. The middle block is fed from one branch, so that its paths to both halves share the most tree.
-     - Flat timing at SS and FF, and the clock report. Open until the trunk layout is read
+     - Open. Flat timing at SS and FF and the clock report were read on run 013's top (80.8 ps across the
+       hierarchy at SS), not on a trunk layout

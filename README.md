@@ -111,8 +111,10 @@ Open (each stands in `signoff/pending` where CI meets it):
 - The top's core clock tree: 107.5 ps of skew and 776.1 ps of insertion at its registers at the tree stage on run
   018's partition (run 019), 113.3 ps and 766.9 ps on extracted wires, against 60 and 646 ps. Its clock gates are
   clocked early, and the ingress valid into the replicator's slot gates misses setup by 57.2 ps (run 020); the
-  timing ECO stage cannot mend that with sizing and buffers. The plan's trunk over the SRAM row is being built and is
-  not merged.
+  timing ECO stage cannot mend that with sizing and buffers. The plan's trunk over the SRAM row (run 017, not
+  merged) keeps its wire rule once the rule's width is one the LEF's width table allows, but its long stages took 67
+  to 83 ps on extracted wires against 58 ps, the groups at the root came 45 ps late, and it routed at -105.9 ps of
+  setup and -19.3 ps of hold. The partitions' test clock fed from the core mux is on the same branch.
 - Shift mode at the top: no test clock distribution yet, so `scan_out` output setup (-519 ps) and hold on the AHB
   inputs (-107 ps at SS) fail (sign-off reading of run 019).
 - Routing faults: the detailed route carries 456 faults by the open router's checker (end-of-line keep-out,
