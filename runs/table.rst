@@ -57,4 +57,6 @@ Run    Level     Stage reached   WNS      TNS        Hold     Overflow  DRC     
                                                                                         open; 456 open-checker markers
 020    rob_top   final           -57.2    -2,083     +1.0     n/a       0        11.2%  ECO and routing rules stages: markers 456
                                                                                         to 121 in four rounds
+021    rob_top   sign-off        n/a      n/a        n/a      n/a       0        11.2%  routing group alone on run 020: rules,
+                 (routing)                                                              opens and shorts pass; 77 min, 30.5 GB
 =====  ========  ==============  =======  =========  =======  ========  =======  =====  ==========================================
