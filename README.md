@@ -21,9 +21,9 @@ full-size pictures stay in `build/*/reports/`.*
 27 checks, at commit `f7d05ea`). The top is routed and finished on that partition (runs 019 and 020, flow of commit
 `db7d48b`, 8 threads): the PHY's `tx_ready` now meets, hold is met at both corners, and setup misses by 57.2 ps on
 the ingress valid into the replicator's slot clock gates, behind a core clock tree that misses its skew and
-insertion targets. Shift mode has no test clock distribution yet. The detailed route carries end-of-line, spacing
-and minimum-width faults that the router's own check passes; a rules stage cuts them from 456 to 121 by the open
-router's checker. Each row below names the run of its figure.
+insertion targets. Shift mode has no test clock distribution yet. The detailed route carried end-of-line, spacing
+and minimum-width faults that the router's own check passes; a routing rules stage now routes their nets again,
+and sign-off's routing check passes on the result (run 021). Each row below names the run of its figure.
 
 ## Targets and results
 
@@ -32,7 +32,7 @@ router's checker. Each row below names the run of its figure.
 | Placed setup of each level, slow corner, with scan, gates, 5% OCV and uncertainty | no worse than -34 ps | partition met; top -108.0 ps (TNS -998.6 ps), one buffered wire that later repair mends; -2.5 ps on run 013's partition | flow placement stage, runs 018, 019 and 013 |
 | Core clock setup and hold, partition, both modes | met at SS and FF | met: setup +36.8 ps, hold +9.4 ps | sign-off slack, run 018 |
 | Core clock setup and hold, top, after routing | met at SS and FF | setup -57.2 ps (SS, TNS -2,083 ps, `ing_tvalid` into the slot clock gates); hold +12.3 ps (SS), +1.0 ps (FF); sign-off reads -61.6 ps and -1.2 ps (FF) on run 019 | flow final stage, run 020; sign-off slack, run 019 |
-| Router violations, top | none | 0 by the router's own check; 121 markers by the open router's checker after the rules stage (456 before) | runs 019 and 020 |
+| Router violations, top | none | sign-off routing: 0 violations, 0 opens, 0 shorts; the open router's bare checker reads 121 (456 before the rules stage) | sign-off routing, run 021; runs 019 and 020 |
 | Ingress throughput | at least 1.0 flit per cycle | 1.000 | bench `test=workload`, sign-off bench, run 018 |
 | Egress throughput | at least 2.0 flits per cycle | 2.000 | bench `test=workload`, sign-off bench, run 018 |
 | Read latency, bank request register to egress register | at most 5 cycles | 5 for all 8 banks and both egresses | hand-off latency report on the top of run 019 |
@@ -96,6 +96,11 @@ Closed:
 - The `tx_ready` window at the top: the clock-gated PHY word register, signed off in the partition (run 018),
   meets at the top (runs 019 and 020, and sign-off's slack reading of run 019).
 - Both levels through scan, clock trees, detailed routing, the timing ECO stage and GDS (runs 018 and 020).
+- Routing rules at the top: the faults that sign-off found came from the detailed route itself, not from
+  extraction or repair (456 by the open router's checker before and after, run 019), and the router's own check
+  passed them. The rules stage routes the marked nets again, and sign-off's routing check passes on the result
+  (run 021). The bare checker still reads 121; it also reads 148 on the partition, which sign-off passes, so it is a
+  reading (`make check-route_rules-rob_top`) and not a test step.
 - Every switching top port but the PHY's has a buffer at its pin (run 019; sign-off's port buffer item lists only
   PHY ports since).
 - Hand-off views of both levels (`make handoff`), each checked against its level: the partition's models match its
@@ -117,17 +122,12 @@ Open (each stands in `signoff/pending` where CI meets it):
   setup and -19.3 ps of hold. The partitions' test clock fed from the core mux is on the same branch.
 - Shift mode at the top: no test clock distribution yet, so `scan_out` output setup (-519 ps) and hold on the AHB
   inputs (-107 ps at SS) fail (sign-off reading of run 019).
-- Routing faults: the detailed route carries 456 faults by the open router's checker (end-of-line keep-out,
-  spacing, minimum width, mostly M3 and M5), the same before and after extraction and repair, which the router's
-  own check passes (run 019). The rules stage routes the marked nets again and leaves 121 (run 020). The bare check
-  is stricter than sign-off's reading, which passes the partition where it finds 148 (run 018), so it is a
-  reading (`make check-route_rules-rob_top`), not a test step. Sign-off's routing check on run 020 is run 021.
 - Cells at the top: 177,091 without taps and fill, against a budget of about 110,000 (run 019). Design repair
   at placement buffers long nets about every 40 um for timing; setup repair alone asks even more repeaters, and
   moving the long nets to M6 and M7 cut only 12,000 at the cost of congestion (run 019). The 6.6 million fillers
   in the 89% of the rows with no cell make the final database 2.0 GB.
 - One whole sign-off run of the top has not been made. Read in groups: slack, electrical and parasitics took 62
-  minutes and 20.7 GB at most (run 019); routing took 33 GB (run 013).
+  minutes and 20.7 GB at most (run 019); routing 77 minutes and 30.5 GB (run 021).
 - The PHY ports lie on the partition pins with no wire and no top buffer, so sign-off's electrical check lists
   4,688 ports without a buffer and its parasitics check 4,752 nets without parasitics. The short wire from a
   die-edge port is not built. Two slew faults remain (477 and 453 ps against 320 ps).
@@ -157,7 +157,7 @@ than this machine's 47 GB (run 011). The groups below were read one process at a
 | parasitics | open | run 019: the 4,752 PHY nets, whose top pins lie on the partition pins with no wire, get no parasitics |
 | electrical | open | run 019: 4,688 PHY ports without a buffer; two slew faults; capacitance and fanout pass |
 | clocks | not read | not read on runs 019 or 020; the run 013 reading had not ended after three hours |
-| routing, antenna | open | run 013: 419 faults on the strips read; run 020: run 021; antenna has no rules in the kit |
+| routing, antenna | pass (routing) | run 020 read alone as run 021: 0 violations, opens or shorts, 77 minutes and 30.5 GB; antenna has no rules in the kit |
 | ir, drc, lvs | not read | the partition's pass (run 018) |
 | crossings, placement, macros, grid, power, levels | not read | placement and macros passed on the run 009 layout |
 | sdc, constrained, exceptions | pass (early) | CI's early reading of the routed DEF (`test-early-rob_top`) |
