@@ -160,3 +160,27 @@ set bank_names {u_bank%d\W+req_}
 set dont_use_cells {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* SDF*_ASAP7_75t_* ICG*_ASAP7_75t_* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}
 set routing_layers M2-M7
 set layer_adjustment 0.25
+
+# CORE CLOCK TRUNK
+# A root buffer beside the core clock mux drives a binary trunk along the middle of the SRAM row: two
+# runs of 187.5 um each way to the half points, then 187.5 um to the quarter points and 93.75 um to a
+# tap in each bank channel, 656.25 um of trunk from the centre to every tap. The other trunk cells stand
+# in the gaps between the SRAM pairs. Every stage is a BUFx24, whose input is no heavier than that of a
+# BUFx12f. Over the macros only M6 runs east to west, and at the middle of the SRAM row it carries a
+# fifth of the load that it carries just north of the row (global routes of run 017).
+set trunk_buffer BUFx24_ASAP7_75t_L
+set trunk_y [expr {$port_height + $sram_gap + $sram_height / 2}]
+
+# The trunk keeps to M6 and M7. Its M7 drops are 0.16 um wide, the first wide entry of the layer's
+# width table: the router keeps a rule's width only where the table holds it, and wrote a rule of twice
+# the width (0.064 um) as taper at the least width (run 016). Its M6 runs keep the least width at twice
+# the spacing. At 0.16 um the global router moved the runs over the SRAM pair of column 5, where the
+# scheduler's wires fill M6, down to M4 and M2 below the macros, 100 um out of their way. The rule
+# names no layer below M6, since the estimates then leave the rule out.
+set trunk_layers M6-M7
+set trunk_width {M7 0.16}
+set trunk_spacing {M6 0.064 M7 0.072}
+
+# The middle block talks to both halves of the die, so its registers and its 84 clock gates hang on the
+# root, ahead of the split, and are padded to the taps' time.
+set middle_names {u_scheduler u_replicator u_egress0 u_egress1}
