@@ -24,12 +24,6 @@ set pad_buffer BUFx16f_ASAP7_75t_L
 set pad_delay 22
 set balance_rounds 10
 set port_clock_insertion 164
-
-# The placement estimates take the trunk for slower than the routed wires do: the taps came 36 to 58 ps
-# earlier on extracted wires than on the estimates that balanced them, while the padded groups on the
-# root kept their time, and came 45 ps after the columns (run 017). Those groups aim that much earlier.
-set trunk_estimate_excess 45
-
 set wide_gate_fanout 100
 set clock_fences {east_end}
 
@@ -387,9 +381,9 @@ clock_tree_repair -max_skew $clock_max_skew -no_timing -rounds 4
 # The tree builder balances each column, the middle feed, each gate feed and each gate on its own, and
 # their trees differ in depth with their loads. Buffers go ahead of the early ones until the mean arrival
 # of their registers is within half a buffer of the latest group's, the aim, which is fixed in the first
-# round, less the trunk's excess for the groups on the root: ahead of a column buffer, of the middle
-# feed, of a gate feed for its latest gate, and of a gate for the rest. A partition counts with its own
-# insertion, and its buffers stand at its tap, ahead of the wire to its pins, one a round.
+# round: ahead of a column buffer, of the middle feed, of a gate feed for its latest gate, and of a gate
+# for the rest. A partition counts with its own insertion, and its buffers stand at its tap, ahead of the
+# wire to its pins, one a round.
 proc clock_registers {net through_gates} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -483,8 +477,7 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     foreach pin $column_pins mean $column_means {
         incr padded [pad_ahead [list $pin] [pads_for $aim $mean] $pad_buffer {*}[pin_place $pin]]
     }
-    set root_aim [expr {$aim - $trunk_estimate_excess}]
-    incr padded [pad_ahead [list $middle_pin] [pads_for $root_aim $middle_mean] $pad_buffer {*}[pin_place $middle_pin]]
+    incr padded [pad_ahead [list $middle_pin] [pads_for $aim $middle_mean] $pad_buffer {*}[pin_place $middle_pin]]
     foreach pins $port_pins mean $port_means column [dict keys $tap_nets] {
         set tap [[[dict get $tap_nets $column] getFirstOutput] getInst]
         incr padded [pad_ahead $pins [expr {min(1, [pads_for $aim $mean])}] $pad_buffer {*}[pin_place [$tap findITerm Y]] 1]
@@ -492,11 +485,11 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     set feed_padded 0
     foreach pin $feed_pins index [lsort -unique -integer $gate_feed_index] {
         set means [lmap mean $gate_means feed $gate_feed_index {expr {$feed == $index ? $mean : [continue]}}]
-        incr feed_padded [pad_ahead [list $pin] [pads_for $root_aim [tcl::mathfunc::max {*}$means]] $pad_buffer {*}[pin_place $pin]]
+        incr feed_padded [pad_ahead [list $pin] [pads_for $aim [tcl::mathfunc::max {*}$means]] $pad_buffer {*}[pin_place $pin]]
     }
     if {!$feed_padded} {
         foreach pin $gate_pins mean $gate_means {
-            incr padded [pad_ahead [list $pin] [expr {$mean > 0 ? [pads_for $root_aim $mean] : 0}] $pad_buffer {*}[pin_place $pin]]
+            incr padded [pad_ahead [list $pin] [expr {$mean > 0 ? [pads_for $aim $mean] : 0}] $pad_buffer {*}[pin_place $pin]]
         }
     }
     if {!$padded && !$feed_padded} {
