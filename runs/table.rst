@@ -46,4 +46,7 @@ Run    Level     Stage reached   WNS      TNS        Hold     Overflow  DRC     
 016    rob_top   final           -80.8    -5,245     -18.0    114       0        n/a    trial: core trunk to eight column taps,
                                                                                         skew 44.8 ps at the tree stage; routed
                                                                                         east half 55 ps late; not merged
+017    rob_top   final           -105.9   -34,078    -19.3    320       228      n/a    trial A: trunk over the SRAM row, rule
+                                                                                        kept (M6 least width, M7 0.16 um); routed
+                                                                                        registers 610.4-710.9 ps, root groups late
 =====  ========  ==============  =======  =========  =======  ========  =======  =====  ==========================================
