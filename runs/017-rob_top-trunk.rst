@@ -96,13 +96,13 @@ Results
 
 Slow corner for setup, fast corner for hold unless noted, in ps. Estimates up to global route,
 extracted wires after detailed routing. Run A is the layout of commit ``5540989``, run C that of
-``3ab277b``.
+``6309930`` (taken back in ``9017bdd``).
 
 =====================================  ==============  ==============  ==============  ==============
 Figure                                 Run 013         Run 016         A               C
 =====================================  ==============  ==============  ==============  ==============
 Registers, clock tree stage            630.4-704.7     630.5-675.3     664.8-702.8     625.3-702.8
-Setup WNS / TNS, clock tree stage      -51.1 / -1,067  -60.9 / -1,750  -122.8 / -3,804 -125.0 / -6,808
+Setup WNS / TNS, clock tree stage      -51.1 / -1,067  -60.9 / -1,750  -122.8/-3,804   -125.0/-6,808
 Hold, clock tree stage (SS / FF)       +1.3 / +1.0     +8.2 / +7.0     +12.3 / +10.0   +12.3 / +4.2
 Hold buffers, clock tree stage         4,739           6,423           12,646          13,250
 Setup WNS / TNS, global route          -150.5 /        -168.8 /        -249.4 /        -340.4 /
