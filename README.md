@@ -171,6 +171,7 @@ that names a tool lives in `tools/`.
 ```
 make test            # the CI entry: bench, unit bench, flow, early sign-off, own checks, equivalence
 make place           # both levels to placement
+make rob_top-finish  # the top to GDS, through the timing ECO and routing rules stages (rob_top-eco, rob_top-rules)
 make rob_port-finish # the partition to GDS, through the timing ECO stage (rob_port-eco), then make rob_port-views
 make eco-rob_port ECO=NAME   # a functional ECO, eco/NAME.patch, on the frozen routed partition (eco/README.rst)
 make images          # doc/images from the flow's layout pictures, 1,600 pixels wide
