@@ -141,6 +141,8 @@ Open (each stands in `signoff/pending` where CI meets it):
   state.
 - Gate-level runs: the partition's final netlist passes sign-off's gatesim, 24 of 24, with the bench of commit
   `db7d48b` (the idle-word check included); the top's final netlist was not run again.
+- Sign-off's crossings check at the top (run 020) fails on the bus's access words into the register block: their
+  capturing registers have no select or enable that it traces to the listed request synchronizer.
 - The top's sign-off checks that fail or were not reached, in the readings below.
 
 ## Sign-off readings of the top
