@@ -161,9 +161,9 @@ than this machine's 47 GB (run 011). The groups below were read one process at a
 | clocks | not read | not read on runs 019 or 020; the run 013 reading had not ended after three hours |
 | routing, antenna | pass (routing) | run 020 read alone as run 021: 0 violations, opens or shorts, 77 minutes and 30.5 GB; antenna has no rules in the kit |
 | ir, drc, lvs | not read | the partition's pass (run 018) |
-| placement, grid, size, structure | pass | run 020 |
+| placement, grid, size, structure, macros | pass | run 020 |
 | crossings | open | run 020: the AHB access words into the register block are captured with no enable that sign-off traces to the listed synchronizer (43 bits); the other nine items pass |
-| macros, power, levels | not read | macros passed on the run 009 layout |
+| power, levels | not read | |
 | sdc, constrained, exceptions | pass (early) | CI's early reading of the routed DEF (`test-early-rob_top`) |
 
 ## Building and testing
