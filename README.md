@@ -154,7 +154,7 @@ than this machine's 47 GB (run 011). The groups below were read one process at a
 | Check | Verdict | Reading |
 |---|---|---|
 | lock, design, bench, coverage, mutants | pass | CI steps `test-function-rob_top` and `test-mutants-rob_top` |
-| corners | pass | run 013 layout: slow corner at maximum RC and fast at minimum, as claimed |
+| corners | pass | run 020 (and run 013): slow corner at maximum RC and fast at minimum, as claimed |
 | slack | open | run 019: func SS setup -61.6 ps (`ing_tvalid` into the slot clock gates, 86 ends), FF hold -1.2 ps (one end); `tx_ready` meets; shift mode fails |
 | parasitics | open | run 019: the 4,752 PHY nets, whose top pins lie on the partition pins with no wire, get no parasitics |
 | electrical | open | run 019: 4,688 PHY ports without a buffer; two slew faults; capacitance and fanout pass |
