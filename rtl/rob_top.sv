@@ -271,10 +271,12 @@ module rob_top (
   assign scan_out[23:16] = 8'd0;
 
   // PARTITIONS
+  // The test_clk pin of each partition takes the core mux output, which carries test_clk whenever
+  // test_mode is set, so that a partition's lane and core flops shift on one tree.
   rob_port u_port0 (
     .core_clk(core_root_clk),
     .core_rst(port_rst[0]),
-    .test_clk(test_clk),
+    .test_clk(core_root_clk),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(port_scan_in[0]),
@@ -315,7 +317,7 @@ module rob_top (
   rob_port u_port1 (
     .core_clk(core_root_clk),
     .core_rst(port_rst[1]),
-    .test_clk(test_clk),
+    .test_clk(core_root_clk),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(port_scan_in[1]),
@@ -356,7 +358,7 @@ module rob_top (
   rob_port u_port2 (
     .core_clk(core_root_clk),
     .core_rst(port_rst[2]),
-    .test_clk(test_clk),
+    .test_clk(core_root_clk),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(port_scan_in[2]),
@@ -397,7 +399,7 @@ module rob_top (
   rob_port u_port3 (
     .core_clk(core_root_clk),
     .core_rst(port_rst[3]),
-    .test_clk(test_clk),
+    .test_clk(core_root_clk),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(port_scan_in[3]),
@@ -438,7 +440,7 @@ module rob_top (
   rob_port u_port4 (
     .core_clk(core_root_clk),
     .core_rst(port_rst[4]),
-    .test_clk(test_clk),
+    .test_clk(core_root_clk),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(port_scan_in[4]),
@@ -479,7 +481,7 @@ module rob_top (
   rob_port u_port5 (
     .core_clk(core_root_clk),
     .core_rst(port_rst[5]),
-    .test_clk(test_clk),
+    .test_clk(core_root_clk),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(port_scan_in[5]),
@@ -520,7 +522,7 @@ module rob_top (
   rob_port u_port6 (
     .core_clk(core_root_clk),
     .core_rst(port_rst[6]),
-    .test_clk(test_clk),
+    .test_clk(core_root_clk),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(port_scan_in[6]),
@@ -561,7 +563,7 @@ module rob_top (
   rob_port u_port7 (
     .core_clk(core_root_clk),
     .core_rst(port_rst[7]),
-    .test_clk(test_clk),
+    .test_clk(core_root_clk),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(port_scan_in[7]),
