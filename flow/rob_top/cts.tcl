@@ -158,7 +158,84 @@ foreach bank [lsort -unique [lmap name [dict keys $sram_clock_pins] {regexp -inl
 }
 detailed_placement
 
-# With the SRAMs on it, the tree is evened out once more.
+# GATES ON THE STREAM ENABLES
+# The replicator's slot gates and the egress head gates take enables that depend on ing_tvalid and the
+# egress ready inputs. The tree builder put two leaf buffers under each of them, which clocked the gate
+# about 85 ps before its 32 flops, and the enables missed setup by 57 ps after routing (run 020). A gate
+# whose flops lie within one cluster drives them through a single BUFx16f, and it becomes the
+# low-threshold ICG, whose enable setup is about 20 ps shorter. The repair below then clocks the gate
+# later by the time that the leaf no longer takes.
+set leaf_master [$db findMaster BUFx16f_ASAP7_75t_L]
+set fast_gate [$db findMaster ICGx1_ASAP7_75t_SL]
+set stream_gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] &&
+        [regexp {^u_replicator\W+g_slot_gate|^u_egress\d\W+(g_head_data|u_head_gate)} [$inst getName]]} {
+        lappend stream_gates $inst
+    }
+}
+set merged 0
+foreach gate $stream_gates {
+    set gated [[$gate findITerm GCLK] getNet]
+    set leaves {}
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set leaf [$iterm getInst]
+        if {![string match BUF* [[$leaf getMaster] getName]]} {
+            set leaves {}
+            break
+        }
+        lappend leaves $leaf
+        foreach load [[[$leaf findITerm Y] getNet] getITerms] {
+            if {![$load isOutputSignal]} {
+                lappend sinks $load
+            }
+        }
+    }
+    if {![llength $leaves]} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+        set box [$sink getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    $gate swapMaster $fast_gate
+    if {$span > $clock_cluster_diameter * $dbu || [llength $leaves] == 1} {
+        continue
+    }
+    foreach leaf $leaves {
+        set net [[$leaf findITerm Y] getNet]
+        odb::dbInst_destroy $leaf
+        odb::dbNet_destroy $net
+    }
+    set name [$gate getName]
+    set leaf [odb::dbInst_create $block $leaf_master ${name}_leaf]
+    set net [odb::dbNet_create $block ${name}_leaf_clk]
+    $net setSigType CLOCK
+    [$leaf findITerm A] connect $gated
+    [$leaf findITerm Y] connect $net
+    foreach sink $sinks {
+        $sink connect $net
+    }
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    $leaf setLocation $x $y
+    $leaf setPlacementStatus PLACED
+    $gate setLocation $x $y
+    incr merged
+}
+puts "stream gates: [llength $stream_gates], with one leaf: $merged"
+detailed_placement
+
+# With the SRAMs and the stream gates on it, the tree is evened out once more.
 estimate_parasitics -placement
 clock_tree_repair -max_skew $clock_max_skew -no_timing -rounds 4
 

@@ -152,6 +152,12 @@ set middle [expr {$die_width / 2}]
 place_pin -pin_name core_clk -layer $pin_layer_vertical -location [list $middle $die_height] -force_to_die_boundary
 place_pin -pin_name core_rst_n -layer $pin_layer_vertical -location [list [expr {$middle + 1}] $die_height] -force_to_die_boundary
 
+# The test clock enters both clock muxes, so it and the fabric clock stand beside the core clock. From the west
+# end the test clock reached the muxes over 1.3 and 2.4 ns of repaired signal wire, and shift mode failed
+# (sign-off reading of run 019).
+place_pin -pin_name test_clk -layer $pin_layer_vertical -location [list [expr {$middle - 1}] $die_height] -force_to_die_boundary
+place_pin -pin_name fab_clk -layer $pin_layer_vertical -location [list [expr {$middle + 2}] $die_height] -force_to_die_boundary
+
 set west_end [expr {$middle - $middle_half_span}]
 set east_end [expr {$middle + $middle_half_span}]
 set ingress_west [expr {$middle - $ingress_half_span}]
@@ -162,8 +168,8 @@ set_io_pin_constraint -pin_names [ports_matching $block {egr1_*}] -region top:$i
 
 set ahb_east [expr {$die_width - 5}]
 set ahb_west [expr {$ahb_east - $ahb_span}]
-set_io_pin_constraint -pin_names [ports_matching $block {ahb_* fab_*}] -region top:$ahb_west-$ahb_east
-set_io_pin_constraint -pin_names [ports_matching $block {test_* scan_*}] -region top:5-[expr {5 + $test_span}]
+set_io_pin_constraint -pin_names [ports_matching $block {ahb_* fab_rst_n}] -region top:$ahb_west-$ahb_east
+set_io_pin_constraint -pin_names [ports_matching $block {test_mode scan_*}] -region top:5-[expr {5 + $test_span}]
 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 

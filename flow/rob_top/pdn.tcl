@@ -45,6 +45,34 @@ add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen -failed_via_report $reports_dir/pdn_failed_vias.rpt
 
+# DIE EDGE
+# The grid generator starts the M9 straps 9 nm below the die's south edge, and the abstract then carries
+# supply pins outside the outline. Every strap is cut back to the die.
+set die [$block getDieArea]
+set clipped 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                continue
+            }
+            set x1 [expr {max([$box xMin], [$die xMin])}]
+            set y1 [expr {max([$box yMin], [$die yMin])}]
+            set x2 [expr {min([$box xMax], [$die xMax])}]
+            set y2 [expr {min([$box yMax], [$die yMax])}]
+            if {$x1 == [$box xMin] && $y1 == [$box yMin] && $x2 == [$box xMax] && $y2 == [$box yMax]} {
+                continue
+            }
+            set layer [$box getTechLayer]
+            set shape [$box getWireShapeType]
+            odb::dbSBox_destroy $box
+            odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 $shape
+            incr clipped
+        }
+    }
+}
+puts "supply shapes cut back to the die: $clipped"
+
 # CHECKS
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
