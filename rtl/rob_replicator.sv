@@ -67,15 +67,29 @@ module rob_replicator (
     end
   end
 
-  // The slots sit behind clock gates, so ing_tvalid reaches only the gate
-  // enables and never the 521-bit data selects. Each slot has one gate per
-  // data slice. A single gate drove a subtree of 521 flops, which clocked it
-  // 190 ps ahead of them and left ing_tvalid 97 ps short at its enable (run 012).
+  // The slots sit behind clock gates, so that no data select depends on
+  // ing_tvalid. Each slot has one gate per data slice. A single gate drove a
+  // subtree of 521 flops, which clocked it 190 ps ahead of them and left
+  // ing_tvalid 97 ps short at its enable (run 012). A gate opens whenever its
+  // slot could take a flit, with ing_tready in place of the accept, since a
+  // slot that stays invalid ignores what it took. With ing_tvalid in the
+  // enables, the sliced gates still missed setup by 57 ps (run 020).
   logic [1:0][COPIES-1:0] slot_clk;
   logic [1:0]             slot_enable;
+  logic [1:0]             slot_open;
 
-  assign slot_enable[0] = load[0] | (leave & slot_valid[1]);
-  assign slot_enable[1] = load[1];
+  always_comb begin
+    if (leave) begin
+      slot_open[0] = ing_tready & slot_valid[0] & !slot_valid[1];
+      slot_open[1] = ing_tready & slot_valid[1];
+    end else begin
+      slot_open[0] = ing_tready & !slot_valid[0];
+      slot_open[1] = ing_tready & slot_valid[0] & !slot_valid[1];
+    end
+  end
+
+  assign slot_enable[0] = slot_open[0] | (leave & slot_valid[1]);
+  assign slot_enable[1] = slot_open[1];
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_slot_gate
     for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
