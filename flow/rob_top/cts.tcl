@@ -158,15 +158,19 @@ foreach bank [lsort -unique [lmap name [dict keys $sram_clock_pins] {regexp -inl
 }
 detailed_placement
 
+# With the SRAMs on it, the tree is evened out once more.
+estimate_parasitics -placement
+clock_tree_repair -max_skew $clock_max_skew -no_timing -rounds 4
+
 # GATES ON THE STREAM ENABLES
 # The replicator's slot gates and the egress head gates take enables that depend on ing_tvalid and the
-# egress ready inputs. The tree builder put two leaf buffers under each of them, which clocked the gate
-# about 85 ps before its 32 flops, and the enables missed setup by 57 ps after routing (run 020). A gate
-# whose flops lie within one cluster drives them through a single BUFx16f, and it becomes the
-# low-threshold ICG, whose enable setup is about 20 ps shorter. The repair below then clocks the gate
-# later by the time that the leaf no longer takes.
-set leaf_master [$db findMaster BUFx16f_ASAP7_75t_L]
+# egress ready inputs, and these missed setup by 57 ps after routing (run 020). Each gate becomes the
+# low-threshold ICG, whose enable setup is about 30 ps shorter. The tree also clocks most of these
+# groups before the mean of the top's registers, so each gate gets one or two buffers ahead of its clock
+# pin, which brings its flops to the mean and clocks the gate later by as much.
 set fast_gate [$db findMaster ICGx1_ASAP7_75t_SL]
+set delay_cell BUFx4_ASAP7_75t_L
+set delay_step 22.0
 set stream_gates {}
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]] &&
@@ -174,70 +178,60 @@ foreach inst [$block getInsts] {
         lappend stream_gates $inst
     }
 }
-set merged 0
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+set arrivals {}
+foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+    if {[string match *ASAP7* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+}
+set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set delayed {}
 foreach gate $stream_gates {
-    set gated [[$gate findITerm GCLK] getNet]
-    set leaves {}
-    set sinks {}
-    foreach iterm [$gated getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
-        set leaf [$iterm getInst]
-        if {![string match BUF* [[$leaf getMaster] getName]]} {
-            set leaves {}
-            break
-        }
-        lappend leaves $leaf
-        foreach load [[[$leaf findITerm Y] getNet] getITerms] {
-            if {![$load isOutputSignal]} {
-                lappend sinks $load
+    $gate swapMaster $fast_gate
+    set frontier [list [[$gate findITerm GCLK] getNet]]
+    set flops {}
+    while {[llength $frontier]} {
+        set next {}
+        foreach net $frontier {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set load [$iterm getInst]
+                if {[string match BUF* [[$load getMaster] getName]]} {
+                    lappend next [[$load findITerm Y] getNet]
+                } else {
+                    lappend flops [get_pins [$load getName]/[[$iterm getMTerm] getName]]
+                }
             }
         }
+        set frontier $next
     }
-    if {![llength $leaves]} {
-        continue
+    set sum 0.0
+    foreach pin $flops {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
     }
-    set xs {}
-    set ys {}
-    foreach sink $sinks {
-        set box [$sink getBBox]
-        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
-        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
-    $gate swapMaster $fast_gate
-    if {$span > $clock_cluster_diameter * $dbu || [llength $leaves] == 1} {
-        continue
-    }
-    foreach leaf $leaves {
-        set net [[$leaf findITerm Y] getNet]
-        odb::dbInst_destroy $leaf
-        odb::dbNet_destroy $net
-    }
+    set early [expr {$register_mean - $sum / [llength $flops]}]
+    set count [expr {min(2, int(floor($early / $delay_step + 0.25)))}]
     set name [$gate getName]
-    set leaf [odb::dbInst_create $block $leaf_master ${name}_leaf]
-    set net [odb::dbNet_create $block ${name}_leaf_clk]
-    $net setSigType CLOCK
-    [$leaf findITerm A] connect $gated
-    [$leaf findITerm Y] connect $net
-    foreach sink $sinks {
-        $sink connect $net
+    for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name/CLK] \
+            -buffer_name ${name}_delay$index -net_name ${name}_delay$index
     }
-    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-    $leaf setLocation $x $y
-    $leaf setPlacementStatus PLACED
-    $gate setLocation $x $y
-    incr merged
+    dict set delayed $name [list [format %.1f $early] $count]
 }
-puts "stream gates: [llength $stream_gates], with one leaf: $merged"
+set report [open $reports_dir/stream_gates.rpt w]
+puts $report [format "register mean %.1f ps at the slow corner" $register_mean]
+dict for {name entry} $delayed {
+    puts $report [format "%-60s flops early by %6s ps, delay buffers %d" $name {*}$entry]
+}
+close $report
+puts "stream gates: [dict size $delayed], delay buffers: [tcl::mathop::+ {*}[lmap entry [dict values $delayed] {lindex $entry 1}]]"
 detailed_placement
-
-# With the SRAMs and the stream gates on it, the tree is evened out once more.
-estimate_parasitics -placement
-clock_tree_repair -max_skew $clock_max_skew -no_timing -rounds 4
 
 # SCAN ORDER BY LEAF
 # Stitched by place alone, one scan hop in four crossed between clock leaves, and hold repair put 12,500
