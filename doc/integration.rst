@@ -34,19 +34,19 @@ layout of run 013, in um from the block's south-west corner.
      - south
      - M3
      - Among the transmit pins.
-   * - ``core_clk``, ``core_rst_n``
+   * - ``test_clk``, ``core_clk``, ``core_rst_n``, ``fab_clk``
      - north
      - M5
-     - x = 750.0 and 751.0.
+     - x = 749.0, 750.0, 751.0 and 752.0. Both clock muxes stand here, and ``test_clk`` enters both.
    * - ``egr0_*``, ``ing_*``, ``egr1_*``
      - north
      - M5
      - x = 636.9 to 870.5, ``egr0`` west, ``ing`` in the middle, ``egr1`` east.
-   * - ``fab_clk``, ``fab_rst_n``, ``ahb_*``
+   * - ``fab_rst_n``, ``ahb_*``
      - north
      - M5
      - x = 1,375 to 1,495.
-   * - ``test_clk``, ``test_mode``, ``scan_en``, ``scan_in[23:0]``, ``scan_out[23:0]``
+   * - ``test_mode``, ``scan_en``, ``scan_in[23:0]``, ``scan_out[23:0]``
      - north
      - M5
      - x = 5 to 105.
@@ -58,7 +58,8 @@ and M9, so chip signals must not cross it.
 
 The scan chains ``2P`` and ``2P+1`` pass partition ``P``, and chains 16 to 23 hold the top's own flops. Only two
 modes are constrained: ``func``, with ``test_mode`` and ``scan_en`` at 0, and ``shift``, with both at 1, in which
-a clock mux at every clock root selects ``test_clk``.
+a clock mux at every clock root selects ``test_clk``. Each partition's ``test_clk`` pin is fed from the
+core mux output, so the partitions shift on the core tree.
 
 Supplies and IR drop
 --------------------

@@ -54,6 +54,29 @@ set hold_miss [expr {min([dict get $before "slow hold"], [dict get $before "fast
 set snapshot [layout_snapshot $block]
 if {$setup_miss || $hold_miss} {
     global_route -start_incremental
+
+    # PHY TRANSMIT HOLD
+    # The transmit nets are kept without top cells, so a hold miss at a transmit output at the fast corner
+    # is mended at the clock pin of the partition that launches it. A BUFx4 there delays the partition by
+    # about 9 ps at the fast corner. Partitions whose transmit outputs missed hold had 60 ps or more of
+    # setup in hand on every path out of them (run 023).
+    set hold_target 5.0
+    set partition_step 9.0
+    for {set port 0} {$port < 8} {incr port} {
+        set path [lindex [find_timing_paths -to [get_ports p${port}_tx*] -path_delay min -corner fast \
+            -sort_by_slack] 0]
+        set slack [get_property $path slack]
+        if {$slack >= $hold_target} {
+            continue
+        }
+        set count [expr {min(3, int(ceil(($hold_target - $slack) / $partition_step)))}]
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins u_port$port/core_clk] \
+                -buffer_name u_port${port}_clock_delay$index -net_name u_port${port}_clock_delay$index
+        }
+        puts [format "u_port%d: transmit hold %.1f ps at the fast corner, %d clock delay buffers" $port \
+            $slack $count]
+    }
     if {$setup_miss} {
         repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning \
             {*}[eco_repair_options]
