@@ -735,8 +735,12 @@ zero-wait OKAY. Bursts are handled beat by beat as single transfers.
 The registers are core-domain flops. Every accepted access crosses to the core domain by a four-phase request and
 acknowledge handshake, synchronized both ways, and ``ahb_hreadyout`` is low while the bridge waits. A read raises
 its request in its address phase, and a write one cycle later with its data. A new request is raised only after
-the acknowledge of the previous one has dropped. The number of wait states therefore depends on the phase of the
-two clocks and on the access before, within these ranges (at the nominal clock periods):
+the acknowledge of the previous one has dropped.
+
+The core domain loads the access words in the first cycle in which it sees the synchronized request, and takes
+the access in the next cycle. The acknowledge rises two core cycles after the synchronized request for a write,
+and four for a read. The number of wait states therefore depends on the phase of the two clocks and on the access
+before, within these ranges (at the nominal clock periods):
 
 .. list-table::
    :header-rows: 1
@@ -747,13 +751,13 @@ two clocks and on the access before, within these ranges (at the nominal clock p
    * - read, previous handshake closed
      - 4 or 5
    * - write, previous handshake closed
-     - 4 or 5
+     - 5 or 6
    * - read issued right after the previous access ended
      - 6 or 7
    * - write issued right after the previous access ended
-     - 5 or 6
+     - 6 or 7
    * - first access after a fabric reset
-     - 8 or 9, a read one more
+     - 9 or 10
    * - ERROR answered at once
      - 1, followed by the second ERROR cycle
 

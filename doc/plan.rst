@@ -381,7 +381,8 @@ Crossings and Gray buses
      - Levels through ``rob_sync``.
    * - register access, fabric to core and back
      - Request and acknowledge levels through ``rob_sync``. Address, write flag and write data are held stable
-       under the request, and read data and error under the acknowledge.
+       under the request and loaded on an enable from the synchronized request. Read data and error are held
+       under the acknowledge.
    * - interrupt, core to fabric
      - Level through ``rob_sync``.
 
@@ -391,7 +392,9 @@ its pointer are written on the same lane edge, and the core uses the word only t
 synchronizer flop sees the pointer, so the word has settled a cycle before it is read. A project script checks
 that the arrival spread across the bits of each bus stays within its limit.
 
-The register block samples the request fields one flop ahead of the synchronized request, so the paths from the
+The register block loads the request fields in the first cycle in which the synchronized request is high, at
+least two core edges after the bridge set them, and takes the access in the next cycle. That enable costs one
+core cycle on every access, and the fields are never sampled while the bridge changes them. The paths from the
 fabric domain into the core-side registers are bounded to one core period (678 ps). The acknowledge, read data and
 error flag into the fabric domain are bounded to one fabric period (2 ns). Both drop the hold check. No multicycle
 path is planned.

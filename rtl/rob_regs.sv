@@ -127,7 +127,8 @@ module rob_regs
   logic [11:2] access_addr;
   logic        access_write;
   logic [31:0] access_wdata;
-  logic        fields_sampled;
+  logic        fields_held;    // the raised request's words are loaded
+  logic        fields_load;
   logic        access;
   logic [1:0]  read_stage;   // a read in its second or third cycle
   logic        write_strobe;
@@ -138,24 +139,29 @@ module rob_regs
     .q(req_seen)
   );
 
-  // The request fields are sampled every cycle. They are stable before req rises, and req takes
-  // one flop longer to arrive, so the copy used by the access is always a settled one. A request
-  // still raised when the core reset ends waits one cycle for a fresh sample.
+  // The request words are loaded only on the first cycle that the synchronized request is high, and the
+  // access is taken one cycle later. The bridge sets the words on the edge that raises req and holds them
+  // until ack has fallen, so the load never sees them change. A request still raised when the core reset
+  // ends is loaded in the first cycle after it.
+  assign fields_load = req_seen && !fields_held;
+
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       access_addr <= '0;
       access_write <= 1'b0;
       access_wdata <= '0;
-      fields_sampled <= 1'b0;
+      fields_held <= 1'b0;
     end else begin
-      access_addr <= req_addr[11:2];
-      access_write <= req_write;
-      access_wdata <= req_wdata;
-      fields_sampled <= 1'b1;
+      if (fields_load) begin
+        access_addr <= req_addr[11:2];
+        access_write <= req_write;
+        access_wdata <= req_wdata;
+      end
+      fields_held <= req_seen;
     end
   end
 
-  assign access = req_seen && !ack && (read_stage == 2'b00) && fields_sampled;
+  assign access = req_seen && fields_held && !ack && (read_stage == 2'b00);
   assign write_strobe = access && access_write;
 
   // ADDRESS DECODE

@@ -165,13 +165,13 @@ module rob_ahb_master (
     what = "";
     if (check_wait_states && !error) begin
       if (first_after_reset && since_reset == 3) begin
-        least = write ? 8 : 9;
+        least = 9;
         what = "first access after a fabric reset";
       end else if (last_okay && start == last_end + 1) begin
-        least = write ? 5 : 6;
+        least = 6;
         what = "access right after the previous one";
       end else if (last_okay && start >= last_end + 8) begin
-        least = 4;
+        least = write ? 5 : 4;
         what = "access with the previous handshake closed";
       end
     end
