@@ -649,24 +649,29 @@ Surviving mutants
 
 The mutant draw follows the text of each expression, so the framer's clock-gated word register (commit
 ``f7d05ea``) moved the partition's draw. We reran both draws on the bench of commit ``d416d0d`` and again at
-``aa43f9f``, after the tests below were added:
+``aa43f9f``, after the tests below were added. The enable on the register block's access words (commit
+``f9940b5``) changed the text of ``rob_regs`` and the bus master's wait states, so both draws were run once more
+there. They drew the same survivors as at ``aa43f9f``, and none of the drawn mutants lies in the new load logic.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 16 28 28 28
 
    * - draw
      - ``d416d0d``
      - ``aa43f9f``
+     - ``f9940b5``
    * - partition
      - 96.7% of 30, 90.0% of 20 in control
+     - 100.0% of 30, 90.0% of 20 in control
      - 100.0% of 30, 90.0% of 20 in control
    * - top
      - 93.3% of 30, 95.0% of 20 in control
      - 96.7% of 30, 95.0% of 20 in control
+     - 96.7% of 30, 95.0% of 20 in control
 
-A release counts the design's own bench alone, which catches 93.3% of the top's 30 at ``aa43f9f``, since the
-write-queue survivor falls only to the extra bench. Each survivor of the first runs is listed below with what now catches or leaves it, and the command that shows it.
+A release counts the design's own bench alone, which catches 93.3% of the top's 30 at ``aa43f9f`` and at
+``f9940b5``, since the write-queue survivor falls only to the extra bench. Each survivor of the first runs is listed below with what now catches or leaves it, and the command that shows it.
 
 .. list-table::
    :header-rows: 1
@@ -687,7 +692,8 @@ write-queue survivor falls only to the extra bench. Each survivor of the first r
      - top
      - Survives. The response is loaded twice more after ``ack`` rises, so a read returns the register as it
        stands two core cycles later. The output changes, so no equivalence proof exists. A test would have to
-       fix the core cycle in which a read samples its register, which the interface leaves open.
+       fix the core cycle in which a read samples its register, which the interface leaves open. Loading the
+       access words once per request does not change this, since they stay loaded through the read.
    * - ``rob_elastic_buffer``: ``entry_write`` ignores the held lane side (survivors 101 and 95)
      - top (``u_port4.u_lane4``) and partition (``u_lane6``)
      - Survive. Entry 0, and the entry at the write pointer on the first held edge, are written while the lane side
