@@ -135,14 +135,16 @@ Open (each stands in `signoff/pending` where CI meets it):
   of eight over, where sign-off passes.
 - Flat timing across the hierarchy was last read on run 013's top with the partition of commit `f7d05ea`: func
   setup -30.3 ps at SS (`ing_tvalid` into the slot gates), hold -0.2 ps at FF; shift mode fails at both corners.
-- Four mutants survive (sign-off mutants at commit `aa43f9f`): of the top's draw the register read stage and one
-  elastic-buffer write gate, and of the partition's another elastic-buffer write gate and the reset value of the
-  framer's resend-slot flag. None is proved equivalent. The plan (section Surviving mutants) gives each one's
-  state.
+- Four mutants survive (sign-off mutants at commits `aa43f9f` and `f9940b5`): of the top's draw the register read
+  stage and one elastic-buffer write gate, and of the partition's another elastic-buffer write gate and the reset
+  value of the framer's resend-slot flag. None is proved equivalent. The plan (section Surviving mutants) gives
+  each one's state.
 - Gate-level runs: the partition's final netlist passes sign-off's gatesim, 24 of 24, with the bench of commit
   `db7d48b` (the idle-word check included); the top's final netlist was not run again.
-- Sign-off's crossings check at the top (run 020) fails on the bus's access words into the register block: their
-  capturing registers have no select or enable that it traces to the listed request synchronizer.
+- Sign-off's crossings check at the top (run 020) fails on the bus's access words into the register block, whose
+  capturing registers were loaded in every core cycle. Commit `f9940b5` loads them on an enable from the
+  synchronized request, which adds one core cycle to every register access. The check reads the top's final layout
+  and the partition's timing views, so it has not been run on this RTL.
 - The top's sign-off checks that fail or were not reached, in the readings below.
 
 ## Sign-off readings of the top
@@ -162,7 +164,7 @@ than this machine's 47 GB (run 011). The groups below were read one process at a
 | routing, antenna | pass (routing) | run 020 read alone as run 021: 0 violations, opens or shorts, 77 minutes and 30.5 GB; antenna has no rules in the kit |
 | ir, drc, lvs | not read | the partition's pass (run 018) |
 | placement, grid, size, structure, macros | pass | run 020 |
-| crossings | open | run 020: the AHB access words into the register block are captured with no enable that sign-off traces to the listed synchronizer (43 bits); the other nine items pass |
+| crossings | open | run 020: the AHB access words into the register block are captured with no enable that sign-off traces to the listed synchronizer (43 bits); the other nine items pass. Commit `f9940b5` adds the enable and waits for a layout |
 | power, levels | not read | |
 | sdc, constrained, exceptions | pass (early) | CI's early reading of the routed DEF (`test-early-rob_top`) |
 
