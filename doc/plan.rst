@@ -381,7 +381,8 @@ Crossings and Gray buses
      - Levels through ``rob_sync``.
    * - register access, fabric to core and back
      - Request and acknowledge levels through ``rob_sync``. Address, write flag and write data are held stable
-       under the request, and read data and error under the acknowledge.
+       under the request and loaded on an enable from the synchronized request. Read data and error are held
+       under the acknowledge.
    * - interrupt, core to fabric
      - Level through ``rob_sync``.
 
@@ -391,7 +392,9 @@ its pointer are written on the same lane edge, and the core uses the word only t
 synchronizer flop sees the pointer, so the word has settled a cycle before it is read. A project script checks
 that the arrival spread across the bits of each bus stays within its limit.
 
-The register block samples the request fields one flop ahead of the synchronized request, so the paths from the
+The register block loads the request fields in the first cycle in which the synchronized request is high, at
+least two core edges after the bridge set them, and takes the access in the next cycle. That enable costs one
+core cycle on every access, and the fields are never sampled while the bridge changes them. The paths from the
 fabric domain into the core-side registers are bounded to one core period (678 ps). The acknowledge, read data and
 error flag into the fabric domain are bounded to one fabric period (2 ns). Both drop the hold check. No multicycle
 path is planned.
@@ -646,24 +649,29 @@ Surviving mutants
 
 The mutant draw follows the text of each expression, so the framer's clock-gated word register (commit
 ``f7d05ea``) moved the partition's draw. We reran both draws on the bench of commit ``d416d0d`` and again at
-``aa43f9f``, after the tests below were added:
+``aa43f9f``, after the tests below were added. The enable on the register block's access words (commit
+``f9940b5``) changed the text of ``rob_regs`` and the bus master's wait states, so both draws were run once more
+there. They drew the same survivors as at ``aa43f9f``, and none of the drawn mutants lies in the new load logic.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 16 28 28 28
 
    * - draw
      - ``d416d0d``
      - ``aa43f9f``
+     - ``f9940b5``
    * - partition
      - 96.7% of 30, 90.0% of 20 in control
+     - 100.0% of 30, 90.0% of 20 in control
      - 100.0% of 30, 90.0% of 20 in control
    * - top
      - 93.3% of 30, 95.0% of 20 in control
      - 96.7% of 30, 95.0% of 20 in control
+     - 96.7% of 30, 95.0% of 20 in control
 
-A release counts the design's own bench alone, which catches 93.3% of the top's 30 at ``aa43f9f``, since the
-write-queue survivor falls only to the extra bench. Each survivor of the first runs is listed below with what now catches or leaves it, and the command that shows it.
+A release counts the design's own bench alone, which catches 93.3% of the top's 30 at ``aa43f9f`` and at
+``f9940b5``, since the write-queue survivor falls only to the extra bench. Each survivor of the first runs is listed below with what now catches or leaves it, and the command that shows it.
 
 .. list-table::
    :header-rows: 1
@@ -684,7 +692,8 @@ write-queue survivor falls only to the extra bench. Each survivor of the first r
      - top
      - Survives. The response is loaded twice more after ``ack`` rises, so a read returns the register as it
        stands two core cycles later. The output changes, so no equivalence proof exists. A test would have to
-       fix the core cycle in which a read samples its register, which the interface leaves open.
+       fix the core cycle in which a read samples its register, which the interface leaves open. Loading the
+       access words once per request does not change this, since they stay loaded through the read.
    * - ``rob_elastic_buffer``: ``entry_write`` ignores the held lane side (survivors 101 and 95)
      - top (``u_port4.u_lane4``) and partition (``u_lane6``)
      - Survive. Entry 0, and the entry at the write pointer on the first held edge, are written while the lane side
