@@ -106,14 +106,14 @@ puts "port buffers added: $port_buffers"
 # slow corner), and the capture flops missed hold against the PHY's 100 ps minimum by up to 200 ps. The
 # lane mux (taken to SLVT) drives a BUFx6f for the ungated registers and a BUFx16f for the clock gates,
 # and each gate drives its entry's 36 flops through a BUFx12f, because the gate's own edge is too slow
-# for that load. The capture flops then see the clock at about 75 ps and the entries about 55 ps later,
-# which the capture to entry paths still hold.
+# for that load. The gated branch is built in LVT here and taken to SLVT after the core tree.
 set gate_master [[ord::get_db] findMaster $clock_gate_cell]
 set driver_master [[ord::get_db] findMaster $lane_clock_driver]
 set register_master [[ord::get_db] findMaster $lane_register_driver]
 set leaf_master [[ord::get_db] findMaster $lane_clock_leaf]
 set mux_master [[ord::get_db] findMaster $lane_clock_mux]
 set lane_clock_cells {}
+set gated_cells {}
 for {set lane 0} {$lane < 8} {incr lane} {
     set group [$block findGroup lane$lane]
     set mux [$block findInst u_lane$lane/u_clk_mux/u_mux]
@@ -129,7 +129,9 @@ for {set lane 0} {$lane < 8} {incr lane} {
         }
     }
     $group addInst [insert_buffer $block $register_master lane${lane}_register_clock $mux_net $registers]
-    $group addInst [insert_buffer $block $driver_master lane${lane}_gate_clock $mux_net $gates]
+    set driver [insert_buffer $block $driver_master lane${lane}_gate_clock $mux_net $gates]
+    $group addInst $driver
+    lappend gated_cells $driver
     lappend lane_clock_cells lane${lane}_register_clock lane${lane}_gate_clock
     set entry 0
     foreach iterm $gates {
@@ -137,7 +139,9 @@ for {set lane 0} {$lane < 8} {incr lane} {
         $gate swapMaster $gate_master
         set gated_net [[$gate findITerm GCLK] getNet]
         set name lane${lane}_entry${entry}_clock
-        $group addInst [insert_buffer $block $leaf_master $name $gated_net [input_pins $gated_net]]
+        set leaf [insert_buffer $block $leaf_master $name $gated_net [input_pins $gated_net]]
+        $group addInst $leaf
+        lappend gated_cells $gate $leaf
         lappend lane_clock_cells $name
         incr entry
     }
@@ -191,6 +195,18 @@ detailed_placement
 clock_tree_synthesis -clk_nets [get_nets core_clk] -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew -sink_clustering_max_diameter $clock_cluster_diameter
 puts "lane cells joined after the tree: [join_lane_groups $block]"
+
+# LANE GATED BRANCHES
+# The gated branches take their SLVT cells only now, because the builder's tree for core_clk changes with
+# them. Swapped before scan repair, they gave core_clk 346 tree buffers and 21.5 ps of skew in place of 309
+# and 14.7 ps. Swapped between scan repair and the tree, the builder had not finished after 30 minutes.
+foreach inst $gated_cells {
+    set master [dict get $lane_gated_masters [[$inst getMaster] getName]]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setDoNotTouch $kept
+}
 detailed_placement
 
 # PORT BUDGETS ON THE TREE

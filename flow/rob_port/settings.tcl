@@ -104,6 +104,16 @@ set port_buffer BUFx2_ASAP7_75t_L
 set clock_sink_slew 55
 set clock_cluster_diameter 15
 
+# The entries sit three stages behind the lane mux (gate driver, gate and leaf) and the free registers one.
+# In LVT the entries came 55 to 63 ps after the capture flops at the slow corner, against 60 ps of lane
+# skew, so the gated branch is taken to SLVT. The register driver stays LVT, because a later capture clock
+# costs hold at the receive pins.
+set lane_gated_masters {
+    BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_SL
+    ICGx4_ASAP7_75t_L ICGx4_ASAP7_75t_SL
+    BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_SL
+}
+
 # TIMING REPAIR
 # Hold inside the partition reads a few ps worse in flat timing of the top, so it keeps 10 ps in hand.
 set setup_margin 0
