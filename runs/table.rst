@@ -59,4 +59,7 @@ Run    Level     Stage reached   WNS      TNS        Hold     Overflow  DRC     
                                                                                         to 121 in four rounds
 021    rob_top   sign-off        n/a      n/a        n/a      n/a       0        11.2%  routing group alone on run 020: rules,
                  (routing)                                                              opens and shorts pass; 77 min, 30.5 GB
+022    rob_port  sign-off        +34.3    0          +9.7     0         0        65.7%  lane trees' gated branches in SLVT after
+                 (4 groups)                                                             the core tree: lane skew 58.8-63.3 to
+                                                                                        40.7-43.4 ps (SS); core tree unchanged
 =====  ========  ==============  =======  =========  =======  ========  =======  =====  ==========================================
