@@ -18,7 +18,9 @@ congestion in `doc/images/rob_top_place.png` and `doc/images/rob_top_congestion.
 full-size pictures stay in `build/*/reports/`.*
 
 **Status: not signed off.** The partition passes every sign-off check at its own level (run 018, SIGNOFF PASS,
-27 checks, at commit `f7d05ea`). The top is routed and finished on that partition (runs 019 and 020, flow of commit
+27 checks, at commit `f7d05ea`). Run 022 rebuilds it with the lane trees' gated branches in SLVT, which the
+project's lane clock check needed. Sign-off's slack, clocks, electrical and routing groups pass on it, and the
+other groups were not run again. The top is routed and finished on run 018's partition (runs 019 and 020, flow of commit
 `db7d48b`, 8 threads): the PHY's `tx_ready` now meets, hold is met at both corners, and setup misses by 57.2 ps on
 the ingress valid into the replicator's slot clock gates, behind a core clock tree that misses its skew and
 insertion targets. Shift mode has no test clock distribution yet. The detailed route carried end-of-line, spacing
@@ -30,18 +32,18 @@ and sign-off's routing check passes on the result (run 021). Each row below name
 | Target (the specification's) | Limit | Result | Run |
 |---|---|---|---|
 | Placed setup of each level, slow corner, with scan, gates, 5% OCV and uncertainty | no worse than -34 ps | partition met; top -108.0 ps (TNS -998.6 ps), one buffered wire that later repair mends; -2.5 ps on run 013's partition | flow placement stage, runs 018, 019 and 013 |
-| Core clock setup and hold, partition, both modes | met at SS and FF | met: setup +36.8 ps, hold +9.4 ps | sign-off slack, run 018 |
+| Core clock setup and hold, partition, both modes | met at SS and FF | met: setup +34.3 ps, hold +9.7 ps | sign-off slack, run 022 |
 | Core clock setup and hold, top, after routing | met at SS and FF | setup -57.2 ps (SS, TNS -2,083 ps, `ing_tvalid` into the slot clock gates); hold +12.3 ps (SS), +1.0 ps (FF); sign-off reads -61.6 ps and -1.2 ps (FF) on run 019 | flow final stage, run 020; sign-off slack, run 019 |
 | Router violations, top | none | sign-off routing: 0 violations, 0 opens, 0 shorts; the open router's bare checker reads 121 (456 before the rules stage) | sign-off routing, run 021; runs 019 and 020 |
 | Ingress throughput | at least 1.0 flit per cycle | 1.000 | bench `test=workload`, sign-off bench, run 018 |
 | Egress throughput | at least 2.0 flits per cycle | 2.000 | bench `test=workload`, sign-off bench, run 018 |
 | Read latency, bank request register to egress register | at most 5 cycles | 5 for all 8 banks and both egresses | hand-off latency report on the top of run 019 |
-| Core clock skew within the partition | at most 60 ps | 18.6 ps (SS), 12.6 ps (FF) on extracted wires; sign-off clocks pass | `make check-clock_tree-rob_port`, run 018 |
+| Core clock skew within the partition | at most 60 ps | 19.7 ps (SS), 13.3 ps (FF) on extracted wires; sign-off clocks pass | `make check-clock_tree-rob_port`, run 022 |
 | Core clock skew within the top | at most 60 ps | 107.5 ps at the tree stage (668.6 to 776.1 ps at the registers, SS); 113.3 ps on extracted wires | clock tree stage and hand-off clock report, run 019 |
 | Core clock skew across the hierarchy | at most 120 ps | 113.3 ps (SS) | hand-off clock report, run 019 |
 | Core insertion from the top root | at most 646 ps | 766.9 ps at the top's registers (SS, extracted) | hand-off clock report, run 019 |
-| Lane clock skew | at most 60 ps | passes in sign-off; 58.8 to 63.3 ps at SS (lanes 0, 3, 4 and 7 over) and 37.5 to 40.6 ps at FF by `make check-clock_tree-rob_port` on extracted wires | run 018, listed open |
-| Lane clock insertion from the partition pin | at most 380 ps | 145.4 ps at most (SS) | `make check-clock_tree-rob_port`, run 018 |
+| Lane clock skew | at most 60 ps | 40.7 to 43.4 ps (SS), 30.9 to 34.1 ps (FF) on extracted wires; sign-off clocks pass | `make check-clock_tree-rob_port`, run 022 |
+| Lane clock insertion from the partition pin | at most 380 ps | 126.3 ps at most (SS) | `make check-clock_tree-rob_port`, run 022 |
 | Gray pointer bits, each | at most 600 ps | 123.7 to 208.4 ps (SS), 56.1 to 92.9 ps (FF) | hand-off Gray report, run 019 |
 | Gray bus arrival spread | at most 120 ps | 28.5 to 80.7 ps (SS) | hand-off Gray report, run 019 |
 | SLVT share | at most 32% of cells | 4.5% partition, 18.5% top at placement | `make check-vt_share` (run 010), top placement report (run 019) |
@@ -131,8 +133,6 @@ Open (each stands in `signoff/pending` where CI meets it):
 - The PHY ports lie on the partition pins with no wire and no top buffer, so sign-off's electrical check lists
   4,688 ports without a buffer and its parasitics check 4,752 nets without parasitics. The short wire from a
   die-edge port is not built. Two slew faults remain (477 and 453 ps against 320 ps).
-- Lane clock skew by the project's own check on extracted wires: 58.8 to 63.3 ps at SS against 60 ps, four lanes
-  of eight over, where sign-off passes.
 - Flat timing across the hierarchy was last read on run 013's top with the partition of commit `f7d05ea`: func
   setup -30.3 ps at SS (`ing_tvalid` into the slot gates), hold -0.2 ps at FF; shift mode fails at both corners.
 - Four mutants survive (sign-off mutants at commit `aa43f9f`): of the top's draw the register read stage and one
