@@ -46,7 +46,8 @@ come about 20 ps earlier at the slow corner::
 The swap is made once the core tree is built. Made as the lane trees were built, it changed the tree for core_clk
 (346 buffers and 21.5 ps of skew against 309 and 14.7 ps at the tree stage, 27.1 ps at SS on extracted wires).
 Made between the scan repair and the tree, the tree builder had not finished after 30 minutes and was stopped.
-After the tree, the core tree is the same as run 018's, buffer for buffer.
+Made after the tree, it leaves the tree stage's report as in run 018 (309 buffers, 177.6 to 192.3 ps, 14.7 ps
+of skew).
 
 Results
 -------
