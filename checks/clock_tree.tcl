@@ -38,12 +38,17 @@ if {$flat && $::env(CHECK_NETLIST) eq ""} {
 }
 
 # Clock arrival at each register clock pin of a clock, as {name latency} pairs. Macro clock pins are
-# left out, and their arrival is reported apart.
+# left out, and their arrival is reported apart. all_registers also returns registers that the clock
+# reaches only through a mux input blocked by case analysis, such as the lane registers behind each
+# partition's test_clk pin in functional mode, so a pin counts only where the clock arrives.
 proc sink_latencies {clock {kind registers}} {
     set sinks {}
     foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
         set master [get_property [get_cells -of_objects $pin] ref_name]
         if {[string match *_ASAP7_75t_* $master] != ($kind eq "registers")} {
+            continue
+        }
+        if {$clock ni [lmap arriving [get_property $pin clocks] {get_name $arriving}]} {
             continue
         }
         set latency [get_property $pin arrival_max_rise]
