@@ -167,7 +167,9 @@ clock_tree_repair -max_skew $clock_max_skew -no_timing -rounds 4
 # egress ready inputs, and these missed setup by 57 ps after routing (run 020). Each gate becomes the
 # low-threshold ICG, whose enable setup is about 30 ps shorter. The tree also clocks most of these
 # groups before the mean of the top's registers, so each gate gets one or two buffers ahead of its clock
-# pin, which brings its flops to the mean and clocks the gate later by as much.
+# pin, which brings its flops to the mean and clocks the gate later by as much. The buffers take plain
+# names, since a net named after an escaped gate name came out of sign-off's extraction as a SPEF line
+# that its reader refused.
 set fast_gate [$db findMaster ICGx1_ASAP7_75t_SL]
 set delay_cell BUFx4_ASAP7_75t_L
 set delay_step 22.0
@@ -220,7 +222,7 @@ foreach gate $stream_gates {
     set name [$gate getName]
     for {set index 0} {$index < $count} {incr index} {
         insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name/CLK] \
-            -buffer_name ${name}_delay$index -net_name ${name}_delay$index
+            -buffer_name stream_gate_delay -net_name stream_gate_delay
     }
     dict set delayed $name [list [format %.1f $early] $count]
 }
