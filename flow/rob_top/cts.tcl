@@ -165,9 +165,11 @@ clock_tree_repair -max_skew $clock_max_skew -no_timing -rounds 4
 # GATES ON THE STREAM ENABLES
 # The replicator's slot gates and the egress head gates take enables that depend on ing_tvalid and the
 # egress ready inputs, and these missed setup by 57 ps after routing (run 020). Each gate becomes the
-# low-threshold ICG, whose enable setup is about 30 ps shorter. The tree also clocks most of these
-# groups before the mean of the top's registers, so each gate gets one or two buffers ahead of its clock
-# pin, which brings its flops to the mean and clocks the gate later by as much. The buffers take plain
+# low-threshold ICG, whose enable setup is about 30 ps shorter. Each gate also gets one buffer ahead of
+# its clock pin, and a second where the tree clocks its flops a buffer's delay before the mean of the
+# top's registers. After the ECO stage of run 024 the head gate enables missed by 18.6 ps and the slot
+# flops' inputs by 11.3 ps, while paths out of these flops had 26 to 71 ps in hand, so the gates and
+# their flops are clocked about one buffer later. The buffers take plain
 # names, since a net named after an escaped gate name came out of sign-off's extraction as a SPEF line
 # that its reader refused.
 set fast_gate [$db findMaster ICGx1_ASAP7_75t_SL]
@@ -218,7 +220,7 @@ foreach gate $stream_gates {
         set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
     }
     set early [expr {$register_mean - $sum / [llength $flops]}]
-    set count [expr {min(2, int(floor($early / $delay_step + 0.25)))}]
+    set count [expr {max(1, min(2, int(floor($early / $delay_step + 0.25)) + 1))}]
     set name [$gate getName]
     for {set index 0} {$index < $count} {incr index} {
         insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name/CLK] \
