@@ -30,6 +30,17 @@ test-mutants-rob_top:
 test-elastic-buffer:
 	EB_BUILD=$(abspath build/test/eb) sh tests/eb/run.sh
 
+# SURVIVING MUTANTS
+# Formal runs on the units of the survivors that no bench catches, each on a copy of the RTL with the mutant
+# written in. They record why the survivors stand and are not part of make test, since the buffer's proof
+# takes up to half an hour.
+.PHONY: test-survivors test-survivor-framer test-survivor-buffer
+test-survivors: test-survivor-framer test-survivor-buffer
+test-survivor-framer:
+	SURVIVOR_BUILD=$(abspath build/test/survivors) sh tests/mutants/run.sh framer
+test-survivor-buffer:
+	SURVIVOR_BUILD=$(abspath build/test/survivors) sh tests/mutants/run.sh buffer
+
 # FLOW AT FULL SIZE
 # Both levels through detailed routing, and the partition's views. The top is routed past its setup gate
 # so that router violations are seen while its setup is still open; check-stage_slack judges the slack.

@@ -1,0 +1,9 @@
+rob_pkg.sv
+rob_crc_pkg.sv
+ICGx1_ASAP7_75t_R.sv
+rob_clk_gate.sv
+rob_crc32.sv
+rob_tx_queue.sv
+rob_framer.sv
+rob_framer_mutant.sv
+transmit_miter.sv
