@@ -645,25 +645,31 @@ Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
 The mutant draw follows the text of each expression, so the framer's clock-gated word register (commit
-``f7d05ea``) moved the partition's draw. We reran both draws on the bench of commit ``d416d0d`` and again at
-``aa43f9f``, after the tests below were added:
+``f7d05ea``) moved the partition's draw. We reran both draws on the bench of commit ``d416d0d``, again at
+``aa43f9f`` after the tests below were added, and at ``944a490`` while the survivors were studied:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 16 28 28 28
 
    * - draw
      - ``d416d0d``
      - ``aa43f9f``
+     - ``944a490``
    * - partition
      - 96.7% of 30, 90.0% of 20 in control
+     - 100.0% of 30, 90.0% of 20 in control
      - 100.0% of 30, 90.0% of 20 in control
    * - top
      - 93.3% of 30, 95.0% of 20 in control
      - 96.7% of 30, 95.0% of 20 in control
+     - 96.7% of 30, 95.0% of 20 in control
 
-A release counts the design's own bench alone, which catches 93.3% of the top's 30 at ``aa43f9f``, since the
-write-queue survivor falls only to the extra bench. Each survivor of the first runs is listed below with what now catches or leaves it, and the command that shows it.
+A release counts the design's own bench alone, which catches 93.3% of the top's 30 at ``aa43f9f`` and
+``944a490``, since the write-queue survivor falls only to the extra bench. Each survivor of the first runs is
+listed below with what now catches or leaves it, and the command that shows it. The formal runs behind the last
+two rows (``make test-survivors``) work on copies of the RTL with the mutant written in, and are not part of
+``make test``.
 
 .. list-table::
    :header-rows: 1
@@ -685,17 +691,28 @@ write-queue survivor falls only to the extra bench. Each survivor of the first r
      - Survives. The response is loaded twice more after ``ack`` rises, so a read returns the register as it
        stands two core cycles later. The output changes, so no equivalence proof exists. A test would have to
        fix the core cycle in which a read samples its register, which the interface leaves open.
-   * - ``rob_elastic_buffer``: ``entry_write`` ignores the held lane side (survivors 101 and 95)
+   * - ``rob_elastic_buffer``: ``!lane_hold`` stuck at 1 in ``entry_write`` (survivors 101 and 95)
      - top (``u_port4.u_lane4``) and partition (``u_lane6``)
-     - Survive. Entry 0, and the entry at the write pointer on the first held edge, are written while the lane side
-       is held. Neither is read before it is written again, but ``rd_word`` shows entry 0 while ``rd_valid`` is
-       low, so the buffer's ports differ and a proof would have to cover the lane and the deskew across both
-       clocks. That proof was not attempted.
-   * - ``rob_framer``: ``slot_settled`` resets to 1 (survivor 99)
+     - Survive. While the lane side is held, entry 0 is written on every lane edge, and on the first held edge
+       also the entry at the write pointer. ``rd_word`` shows entry 0 while ``rd_valid`` is low, when the
+       deskew marks no word valid. A valid word changes only when a lane reset meets a buffer that holds
+       ``EB_DEPTH`` words, which the core side already sees full and counts as an overflow. The buffer as
+       written hands out an overwritten word there too, at the next lane edge. ``make test-survivor-buffer``
+       shows such a trace at depth 4. It also proves the lane equal at its ports at depth 4, apart from
+       ``rd_word`` while ``rd_valid`` is low or the buffer is full, at the clock ratio of the design and with
+       each reset held for 16 core cycles or more (``tests/mutants/lane.sby``, task ``proof4``, 15 to 28
+       minutes). The same proof at depth 16 (task ``proof16``) did not finish in 45 minutes. A bench would
+       have to judge the word read in an overflow, which the interface does not define, so both stay listed
+       until a proof covers depth 16.
+   * - ``rob_framer``: the value after ``if (rst)`` stuck at 1, so ``slot_settled`` is 1 in every cycle
+       (survivor 99)
      - partition
-     - Survives. The flag is read only together with ``slot_valid``, which the transmit queue clears on the same
-       reset edge, and from the second cycle both forms compute it from the same inputs. This has not been
-       proved. A proof needs the transmit queue and the framer together, with the word register's clock gates.
+     - Survives, and the output changes. The framer takes the resend slot in the first cycle of
+       ``slot_valid`` instead of the second, so a resend in the window leaves one cycle earlier, and a stale
+       one is dropped, with ``sts_resend_stale`` and ``txf_resend_credit``, one cycle earlier.
+       ``make test-survivor-framer`` shows the early drop on the transmit queue and framer, with the sender
+       keeping to its credits. The interface gives only the earliest edge for a flit on ``tx_data``, so a
+       test would have to fix a cycle that it leaves open.
 
 Targets
 -------
