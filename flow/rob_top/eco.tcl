@@ -6,7 +6,8 @@ source [file join [file dirname [info script]] .. common eco.tcl]
 # Layers, adjustment and margins as at the route stage, so that new routes follow the same rules.
 set clock_layers M5-M7
 set route_adjustment 0.10
-set setup_margin 0
+# Setup repair aims 5 ps past zero, since routing the changed nets again moved slack by a few ps (run 025).
+set setup_margin 5
 set hold_margin 10
 set route_iterations 40
 
@@ -51,8 +52,23 @@ dict for {key slack} $before {
 # Only misses are repaired. A layout that meets timing is written back as it was read.
 set setup_miss [expr {min([dict get $before "slow setup"], [dict get $before "fast setup"]) < 0}]
 set hold_miss [expr {min([dict get $before "slow hold"], [dict get $before "fast hold"]) < 0}]
+set low_threshold 0
+set counted 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match *_ASAP7_75t_* $master] || [string match TAPCELL* $master] || [string match FILL* $master]} {
+        continue
+    }
+    incr counted
+    if {[string match *_ASAP7_75t_SL $master]} {
+        incr low_threshold
+    }
+}
+set slvt_share [expr {100.0 * $low_threshold / $counted}]
+puts [format "eco start SLVT share %.1f%%" $slvt_share]
+set share_high [expr {$slvt_share > 30.0}]
 set snapshot [layout_snapshot $block]
-if {$setup_miss || $hold_miss} {
+if {$setup_miss || $hold_miss || $share_high} {
     global_route -start_incremental
 
     # PHY TRANSMIT HOLD
@@ -80,6 +96,14 @@ if {$setup_miss || $hold_miss} {
     if {$setup_miss} {
         repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning \
             {*}[eco_repair_options]
+    }
+
+    # THRESHOLD SHARE
+    # Repair on global routes and routed wires takes cells to SLVT. In run 025 the share rose from 28.1% after
+    # the tree to 33.2% after routing, over the specification's 32%. Slack beyond the margin goes back into
+    # leakage, which takes cells back to RVT and LVT where their paths allow.
+    if {$share_high} {
+        repair_timing -recover_power 100 -setup_margin $setup_margin {*}[eco_repair_options]
     }
     if {$hold_miss} {
         repair_timing -hold -hold_margin $hold_margin {*}[eco_repair_options]
