@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] .. common reports.tcl]
 source [file join [file dirname [info script]] .. common eco.tcl]
+source [file join [file dirname [info script]] .. common threshold.tcl]
 
 # SETTINGS
 # Layers, adjustment and margins as at the route stage, so that new routes follow the same rules.
@@ -52,19 +53,7 @@ dict for {key slack} $before {
 # Only misses are repaired. A layout that meets timing is written back as it was read.
 set setup_miss [expr {min([dict get $before "slow setup"], [dict get $before "fast setup"]) < 0}]
 set hold_miss [expr {min([dict get $before "slow hold"], [dict get $before "fast hold"]) < 0}]
-set low_threshold 0
-set counted 0
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![string match *_ASAP7_75t_* $master] || [string match TAPCELL* $master] || [string match FILL* $master]} {
-        continue
-    }
-    incr counted
-    if {[string match *_ASAP7_75t_SL $master]} {
-        incr low_threshold
-    }
-}
-set slvt_share [expr {100.0 * $low_threshold / $counted}]
+set slvt_share [slvt_share $block]
 puts [format "eco start SLVT share %.1f%%" $slvt_share]
 set share_high [expr {$slvt_share > 30.0}]
 set snapshot [layout_snapshot $block]
@@ -99,12 +88,15 @@ if {$setup_miss || $hold_miss || $share_high} {
     }
 
     # THRESHOLD SHARE
-    # Repair on global routes and routed wires takes cells to SLVT. In run 025 the share rose from 28.1% after
-    # the tree to 33.2% after routing, over the specification's 32%. Slack beyond the margin goes back into
-    # leakage, which takes cells back to RVT and LVT where their paths allow.
-    if {$share_high} {
-        repair_timing -recover_power 100 -setup_margin $setup_margin {*}[eco_repair_options]
+    # Setup repair takes cells to SLVT. In run 025 the share rose from 28.1% after the tree to 33.2% after
+    # routing, over the specification's 32%, and repair_timing -recover_power changed nothing there. Cells
+    # with 25 ps in hand go back to RVT down to a share of 30%, and setup is repaired once more.
+    if {[slvt_share $block] > 30.0} {
+        puts "threshold recovery: [recover_threshold $block 30.0 25e-12] cells back to RVT"
+        repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning \
+            {*}[eco_repair_options]
     }
+    puts [format "SLVT share %.1f%%" [slvt_share $block]]
     if {$hold_miss} {
         repair_timing -hold -hold_margin $hold_margin {*}[eco_repair_options]
     }

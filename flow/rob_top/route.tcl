@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] .. common reports.tcl]
+source [file join [file dirname [info script]] .. common threshold.tcl]
 
 # SETTINGS
 # Placement judges crowding with a quarter of every layer held back. The routes themselves keep a tenth,
@@ -115,6 +116,12 @@ extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 if {$violations == 0} {
     routed_timing_repair $platform/rcx_patterns.rules $setup_margin $hold_margin
 }
+
+# THRESHOLD SHARE
+# Repair on global routes and routed wires takes cells to SLVT (33.2% in run 025, against the
+# specification's 32%). Cells with 25 ps in hand go back to RVT down to 30%, with no change to the wires.
+puts [format "SLVT share after repair %.1f%%" [slvt_share [ord::get_db_block]]]
+puts "threshold recovery: [recover_threshold [ord::get_db_block] 30.0 25e-12] cells back to RVT"
 write_db $build_dir/route.odb
 write_def $build_dir/route.def
 report_stage route
