@@ -272,11 +272,24 @@ module rob_top (
 
   // PARTITIONS
   // The test_clk pin of each partition takes the core mux output, which carries test_clk whenever
-  // test_mode is set, so that a partition's lane and core flops shift on one tree.
+  // test_mode is set, so that a partition's lane and core flops shift on one tree. A mux beside each
+  // partition holds the pin low in functional mode, where the core clock on it loaded the pins at the
+  // core period, against the 4 ns at which sign-off takes the partition's test_clk.
+  logic [7:0] port_test_clk;
+
+  for (genvar port = 0; port < 8; port++) begin : g_port_test_clk
+    rob_clk_mux u_test_clk_mux (
+      .clk_func(1'b0),
+      .clk_test(core_root_clk),
+      .test_mode(test_mode),
+      .clk_out(port_test_clk[port])
+    );
+  end
+
   rob_port u_port0 (
     .core_clk(core_root_clk),
     .core_rst(port_rst[0]),
-    .test_clk(core_root_clk),
+    .test_clk(port_test_clk[0]),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(port_scan_in[0]),
@@ -317,7 +330,7 @@ module rob_top (
   rob_port u_port1 (
     .core_clk(core_root_clk),
     .core_rst(port_rst[1]),
-    .test_clk(core_root_clk),
+    .test_clk(port_test_clk[1]),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(port_scan_in[1]),
@@ -358,7 +371,7 @@ module rob_top (
   rob_port u_port2 (
     .core_clk(core_root_clk),
     .core_rst(port_rst[2]),
-    .test_clk(core_root_clk),
+    .test_clk(port_test_clk[2]),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(port_scan_in[2]),
@@ -399,7 +412,7 @@ module rob_top (
   rob_port u_port3 (
     .core_clk(core_root_clk),
     .core_rst(port_rst[3]),
-    .test_clk(core_root_clk),
+    .test_clk(port_test_clk[3]),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(port_scan_in[3]),
@@ -440,7 +453,7 @@ module rob_top (
   rob_port u_port4 (
     .core_clk(core_root_clk),
     .core_rst(port_rst[4]),
-    .test_clk(core_root_clk),
+    .test_clk(port_test_clk[4]),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(port_scan_in[4]),
@@ -481,7 +494,7 @@ module rob_top (
   rob_port u_port5 (
     .core_clk(core_root_clk),
     .core_rst(port_rst[5]),
-    .test_clk(core_root_clk),
+    .test_clk(port_test_clk[5]),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(port_scan_in[5]),
@@ -522,7 +535,7 @@ module rob_top (
   rob_port u_port6 (
     .core_clk(core_root_clk),
     .core_rst(port_rst[6]),
-    .test_clk(core_root_clk),
+    .test_clk(port_test_clk[6]),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(port_scan_in[6]),
@@ -563,7 +576,7 @@ module rob_top (
   rob_port u_port7 (
     .core_clk(core_root_clk),
     .core_rst(port_rst[7]),
-    .test_clk(core_root_clk),
+    .test_clk(port_test_clk[7]),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(port_scan_in[7]),
