@@ -56,8 +56,13 @@ set hold_miss [expr {min([dict get $before "slow hold"], [dict get $before "fast
 set slvt_share [slvt_share $block]
 puts [format "eco start SLVT share %.1f%%" $slvt_share]
 set share_high [expr {$slvt_share > 30.0}]
+read_sdc constraints/rob_top.shift.sdc
+set shift_hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+read_sdc $sdc_file
+puts [format "eco start shift hold wns %8.1f" $shift_hold]
+set shift_hold_miss [expr {$shift_hold < 0}]
 set snapshot [layout_snapshot $block]
-if {$setup_miss || $hold_miss || $share_high} {
+if {$setup_miss || $hold_miss || $share_high || $shift_hold_miss} {
     global_route -start_incremental
 
     # PHY TRANSMIT HOLD
@@ -99,6 +104,17 @@ if {$setup_miss || $hold_miss || $share_high} {
     puts [format "SLVT share %.1f%%" [slvt_share $block]]
     if {$hold_miss} {
         repair_timing -hold -hold_margin $hold_margin {*}[eco_repair_options]
+    }
+
+    # SHIFT MODE HOLD
+    # Paths between fabric and core registers are false for hold in functional mode, where the clocks are
+    # asynchronous. In shift mode both trees carry test_clk and the fabric tree ends about 100 ps before the
+    # core tree, which missed hold by up to 112 ps on the access words (sign-off reading of run 023). Hold is
+    # repaired once more with the shift constraints on top, and the functional ones are read again.
+    if {$shift_hold_miss} {
+        read_sdc constraints/rob_top.shift.sdc
+        repair_timing -hold -hold_margin $hold_margin {*}[eco_repair_options]
+        read_sdc $sdc_file
     }
     legalize_changed_cells $block $snapshot
     check_placement -verbose

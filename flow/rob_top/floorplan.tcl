@@ -169,7 +169,21 @@ set_io_pin_constraint -pin_names [ports_matching $block {egr1_*}] -region top:$i
 set ahb_east [expr {$die_width - 5}]
 set ahb_west [expr {$ahb_east - $ahb_span}]
 set_io_pin_constraint -pin_names [ports_matching $block {ahb_* fab_rst_n}] -region top:$ahb_west-$ahb_east
-set_io_pin_constraint -pin_names [ports_matching $block {test_mode scan_*}] -region top:5-[expr {5 + $test_span}]
+set_io_pin_constraint -pin_names [ports_matching $block {test_mode scan_en scan_in?1[6-9]? scan_in?2[0-3]? scan_out?1[6-9]? scan_out?2[0-3]?}] \
+    -region top:5-[expr {5 + $test_span}]
+
+# The chains through partition P (2P and 2P+1) have their scan pins in a 16 um slot on the north edge near
+# the partition, clear of the other pin groups. From the west end, partition 7's scan_out took 1.1 ns of
+# wire in a 2 ns half cycle, and shift mode missed by up to 506 ps (sign-off reading of run 023).
+set scan_slots {110 200 390 530 952 972 1140 1325}
+for {set port 0} {$port < 8} {incr port} {
+    set names {}
+    foreach chain [list [expr {2 * $port}] [expr {2 * $port + 1}]] {
+        lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
+    }
+    set x [lindex $scan_slots $port]
+    set_io_pin_constraint -pin_names $names -region top:$x-[expr {$x + 16}]
+}
 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 

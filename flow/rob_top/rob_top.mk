@@ -62,7 +62,7 @@ rob_top-route: $(TOP_BUILD)/route.odb $(TOP_BUILD)/reports/congestion.png
 
 # TIMING ECO
 # As at the partition: the routed wires are extracted in a session of their own.
-$(eval $(call content_stamp,$(TOP_BUILD)/eco.md5,$(TOP_BUILD)/route.odb $(TOP_SDC) $(TOP_SCRIPTS) \
+$(eval $(call content_stamp,$(TOP_BUILD)/eco.md5,$(TOP_BUILD)/route.odb $(TOP_SDC) constraints/rob_top.shift.sdc $(TOP_SCRIPTS) \
     flow/common/spef.tcl flow/common/eco.tcl flow/common/reports.tcl flow/common/threshold.tcl flow/rob_top/eco.tcl))
 $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.def &: $(TOP_BUILD)/eco.md5
 	$(TOP_ENV) SPEF_LEVEL=rob_top SPEF_STAGE=route $(call layout,flow/common/spef.tcl,$(TOP_BUILD)/route_spef.log)
