@@ -47,7 +47,8 @@ pdngen -failed_via_report $reports_dir/pdn_failed_vias.rpt
 
 # DIE EDGE
 # The grid generator starts the M9 straps 9 nm below the die's south edge, and the abstract then carries
-# supply pins outside the outline. Every strap is cut back to the die.
+# supply pins outside the outline. Every strap and supply pin is cut back to the die; with the straps
+# alone cut, the router's check read 300 supply pins that no wire drew (run 023).
 set die [$block getDieArea]
 set clipped 0
 foreach net_name {VDD VSS} {
@@ -71,7 +72,26 @@ foreach net_name {VDD VSS} {
         }
     }
 }
-puts "supply shapes cut back to the die: $clipped"
+foreach net_name {VDD VSS} {
+    foreach bterm [[$block findNet $net_name] getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set x1 [expr {max([$box xMin], [$die xMin])}]
+                set y1 [expr {max([$box yMin], [$die yMin])}]
+                set x2 [expr {min([$box xMax], [$die xMax])}]
+                set y2 [expr {min([$box yMax], [$die yMax])}]
+                if {$x1 == [$box xMin] && $y1 == [$box yMin] && $x2 == [$box xMax] && $y2 == [$box yMax]} {
+                    continue
+                }
+                set layer [$box getTechLayer]
+                odb::dbBox_destroy $box
+                odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+                incr clipped
+            }
+        }
+    }
+}
+puts "supply shapes and pins cut back to the die: $clipped"
 
 # CHECKS
 set_layer_rc -layer M8 -resistance $m8_resistance
