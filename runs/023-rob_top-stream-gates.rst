@@ -58,6 +58,7 @@ Global route setup          -243.0              -225.3
 Route setup / hold (FF)     -58.8 / +1.0        -56.6 / -9.9
 Final setup / hold (FF)     -57.2 / +1.0        +1.5 / -5.7
 Open-checker markers        123                 72
+Router's own check (final)  0                   300
 Standard cells, routed      177,091             175,436
 ==========================  ==================  ==================
 

@@ -62,4 +62,16 @@ Run    Level     Stage reached   WNS      TNS        Hold     Overflow  DRC     
 022    rob_port  sign-off        +34.3    0          +9.7     0         0        65.7%  lane trees' gated branches in SLVT after
                  (4 groups)                                                             the core tree: lane skew 58.8-63.3 to
                                                                                         40.7-43.4 ps (SS); core tree unchanged
+023    rob_top   final           +1.5     0          -5.7     n/a       300      n/a    test and fabric clock at the root, slot
+                                                                                        gates off ing_tvalid, low-threshold stream
+                                                                                        gates: insertion 632.7 ps, top skew 82.1
+024    rob_top   ECO stage       -18.6    -1,010     +5.9     n/a       n/a      n/a    run 022's partition and the access-word
+                                                                                        enable: tree 150 ps deeper; stopped
+025    rob_top   ECO stage       -4.8     -43.1      +8.2     n/a       n/a      n/a    stream gate delays; SLVT share 33.2% at
+                                                                                        route; threshold recovery; stopped
+026    rob_top   ECO stage       -289.5   -10,590    +9.7     n/a       n/a      n/a    test_clk pins held low in func, scan pins
+                                                                                        by partition, shift hold in the ECO stage:
+                                                                                        fab_rst_n and east reset paths open
+027    rob_port  full sign-off   +34.3    0          +9.7     0         0        65.7%  run 022's layout at commit 9d32a6b: SIGNOFF
+                                                                                        PASS, 27 checks, 56 min, 5.4 GB
 =====  ========  ==============  =======  =========  =======  ========  =======  =====  ==========================================
