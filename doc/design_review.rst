@@ -174,7 +174,10 @@ for every finding, and the table keeps the result. The last column gives each co
        partition's own 151 ps, 1.05 x (8 x stage + 151) <= 646 asks at most about 58 ps a stage. The trunk runs
        just north of the SRAM row, so that a tap is one stage from its partition pin.
      - Open. Run 017's trunk, read on extracted wires: 38 to 44 ps for the root and tap stages, 67 to 83 ps for
-       the 187.5 um and 93.75 um runs at SS, latest top register 710.9 ps. Not merged
+       the 187.5 um and 93.75 um runs at SS, latest top register 710.9 ps. Not merged. Without a trunk, run 023's
+       tree reached its latest register at 632.7 ps (SS, extracted, ``make check-clock_tree-rob_top``), within
+       646 ps, but runs 024 and 026 built trees about 100 to 150 ps deeper from netlists that differ in a few
+       cells, so the figure is not held by the flow
    * - K2
      - Sign-off's clocks check holds every register on a port path within 5% of the period or 30 ps of the
        clock's mean arrival. The stream registers in the middle of the top and the partitions' PHY registers are
@@ -191,7 +194,9 @@ for every finding, and the table keeps the result. The last column gives each co
        at 51.1 ps of setup and 16.2 ps of hold. Hold at the fast corner is checked at both levels, with a sized
        delay ahead of the gates if the top's tree leaves it short.
      - Partition sign-off slack at SS and FF (run 018): pass. Top: sign-off slack of run 019, no ``tx_ready`` end
-       among the misses; flow final stage of run 020, hold +1.0 ps at FF
+       among the misses; flow final stage of run 020, hold +1.0 ps at FF. The partitions' transmit outputs, which the top keeps
+       free of cells, missed hold by up to 5.7 ps at FF in run 023; the ECO stage now delays the clock pin of such
+       a partition (run 024: -6.9 to +5.9 ps)
    * - K4
      - Cutting ``EB_DEPTH`` to 8 would leave the frozen partition outline near 61% utilization and the tolerated
        lane skew under 4 words.
@@ -205,4 +210,6 @@ for every finding, and the table keeps the result. The last column gives each co
      - Skew is stated as the arrival spread, and the derate is charged in setup and hold with common-path
        credit. The middle block is fed from one branch, so that its paths to both halves share the most tree.
      - Open. Flat timing at SS and FF and the clock report were read on run 013's top (80.8 ps across the
-       hierarchy at SS), not on a trunk layout
+       hierarchy at SS), not on a trunk layout. Run 023: 97.4 ps across the hierarchy (SS) and 82.1 ps among
+       the top's registers, against 120 and 60 ps. In run 024's flow reports the derate on about 770 ps of
+       insertion took about 75 ps from every port budget
