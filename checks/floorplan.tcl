@@ -448,13 +448,17 @@ proc top_checks {block def_file} {
     set middle_x2 [expr {[$die xMin] + 2 * $width / 3}]
     set west_x2 [expr {[$die xMin] + $width / 10}]
     set east_x1 [expr {[$die xMax] - $width / 10}]
+    # Both clock muxes and the test clock stand at the root in the middle. The scan pins of the chains through
+    # partition P (2P and 2P+1) stand within 250 um of the partition, and those of the top's own chains at the
+    # west end.
     set groups {
-        middle {core_clk core_rst_n ing_* egr0_* egr1_*}
-        east   {ahb_* fab_*}
-        west   {test_* scan_*}
+        middle {core_clk core_rst_n test_clk fab_clk ing_* egr0_* egr1_*}
+        east   {ahb_* fab_rst_n}
+        west   {test_mode scan_en scan_*}
     }
-    set bad [dict create middle {} east {} west {} phy {} other {}]
-    set counts [dict create middle 0 east 0 west 0 phy 0]
+    set scan_reach 250.0
+    set bad [dict create middle {} east {} west {} scan {} phy {} other {}]
+    set counts [dict create middle 0 east 0 west 0 scan 0 phy 0]
     foreach bterm [$block getBTerms] {
         if {[supply $bterm]} {
             continue
@@ -471,6 +475,10 @@ proc top_checks {block def_file} {
         if {[regexp {^p(\d)_} $name -> port]} {
             set group phy
         }
+        if {[regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction chain] && $chain < 16} {
+            set group scan
+            set port [expr {$chain / 2}]
+        }
         if {$group eq "other"} {
             dict lappend bad other $name
             continue
@@ -480,6 +488,15 @@ proc top_checks {block def_file} {
             middle {set ok [expr {[on_edge $bterm north] && [within_x $bterm $middle_x1 $middle_x2]}]}
             east {set ok [expr {[on_edge $bterm north] && [within_x $bterm $east_x1 [$die xMax]]}]}
             west {set ok [expr {[on_edge $bterm north] && [within_x $bterm [$die xMin] $west_x2]}]}
+            scan {
+                set ok 0
+                if {[dict exists $ports $port]} {
+                    set box [[dict get $ports $port] getBBox]
+                    set reach [expr {round($scan_reach * [$block getDbUnitsPerMicron])}]
+                    set ok [expr {[on_edge $bterm north] && [within_x $bterm [expr {[$box xMin] - $reach}] \
+                        [expr {[$box xMax] + $reach}]]}]
+                }
+            }
             phy {
                 set ok 0
                 if {[dict exists $ports $port]} {
@@ -499,8 +516,11 @@ proc top_checks {block def_file} {
         [format "%d AHB and fabric pins, %d outside north %.0f..%.0f um %s" [dict get $counts east] \
             [llength [dict get $bad east]] [um $east_x1] [um [$die xMax]] [some [dict get $bad east]]]
     item pins_west [expr {[dict get $counts west] > 0 && ![llength [dict get $bad west]]}] \
-        [format "%d test and scan pins, %d outside north %.0f..%.0f um %s" [dict get $counts west] \
+        [format "%d test pins and top chain scan pins, %d outside north %.0f..%.0f um %s" [dict get $counts west] \
             [llength [dict get $bad west]] [um [$die xMin]] [um $west_x2] [some [dict get $bad west]]]
+    item pins_scan [expr {[dict get $counts scan] > 0 && ![llength [dict get $bad scan]]}] \
+        [format "%d scan pins of partition chains, %d not on the north edge within %.0f um of their partition %s" \
+            [dict get $counts scan] [llength [dict get $bad scan]] $scan_reach [some [dict get $bad scan]]]
     item pins_phy [expr {[dict get $counts phy] > 0 && ![llength [dict get $bad phy]]}] \
         "[dict get $counts phy] PHY pins, [llength [dict get $bad phy]] off the south edge under their partition [some [dict get $bad phy]]"
     item pins_other [expr {![llength [dict get $bad other]]}] \
