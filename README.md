@@ -17,49 +17,51 @@ routed partition (run 018) is in `doc/images/rob_port_final.png`, and run 013's 
 congestion in `doc/images/rob_top_place.png` and `doc/images/rob_top_congestion.png`. The
 full-size pictures stay in `build/*/reports/`.*
 
-**Status: not signed off.** The partition passes every sign-off check at its own level (run 018, SIGNOFF PASS,
-27 checks, at commit `f7d05ea`). Run 022 rebuilds it with the lane trees' gated branches in SLVT, which the
-project's lane clock check needed. Sign-off's slack, clocks, electrical and routing groups pass on it, and the
-other groups were not run again. The top is routed and finished on run 018's partition (runs 019 and 020, flow of commit
-`db7d48b`, 8 threads): the PHY's `tx_ready` now meets, hold is met at both corners, and setup misses by 57.2 ps on
-the ingress valid into the replicator's slot clock gates, behind a core clock tree that misses its skew and
-insertion targets. Shift mode has no test clock distribution yet. The detailed route carried end-of-line, spacing
-and minimum-width faults that the router's own check passes; a routing rules stage now routes their nets again,
-and sign-off's routing check passes on the result (run 021). Each row below names the run of its figure.
+**Status: not signed off.** The partition passes every sign-off check at its own level: run 027 is run 022's
+layout, with the lane trees' gated branches in SLVT, signed off at commit `9d32a6b` (SIGNOFF PASS, 27 checks,
+written to `runs/signoff.csv`). The top is not signed off. Its best layout so far is run 023 (a trial of commit
+`c3cdf5e`'s top on run 018's partition): setup met at the slow corner after its ECO stage (+1.5 ps), the core
+tree within 646 ps of insertion and 120 ps across the hierarchy, fast-corner hold 5.7 ps short on partition
+transmit outputs. Runs 024 to 026 add run 022's partition, the register block's access-word enable for
+sign-off's crossings check, a clock delay for partitions whose transmit outputs miss hold, an SLVT share
+recovery and the shift-mode fixes. The clock tree then came out 100 to 150 ps deeper from netlists that differ
+in a few cells, and the latest layout of the flow (run 026, commit `9d32a6b`) misses setup by 289.5 ps on a
+chain of 160 buffers behind `fab_rst_n` and by 166 ps on the east reset into the register block. Each row below
+names the run of its figure.
 
 ## Targets and results
 
 | Target (the specification's) | Limit | Result | Run |
 |---|---|---|---|
 | Placed setup of each level, slow corner, with scan, gates, 5% OCV and uncertainty | no worse than -34 ps | partition met; top -108.0 ps (TNS -998.6 ps), one buffered wire that later repair mends; -2.5 ps on run 013's partition | flow placement stage, runs 018, 019 and 013 |
-| Core clock setup and hold, partition, both modes | met at SS and FF | met: setup +34.3 ps, hold +9.7 ps | sign-off slack, run 022 |
-| Core clock setup and hold, top, after routing | met at SS and FF | setup -57.2 ps (SS, TNS -2,083 ps, `ing_tvalid` into the slot clock gates); hold +12.3 ps (SS), +1.0 ps (FF); sign-off reads -61.6 ps and -1.2 ps (FF) on run 019 | flow final stage, run 020; sign-off slack, run 019 |
-| Router violations, top | none | sign-off routing: 0 violations, 0 opens, 0 shorts; the open router's bare checker reads 121 (456 before the rules stage) | sign-off routing, run 021; runs 019 and 020 |
+| Core clock setup and hold, partition, both modes | met at SS and FF | met: setup +34.3 ps, hold +9.7 ps | sign-off slack, run 027 |
+| Core clock setup and hold, top, after routing | met at SS and FF | best layout: setup +1.5 ps (SS), hold +12.3 ps (SS) and -5.7 ps (FF, partition transmit outputs); the flow's latest layout: setup -289.5 ps (`fab_rst_n`) and -166.4 ps (core clock, east reset into the register block) after its ECO stage, hold +9.7 ps (FF). Sign-off's reading of run 023 found no functional miss at SS and TT before its FF process was stopped by the machine's memory; shift mode missed `scan_out` setup by up to 506 ps and access-word hold by 112 ps | flow final stage, run 023; ECO stage, run 026; sign-off slack, run 023 |
+| Router violations, top | none | sign-off routing: 0 violations, 0 opens, 0 shorts on run 020. Run 023's router check reads 300, all supply pins that the M9 strap cut left 9 nm past the straps (the grid stage now cuts the pins too) | sign-off routing, run 021; final check, run 023 |
 | Ingress throughput | at least 1.0 flit per cycle | 1.000 | bench `test=workload`, sign-off bench, run 018 |
 | Egress throughput | at least 2.0 flits per cycle | 2.000 | bench `test=workload`, sign-off bench, run 018 |
 | Read latency, bank request register to egress register | at most 5 cycles | 5 for all 8 banks and both egresses | hand-off latency report on the top of run 019 |
 | Core clock skew within the partition | at most 60 ps | 19.7 ps (SS), 13.3 ps (FF) on extracted wires; sign-off clocks pass | `make check-clock_tree-rob_port`, run 022 |
-| Core clock skew within the top | at most 60 ps | 107.5 ps at the tree stage (668.6 to 776.1 ps at the registers, SS); 113.3 ps on extracted wires | clock tree stage and hand-off clock report, run 019 |
-| Core clock skew across the hierarchy | at most 120 ps | 113.3 ps (SS) | hand-off clock report, run 019 |
-| Core insertion from the top root | at most 646 ps | 766.9 ps at the top's registers (SS, extracted) | hand-off clock report, run 019 |
+| Core clock skew within the top | at most 60 ps | 82.1 ps (SS), 88.0 ps (FF) on extracted wires | `make check-clock_tree-rob_top`, run 023 |
+| Core clock skew across the hierarchy | at most 120 ps | 97.4 ps (SS), 95.6 ps (FF) | `make check-clock_tree-rob_top`, run 023 |
+| Core insertion from the top root | at most 646 ps | 632.7 ps to the latest register of the hierarchy (SS, extracted); runs 024 and 026 built trees 100 to 150 ps deeper | `make check-clock_tree-rob_top`, run 023 |
 | Lane clock skew | at most 60 ps | 40.7 to 43.4 ps (SS), 30.9 to 34.1 ps (FF) on extracted wires; sign-off clocks pass | `make check-clock_tree-rob_port`, run 022 |
 | Lane clock insertion from the partition pin | at most 380 ps | 126.3 ps at most (SS) | `make check-clock_tree-rob_port`, run 022 |
 | Gray pointer bits, each | at most 600 ps | 123.7 to 208.4 ps (SS), 56.1 to 92.9 ps (FF) | hand-off Gray report, run 019 |
 | Gray bus arrival spread | at most 120 ps | 28.5 to 80.7 ps (SS) | hand-off Gray report, run 019 |
-| SLVT share | at most 32% of cells | 4.5% partition, 18.5% top at placement | `make check-vt_share` (run 010), top placement report (run 019) |
-| Partition utilization | 68% | 65.4% | sign-off placement, run 018 |
+| SLVT share | at most 32% of cells | partition 6.4% (run 022); top 25.8% (run 023 final), 21.7% after routing in run 026; 33.2% after routing in run 025, before the threshold recovery | `make check-vt_share` |
+| Partition utilization | 68% | 65.7% | sign-off placement, run 027 |
 | Top bank channels | at most 12 um | 11.88 um | `make check-floorplan-rob_top`, run 013 |
-| Static IR drop | partition 1.0%, top 2.0% | partition 0.44%; top not read | sign-off ir, run 018 |
-| DRC and LVS | clean | partition clean; top not read | sign-off, run 018 |
-| Coverage | 90% of lines and branches | partition 99.4% and 99.2% (run 018); top 98.9% and 98.3% | sign-off coverage, run 018 and commit `40ea4cf` |
-| Mutants | 85% of 30, 70% of 20 in control | partition 100.0% and 90.0%; top 96.7% and 95.0% | sign-off mutants at commit `aa43f9f` |
+| Static IR drop | partition 1.0%, top 2.0% | partition 0.50%; top not read | sign-off ir, run 027 |
+| DRC and LVS | clean | partition clean; top not read | sign-off, run 027 |
+| Coverage | 90% of lines and branches | partition 100% and 100% (run 027); top 98.9% and 98.3% | sign-off coverage, run 027 and commit `40ea4cf` |
+| Mutants | 85% of 30, 70% of 20 in control | partition 100.0% and 90.0% (run 027); top 96.7% and 95.0% (93.3% by the design's own bench) | sign-off mutants, run 027 and commit `9d32a6b` |
 | Scan chains shift | every chain of both levels | 24 top chains through 8 partitions, 131,951 flops | `make check-scan_shift-rob_top`, run 013 |
-| Cells at the top | about 110,000 placed, without taps and fill | 177,091 (83,078 synthesized, 51,921 design repair, 26,459 setup repair, 12,227 hold, 1,909 tree, 1,462 port buffers) | `make check-cell_count-rob_top`, run 019 |
+| Cells at the top | about 110,000 placed, without taps and fill | 175,436 (81,591 synthesized, 47,867 design repair, 27,085 setup repair, 15,287 hold, 2,172 tree, 1,398 port buffers and other); 6.6 million fillers | `make check-cell_count-rob_top`, run 023 |
 
 ## RTL freeze
 
 The RTL was frozen at commit `1f23022`. Since then an RTL change needs a reason from a report, a review finding or
-a failing test, and its commit names the run that gives it. Three have landed:
+a failing test, and its commit names the run that gives it. These have landed:
 
 - Commit `8e57829`: a third announcement stage, a second column stage for the partition settings, a fourth status
   stage and a registered egress credit return, from the top's placement report of run 009 (-126.4 ps on its own
@@ -70,6 +72,14 @@ a failing test, and its commit names the run that gives it. Three have landed:
 - Commit `f7d05ea`: the PHY word register clock-gated from `tx_ready` (eight gates, one for each 32-bit lane),
   from run 013's routed top, where `tx_ready` into the partitions missed setup by 56.4 ps. It was tried in run
   014 and rebuilt and signed off in run 018.
+- Commit `856988f`: each partition's `test_clk` pin fed from the core mux output, from run 019's shift-mode sign-off
+  reading (test clock over 1.3 and 2.4 ns of repaired signal wire). Commit `772ed5c` puts a mux beside each
+  partition that holds the pin low in functional mode, from the partition's power and ir checks, which read the
+  core clock on that pin against the 4 ns that sign-off gives `test_clk`.
+- Commit `fee7ae1`: each replicator slot gate opens whenever its slot could take a flit, so that `ing_tvalid`
+  reaches no gate enable, from run 020 (-57.2 ps on those enables).
+- Commit `f9940b5`: the register block loads the access words on an enable from the request synchronizer, one
+  core cycle later, from sign-off's crossings reading of run 020.
 
 | Level | Outline | Derivation |
 |---|---|---|
@@ -94,7 +104,7 @@ Closed:
 - The `registers` run with seeds 9 and 11. The bench judged a flit's window when its word 1 arrived, after it had
   marked port 5 disabled, where the block may still send word 1 of a flit begun before. It now judges the window as
   it stood when word 0 left, and both seeds run in an extra bench of both sign-off configurations.
-- The partition at its own level: every sign-off check passes (runs 010, 015 and 018).
+- The partition at its own level: every sign-off check passes (runs 010, 015, 018 and 027).
 - The `tx_ready` window at the top: the clock-gated PHY word register, signed off in the partition (run 018),
   meets at the top (runs 019 and 020, and sign-off's slack reading of run 019).
 - Both levels through scan, clock trees, detailed routing, the timing ECO stage and GDS (runs 018 and 020).
@@ -106,8 +116,13 @@ Closed:
 - Every switching top port but the PHY's has a buffer at its pin (run 019; sign-off's port buffer item lists only
   PHY ports since).
 - Hand-off views of both levels (`make handoff`), each checked against its level: the partition's models match its
-  own timing within 1.6 ps; the top's within 0.8 ps, but its check fails on M9 supply shapes 9 nm past the die's
-  south edge.
+  own timing within 1.6 ps; the top's within 0.8 ps. Its check failed on M9 supply shapes 9 nm past the die's
+  south edge (run 019); the grid stage now cuts straps and supply pins back to the die (checked on the grid stage
+  of run 026's floorplan: 0 of 1,718 supply pin boxes outside), and the views were not built again.
+- Lane clock skew (run 022): the lane trees' gated branches go to SLVT after the core tree, 40.7 to 43.4 ps at SS
+  on extracted wires against 58.8 to 63.3 ps, and `make check-clock_tree-rob_port` passes.
+- The replicator's slot gates no longer take `ing_tvalid` (commit `fee7ae1`), and the stream gates are
+  low-threshold ICGs with a clock delay where their flops are early (run 023).
 - The functional ECO flow for the partition: an empty ECO rebuilds the frozen layout exactly (`eco/`).
 - The project's checks on the routed layouts: floorplan, threshold mix, read latency, scan links, Gray buses,
   four-state simulation, scan shift through all chains and the self-test. `make check-cell_count-rob_top` tables
@@ -115,36 +130,40 @@ Closed:
 
 Open (each stands in `signoff/pending` where CI meets it):
 
-- The top's core clock tree: 107.5 ps of skew and 776.1 ps of insertion at its registers at the tree stage on run
-  018's partition (run 019), 113.3 ps and 766.9 ps on extracted wires, against 60 and 646 ps. Its clock gates are
-  clocked early, and the ingress valid into the replicator's slot gates misses setup by 57.2 ps (run 020); the
-  timing ECO stage cannot mend that with sizing and buffers. The plan's trunk over the SRAM row (run 017, not
-  merged) keeps its wire rule once the rule's width is one the LEF's width table allows, but its long stages took 67
-  to 83 ps on extracted wires against 58 ps, the groups at the root came 45 ps late, and it routed at -105.9 ps of
-  setup and -19.3 ps of hold. The partitions' test clock fed from the core mux is on the same branch.
-- Shift mode at the top: no test clock distribution yet, so `scan_out` output setup (-519 ps) and hold on the AHB
-  inputs (-107 ps at SS) fail (sign-off reading of run 019).
-- Cells at the top: 177,091 without taps and fill, against a budget of about 110,000 (run 019). Design repair
+- Top setup with the flow as committed. Run 026 misses by 289.5 ps on `fab_rst_n` into the fabric reset
+  synchronizer, through a chain of about 160 buffers within 70 um of it, and by 166.4 ps on the east reset into the
+  register block's access words, after its ECO stage. The cause of the buffer chain was not found. Run 023, with
+  run 018's partition and without the access-word enable, met setup (+1.5 ps).
+- The top's core clock tree has no trunk and follows small netlist changes: its latest register came at 632.7 ps
+  in run 023 and 100 to 150 ps later in runs 024 and 026. Skew among the top's registers is 82.1 ps (SS) against
+  60 ps (run 023). The plan's trunk over the SRAM row (run 017, not merged) took 67 to 83 ps a stage against 58.
+- Fast-corner hold at the partitions' transmit outputs, which the top keeps free of cells: -5.7 ps in run 023. The
+  ECO stage now delays the clock pin of such a partition (run 024: -6.9 to +5.9 ps).
+- Shift mode at the top. Run 023's sign-off reading missed `scan_out` setup by up to 506 ps (partition 7's chain
+  ran to the west end) and hold on the access words by 112 ps (fabric and core trees 100 ps apart under
+  `test_clk`). The scan pins of each partition now stand near it, and the ECO stage repairs hold under the shift
+  constraints (run 026, shift hold -118.6 ps before that repair); sign-off has not read shift mode on it.
+- Cells at the top: 175,436 without taps and fill, against a budget of about 110,000 (run 023). Design repair
   at placement buffers long nets about every 40 um for timing; setup repair alone asks even more repeaters, and
-  moving the long nets to M6 and M7 cut only 12,000 at the cost of congestion (run 019). The 6.6 million fillers
-  in the 89% of the rows with no cell make the final database 2.0 GB.
-- One whole sign-off run of the top has not been made. Read in groups: slack, electrical and parasitics took 62
-  minutes and 20.7 GB at most (run 019); routing 77 minutes and 30.5 GB (run 021).
+  moving the long nets to M6 and M7 cut only 12,000 at the cost of congestion (run 019). The rows hold about 13%
+  cells, spread over all of them (run 020's placement, 192,000 um2 of rows), so the 6.6 million fillers stay
+  unless the rows or the placement density change.
+- One whole sign-off run of the top has not been made. Group readings took up to 20 GB for each timing process
+  and 30.5 GB for routing (runs 019 and 021). Three top readings run side by side this round ran out of memory
+  (the clocks group after 75 minutes, and the functional fast-corner process of run 023's slack reading).
 - The PHY ports lie on the partition pins with no wire and no top buffer, so sign-off's electrical check lists
   4,688 ports without a buffer and its parasitics check 4,752 nets without parasitics. The short wire from a
-  die-edge port is not built. Two slew faults remain (477 and 453 ps against 320 ps).
-- Flat timing across the hierarchy was last read on run 013's top with the partition of commit `f7d05ea`: func
-  setup -30.3 ps at SS (`ing_tvalid` into the slot gates), hold -0.2 ps at FF; shift mode fails at both corners.
-- Four mutants survive (sign-off mutants at commits `aa43f9f` and `f9940b5`): of the top's draw the register read
-  stage and one elastic-buffer write gate, and of the partition's another elastic-buffer write gate and the reset
-  value of the framer's resend-slot flag. None is proved equivalent. The plan (section Surviving mutants) gives
-  each one's state.
-- Gate-level runs: the partition's final netlist passes sign-off's gatesim, 24 of 24, with the bench of commit
-  `db7d48b` (the idle-word check included); the top's final netlist was not run again.
-- Sign-off's crossings check at the top (run 020) fails on the bus's access words into the register block, whose
-  capturing registers were loaded in every core cycle. Commit `f9940b5` loads them on an enable from the
-  synchronized request, which adds one core cycle to every register access. The check reads the top's final layout
-  and the partition's timing views, so it has not been run on this RTL.
+  die-edge port with a buffer in a row strip south of the partitions is not built. Two slew faults were read on
+  run 019 (477 and 453 ps against 320 ps); run 023's electrical reading did not finish.
+- Flat timing across the hierarchy was last read on run 013's top. `make check-clock_tree-rob_top` now counts a
+  register for a clock only where that clock arrives, since the partitions' `test_clk` pins carry the core tree.
+- Four mutants survive (top draw at commit `9d32a6b`: 96.7% and 95.0%, 93.3% by the design's own bench; partition
+  draw 100.0% and 90.0% in run 027): the register read stage and the elastic-buffer write gate in the top's draw,
+  another write gate and `slot_settled` in the partition's. The plan (section Surviving mutants) gives each one's
+  state and the formal runs behind them (`make test-survivors`, outside CI). None is closed.
+- Gate-level runs: the partition's final netlist passes sign-off's gatesim, 24 of 24 (run 027); the top's final
+  netlist was not run again.
+- Sign-off's crossings check at the top has not been run on the access-word enable of commit `f9940b5`.
 - The top's sign-off checks that fail or were not reached, in the readings below.
 
 ## Sign-off readings of the top
