@@ -46,10 +46,15 @@ layout of run 013, in um from the block's south-west corner.
      - north
      - M5
      - x = 1,375 to 1,495.
-   * - ``test_mode``, ``scan_en``, ``scan_in[23:0]``, ``scan_out[23:0]``
+   * - ``test_mode``, ``scan_en``, ``scan_in[23:16]``, ``scan_out[23:16]``
      - north
      - M5
      - x = 5 to 105.
+   * - ``scan_in[2P+1:2P]``, ``scan_out[2P+1:2P]``
+     - north
+     - M5
+     - A 16 um slot near partition ``P``, starting at x = 110, 200, 390, 530, 952, 972, 1,140 and 1,325 um for
+       P = 0 to 7.
 
 Partition ``P`` stands at x = 3.024 + 187.92 P um. Its PHY pins are the partition's own pins: the top draws
 each PHY port on the partition pin, with no wire between them, so the PHY wiring must meet each pin on its layer
