@@ -109,3 +109,12 @@ the top was not rebuilt on them. The lanes' earliest registers are clocked as be
 
 The 264 clock cells now in SLVT add leakage, which sign-off's power group reads. It was not run, and the SLVT share
 of cells rose from 6.2% to 6.4% (``make check-vt_share``).
+
+Whole sign-off (run 027)
+------------------------
+
+The same layout was signed off whole at commit ``9d32a6b``, alone on the machine but for a layout run beside it,
+with ``signoff run signoff/rob_port.toml -j 2 --record``: SIGNOFF PASS, 27 checks, in 56 minutes and 5.4 GB at
+most. Setup +34.3 ps and hold +9.7 ps, IR drop 0.50%, power 26.7 mW, DRC and LVS clean, gatesim 24 of 24,
+mutants 100.0% and 90.0%. The figures are in ``runs/signoff.csv``. An earlier whole run at commit ``afdfae6``
+failed power and ir, which run 026's record explains.
