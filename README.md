@@ -208,10 +208,12 @@ make signoff         # every level from a clean checkout to GDS, then the sign-o
 
 `make test` runs the steps in `tests/tests.mk` and ends with a line of passed and failed steps. A step that fails
 and is listed in `signoff/pending` counts as open. `.ci/run` runs it on a clean checkout, at 8 threads, the count of
-the recorded runs, so that CI repeats their layouts exactly. On this machine a clean checkout of commit `12d825d`
-passed `.ci/run` with an empty HOME in 94 minutes: 21 steps passed and the two pending steps stayed open. The flow
-step (both levels through detailed routing) took 17 minutes and the top's early sign-off reading 56 minutes.
-A whole `make signoff` of the top needs more memory than this machine's 47 GB (run 011).
+the recorded runs, so that CI repeats their layouts exactly. On this machine a clean checkout of commit `944a490` passed `.ci/run` in 99 minutes, with the two pending steps
+open. The steps changed since (floorplan, threshold mix, read latency, scan shift, self-test, Gray buses, scan
+links, four-state run, equivalence of the top, the partition's ECO flow, the partition's clock check and both
+benches with mutants) were run one by one on the layouts of runs 026 and 022 and pass; the top's early sign-off
+reading was not run on run 026's route. A whole `make signoff` of the top needs more memory than this machine's
+47 GB (run 011).
 
 ## Where things are
 
