@@ -56,5 +56,9 @@ The project's checks on this run's route stage: floorplan (with the new scan pin
 latency, scan shift through all chains, the self-test, Gray buses, scan links, four-state simulation,
 equivalence of the top and the partition's ECO flow all pass.
 
+The routing rules stage did not converge on this layout: the open router's checker read 737, 260, 1,825 and 618
+markers after its four rounds, against 456 to 123 on run 020. The finish stage had not ended when this record was
+written, so the run has no final figures.
+
 Not run: sign-off on this layout. The grid stage's cut of the supply pins (commit ``eab5855``) came after this run
 and was checked on its grid stage alone.

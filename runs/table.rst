@@ -71,7 +71,8 @@ Run    Level     Stage reached   WNS      TNS        Hold     Overflow  DRC     
                                                                                         route; threshold recovery; stopped
 026    rob_top   ECO stage       -289.5   -10,590    +9.7     n/a       n/a      n/a    test_clk pins held low in func, scan pins
                                                                                         by partition, shift hold in the ECO stage:
-                                                                                        fab_rst_n and east reset paths open
+                                                                                        fab_rst_n and east reset paths open;
+                                                                                        rules stage 737-260-1,825-618 markers
 027    rob_port  full sign-off   +34.3    0          +9.7     0         0        65.7%  run 022's layout at commit 9d32a6b: SIGNOFF
                                                                                         PASS, 27 checks, 56 min, 5.4 GB
 =====  ========  ==============  =======  =========  =======  ========  =======  =====  ==========================================
