@@ -132,7 +132,8 @@ Open (each stands in `signoff/pending` where CI meets it):
 
 - Top setup with the flow as committed. Run 026 misses by 289.5 ps on `fab_rst_n` into the fabric reset
   synchronizer, through a chain of about 160 buffers within 70 um of it, and by 166.4 ps on the east reset into the
-  register block's access words, after its ECO stage. The cause of the buffer chain was not found. Run 023, with
+  register block's access words, after its ECO stage, and its routing rules stage did not converge (618 markers of
+  the open router's checker after four rounds). The cause of the buffer chain was not found. Run 023, with
   run 018's partition and without the access-word enable, met setup (+1.5 ps).
 - The top's core clock tree has no trunk and follows small netlist changes: its latest register came at 632.7 ps
   in run 023 and 100 to 150 ps later in runs 024 and 026. Skew among the top's registers is 82.1 ps (SS) against
