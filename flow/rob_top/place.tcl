@@ -305,6 +305,19 @@ dict for {inst ends} $links {
 puts "[dict size $links] pipeline registers spread over their links"
 detailed_placement
 
+# FENCES OFF
+# The fences are taken down once their cells are legal. The legalizer keeps every cell outside a group out
+# of a fence, so buffers that repair and the tree builder added for nets into the east end went to its edges:
+# in run 026, 1,075 such cells stood there, and fab_rst_n ran back and forth between the fence's west and
+# south edges to its synchronizer through about 160 buffers (2.3 ns). Later steps only legalize, so the
+# fenced cells stay where global placement put them.
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
 # SYNCHRONIZERS
 # The wires between a synchronizer's stages are kept from repair. Setup repair once put buffers between
 # the stages of the register block's request synchronizer, which the scan stage then no longer read as
