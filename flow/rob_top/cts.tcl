@@ -237,6 +237,48 @@ close $report
 puts "stream gates: [dict size $delayed], delay buffers: [tcl::mathop::+ {*}[lmap entry [dict values $delayed] {lindex $entry 1}]]"
 detailed_placement
 
+# FABRIC TREE DELAY
+# In shift mode both muxes pass test_clk, and the fabric tree ended about 200 ps before the core tree.
+# The AHB bridge then missed hold into the register block by up to 140 ps and at its outputs by 65 ps at
+# the fast corner, and the hold buffers for that cost up to 600 ps at the slow corner on functional paths
+# (run 028). Buffers between the fabric mux and its tree bring the fabric registers' mean arrival to within
+# half a buffer of the core registers'. In functional mode the fabric clock is asynchronous to the core
+# clock, and its port budgets follow its own tree.
+set fabric_mux_net [[[$block findInst {u_fab_clk_mux\/u_mux}] findITerm Y] getNet]
+set fabric_delay_cell BUFx4_ASAP7_75t_L
+proc fabric_mean {} {
+    set arrivals {}
+    foreach pin [all_registers -clock [get_clocks fab_clk] -clock_pins] {
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+estimate_parasitics -placement
+set fabric_before [fabric_mean]
+set fabric_buffers 0
+set fabric_step 0.0
+while {$fabric_buffers < 16} {
+    set gap [expr {$register_mean - [fabric_mean]}]
+    if {$gap < max(10.0, $fabric_step / 2)} {
+        break
+    }
+    set loads [lmap iterm [$fabric_mux_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }]
+    set mean [fabric_mean]
+    insert_buffer -buffer_cell $fabric_delay_cell -load_pins $loads -buffer_name fabric_clock_delay \
+        -net_name fabric_clock_delay
+    incr fabric_buffers
+    estimate_parasitics -placement
+    set fabric_step [expr {[fabric_mean] - $mean}]
+}
+puts [format "fabric tree: mean %.1f ps, %d delay buffers, mean %.1f ps against the core registers' %.1f ps" \
+    $fabric_before $fabric_buffers [fabric_mean] $register_mean]
+detailed_placement
+
 # SCAN ORDER BY LEAF
 # Stitched by place alone, one scan hop in four crossed between clock leaves, and hold repair put 12,500
 # buffers on the scan inputs.

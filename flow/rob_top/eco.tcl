@@ -70,12 +70,20 @@ if {$setup_miss || $hold_miss || $share_high || $shift_hold_miss} {
     # is mended at the clock pin of the partition that launches it. A BUFx4 there delays the partition by
     # about 9 ps at the fast corner. Partitions whose transmit outputs missed hold had 60 ps or more of
     # setup in hand on every path out of them (run 023).
+    # Shift mode holds its outputs to the test clock's mean arrival with no allowance, against 20 ps in
+    # functional mode, and partitions 5 to 7 missed there by up to 13 ps (run 028), so the worse mode counts.
     set hold_target 5.0
     set partition_step 9.0
-    for {set port 0} {$port < 8} {incr port} {
+    proc transmit_hold {port} {
         set path [lindex [find_timing_paths -to [get_ports p${port}_tx*] -path_delay min -corner fast \
             -sort_by_slack] 0]
-        set slack [get_property $path slack]
+        return [get_property $path slack]
+    }
+    read_sdc constraints/rob_top.shift.sdc
+    set shift_slacks [lmap port {0 1 2 3 4 5 6 7} {transmit_hold $port}]
+    read_sdc $sdc_file
+    for {set port 0} {$port < 8} {incr port} {
+        set slack [expr {min([transmit_hold $port], [lindex $shift_slacks $port])}]
         if {$slack >= $hold_target} {
             continue
         }
@@ -111,10 +119,16 @@ if {$setup_miss || $hold_miss || $share_high || $shift_hold_miss} {
     # asynchronous. In shift mode both trees carry test_clk and the fabric tree ends about 100 ps before the
     # core tree, which missed hold by up to 112 ps on the access words (sign-off reading of run 023). Hold is
     # repaired once more with the shift constraints on top, and the functional ones are read again.
+    # Hold repair guards setup only in the mode it reads, and in run 028 its shift buffers on the access
+    # words cost 356 ps of functional setup. Setup is repaired again in functional mode where it then misses.
     if {$shift_hold_miss} {
         read_sdc constraints/rob_top.shift.sdc
         repair_timing -hold -hold_margin $hold_margin {*}[eco_repair_options]
         read_sdc $sdc_file
+        if {[sta::worst_slack_cmd max] < 0} {
+            repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning \
+                {*}[eco_repair_options]
+        }
     }
     legalize_changed_cells $block $snapshot
     check_placement -verbose
