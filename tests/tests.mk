@@ -5,7 +5,7 @@ SIGNOFF := signoff
 SIGNOFF_JOBS ?= 8
 
 TEST_STEPS := test-function-rob_port test-function-rob_top test-mutants-rob_port test-mutants-rob_top \
-    test-elastic-buffer \
+    test-elastic-buffer test-benches \
     test-flow test-eco-rob_port check-selftest test-early-rob_port test-early-rob_top check-stage_slack-rob_port check-stage_slack-rob_top \
     check-floorplan-rob_port check-floorplan-rob_top check-vt_share check-latency check-scan_links check-gray_bus \
     check-clock_tree-rob_port check-four_state check-scan_shift check-scan_shift-rob_top equiv-rob_port equiv-rob_top
@@ -29,6 +29,15 @@ test-mutants-rob_top:
 # UNIT BENCH
 test-elastic-buffer:
 	EB_BUILD=$(abspath build/test/eb) sh tests/eb/run.sh
+
+# BENCHES ON THE SURVIVORS
+# Each bench runs on the RTL and on a copy of the RTL with its survivor written in, where it must fail.
+BENCH_NAMES := regs top_read framer port_resend eb_word
+.PHONY: test-benches $(addprefix test-bench-,$(BENCH_NAMES))
+test-benches: $(addprefix test-bench-,$(BENCH_NAMES))
+$(addprefix test-bench-,$(BENCH_NAMES)): test-bench-%:
+	BENCH_BUILD=$(abspath build/test/benches) BENCH_SIMULATE='$(call simulate,rob_$*_tb,files.f)' \
+	    sh tests/mutants/benches.sh $*
 
 # SURVIVING MUTANTS
 # Formal runs on the units of the survivors that no bench catches, each on a copy of the RTL with the mutant
