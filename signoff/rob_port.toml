@@ -18,6 +18,18 @@ top = "rob_tb"
 files = ["rtl/rob_ahb_bridge.sv", "rtl/rob_bank.sv", "rtl/rob_bitmap.sv", "rtl/rob_command_pipe.sv", "rtl/rob_egress.sv", "rtl/rob_event_counter.sv", "rtl/rob_gather.sv", "rtl/rob_regs.sv", "rtl/rob_replicator.sv", "rtl/rob_reset_tree.sv", "rtl/rob_scheduler.sv", "rtl/rob_sram.sv", "rtl/rob_top.sv", "tb/rob_model.sv", "tb/rob_peer.sv", "tb/rob_ahb_master.sv", "tb/rob_tb.sv"]
 plusargs = ["+test=registers +seed=9", "+test=registers +seed=11", "+test=workload +period_ns=1.0"]
 
+# The partition alone, with resends stale and in the window, fixes the cycle in which the framer takes the
+# resend slot, which the design's bench leaves open.
+[[extra_bench]]
+top = "rob_port_resend_tb"
+files = ["tests/framer/rob_port_resend_tb.sv"]
+
+# The buffer's own bench adds coverage only. The draw mutates the partition as one flattened module, and a lone
+# buffer is built from the unchanged RTL, so this bench cannot catch a mutant of the draw.
+[[extra_bench]]
+top = "rob_eb_word_tb"
+files = ["tests/eb/rob_eb_word_tb.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rob_port.func.sdc"]

@@ -25,6 +25,18 @@ top = "rob_tb"
 files = ["tb/rob_model.sv", "tb/rob_peer.sv", "tb/rob_ahb_master.sv", "tb/rob_tb.sv"]
 plusargs = ["+test=registers +seed=9", "+test=registers +seed=11", "+test=workload +period_ns=1.0"]
 
+# A lane reset placed within a few core cycles of a LANE_UP_0 read fixes the cycle in which the register block
+# samples the register, which the design's bench leaves open.
+[[extra_bench]]
+top = "rob_top_read_tb"
+files = ["tests/regs/rob_top_read_tb.sv"]
+
+# The buffer's own bench adds coverage only. The draw mutates the top as one flattened module, and a lone buffer
+# is built from the unchanged RTL, so this bench cannot catch a mutant of the draw.
+[[extra_bench]]
+top = "rob_eb_word_tb"
+files = ["tests/eb/rob_eb_word_tb.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rob_top.func.sdc"]
