@@ -137,8 +137,9 @@ module rob_eb_word_tb #(
         repeat ($urandom_range(2, 12)) @(negedge lane_clk);
       end
     end
+    $display("%0d words checked", checked);
     if (failures == 0 && checked > 1000) begin
-      $display("BENCH PASS %0d words checked", checked);
+      $display("BENCH PASS");
     end else begin
       $error("BENCH FAIL %0d of %0d words", failures, checked);
     end
