@@ -24,8 +24,14 @@ plusargs = ["+test=registers +seed=9", "+test=registers +seed=11", "+test=worklo
 top = "rob_port_resend_tb"
 files = ["tests/framer/rob_port_resend_tb.sv"]
 
-# The buffer's own bench adds coverage only. The draw mutates the partition as one flattened module, and a lone
-# buffer is built from the unchanged RTL, so this bench cannot catch a mutant of the draw.
+# A reset of the lanes on the lane edge where lanes 0 to 6, running 15 words ahead of lane 7, would
+# overwrite their oldest word must keep every word that the core side still pops.
+[[extra_bench]]
+top = "rob_port_lane_reset_tb"
+files = ["tests/eb/rob_port_lane_reset_tb.sv"]
+
+# The buffer's own bench adds coverage only. The draw mutates the partition as one flattened module, and a lone buffer
+# is built from the unchanged RTL, so this bench cannot catch a mutant of the draw.
 [[extra_bench]]
 top = "rob_eb_word_tb"
 files = ["tests/eb/rob_eb_word_tb.sv"]

@@ -31,6 +31,12 @@ plusargs = ["+test=registers +seed=9", "+test=registers +seed=11", "+test=worklo
 top = "rob_top_read_tb"
 files = ["tests/regs/rob_top_read_tb.sv"]
 
+# A reset of the lanes of port 4 on the lane edge where lanes 0 to 6, running 15 words ahead of lane 7, would
+# overwrite their oldest word must keep every word that the core side still pops.
+[[extra_bench]]
+top = "rob_top_lane_reset_tb"
+files = ["tests/eb/rob_top_lane_reset_tb.sv"]
+
 # The buffer's own bench adds coverage only. The draw mutates the top as one flattened module, and a lone buffer
 # is built from the unchanged RTL, so this bench cannot catch a mutant of the draw.
 [[extra_bench]]

@@ -32,7 +32,7 @@ test-elastic-buffer:
 
 # BENCHES ON THE SURVIVORS
 # Each bench runs on the RTL and on a copy of the RTL with its survivor written in, where it must fail.
-BENCH_NAMES := regs top_read framer port_resend eb_word
+BENCH_NAMES := regs top_read framer port_resend eb_word port_lane_reset top_lane_reset
 .PHONY: test-benches $(addprefix test-bench-,$(BENCH_NAMES))
 test-benches: $(addprefix test-bench-,$(BENCH_NAMES))
 $(addprefix test-bench-,$(BENCH_NAMES)): test-bench-%:

@@ -36,15 +36,25 @@ case $bench in
     lines=2
     edit="s/^\(      slot_settled <= \).*;/\11'b1;/"
     ;;
-  eb_word)
-    sources="$cells rtl/rob_pkg.sv rtl/rob_sync.sv rtl/rob_clk_gate.sv rtl/rob_elastic_buffer.sv tests/eb/rob_eb_word_tb.sv"
+  eb_word|port_lane_reset|top_lane_reset)
+    case $bench in
+      eb_word)
+        sources="$cells rtl/rob_pkg.sv rtl/rob_sync.sv rtl/rob_clk_gate.sv rtl/rob_elastic_buffer.sv tests/eb/rob_eb_word_tb.sv"
+        ;;
+      port_lane_reset)
+        sources="$cells $(design_files designs/rob_port.json) tests/eb/rob_port_lane_reset_tb.sv"
+        ;;
+      *)
+        sources="$cells sim/fakeram7_256x256.sv $(design_files designs/rob_top.json) tests/eb/rob_top_lane_reset_tb.sv"
+        ;;
+    esac
     number="95 and 101"
     file=rtl/rob_elastic_buffer.sv
     lines=1
     edit="s/= !lane_hold && (write_ptr/= 1'b1 \&\& (write_ptr/"
     ;;
   *)
-    echo "usage: $0 regs|top_read|framer|port_resend|eb_word"
+    echo "usage: $0 regs|top_read|framer|port_resend|eb_word|port_lane_reset|top_lane_reset"
     exit 2
     ;;
 esac
