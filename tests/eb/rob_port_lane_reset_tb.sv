@@ -123,13 +123,14 @@ module rob_port_lane_reset_tb;
   // phase_ps after a rising core edge, and the phases cover the core cycle. In most cases the core side also
   // sees the buffers full and reports an overflow. If few cases do, they miss the full buffers and must be
   // placed again.
+  localparam int DEPTH = EB_DEPTH_DEFAULT;
+
   int failures = 0;
   int full_cases = 0;
   int cases = 0;
 
-  task automatic reset_on_full(input int phase_ps, input int delay_ps);
+  task automatic reset_on_full(input int entry, input int turn, input int delay_ps);
     int     waited;
-    longint phase;
     core_rst = 1;
     lanes_rst_n = '0;
     lane_running = '1;
@@ -153,8 +154,8 @@ module rob_port_lane_reset_tb;
     repeat (40) @(negedge lane_clk);
     do begin
       @(negedge lane_clk);
-      phase = ($time - core_half_ps) % (2 * core_half_ps);
-    end while (phase < phase_ps || phase >= phase_ps + 8);
+    end while (position[0] % DEPTH != entry);
+    repeat (DEPTH * turn) @(negedge lane_clk);
     lane_running[7] = 0;
     repeat (15) @(negedge lane_clk);
     lane_running[7] = 1;
@@ -168,16 +169,18 @@ module rob_port_lane_reset_tb;
     full_cases += int'(overflows != 0);
     if (frame_errors != 0) begin
       failures++;
-      $display("BENCH FAIL phase %0d ps, reset %0d ps after the lane edge: %0d framing errors", phase_ps, delay_ps,
+      $display("BENCH FAIL entry %0d, turn %0d, reset %0d ps after the lane edge: %0d framing errors", entry, turn, delay_ps,
                frame_errors);
     end
   endtask
 
   // RUN
   initial begin
-    for (int phase_ps = 4; phase_ps < 678; phase_ps += 36) begin
-      reset_on_full(phase_ps, 476);
-      reset_on_full(phase_ps, 595);
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      for (int turn = 0; turn < 3; turn++) begin
+        reset_on_full(entry, turn, 476);
+        reset_on_full(entry, turn, 595);
+      end
     end
     $display("%0d of %0d cases reached full buffers", full_cases, cases);
     if (2 * full_cases < cases) begin

@@ -215,17 +215,18 @@ module rob_top_lane_reset_tb;
   // and the lanes' reset falls delay_ps after the falling lane edge before the second lane edge after lane 7
   // restarts, where lanes 0 to 6 would write over their oldest word. No framing error may follow, and in most
   // cases the overflow counter shows that the buffers were full.
+  localparam int DEPTH = EB_DEPTH_DEFAULT;
+
   int full_cases = 0;
   int cases = 0;
 
-  task automatic reset_on_full(input int phase_ps, input int delay_ps);
+  task automatic reset_on_full(input int entry, input int turn, input int delay_ps);
     logic [31:0] status;
     logic [31:0] framing;
     logic [31:0] framing_after;
     logic [31:0] overflow;
     logic [31:0] overflow_after;
     int          reads;
-    longint      phase;
     port4_rst_n = '0;
     port4_running = '1;
     repeat (10) @(negedge core_clk);
@@ -247,8 +248,8 @@ module rob_top_lane_reset_tb;
     read(PORT4_OVERFLOW, overflow);
     do begin
       @(negedge lane_clk);
-      phase = ($time - core_half_ps) % (2 * core_half_ps);
-    end while (phase < phase_ps || phase >= phase_ps + 8);
+    end while (position[0] % DEPTH != entry);
+    repeat (DEPTH * turn) @(negedge lane_clk);
     port4_running[7] = 0;
     repeat (15) @(negedge lane_clk);
     port4_running[7] = 1;
@@ -262,7 +263,7 @@ module rob_top_lane_reset_tb;
     full_cases += int'(overflow_after != overflow);
     if (framing_after != framing) begin
       failures++;
-      $display("BENCH FAIL phase %0d ps, reset %0d ps after the lane edge: %0d framing errors", phase_ps, delay_ps,
+      $display("BENCH FAIL entry %0d, turn %0d, reset %0d ps after the lane edge: %0d framing errors", entry, turn, delay_ps,
                framing_after - framing);
     end
   endtask
@@ -273,9 +274,11 @@ module rob_top_lane_reset_tb;
     core_rst_n = 1;
     fab_rst_n = 1;
     repeat (100) @(negedge core_clk);
-    for (int phase_ps = 4; phase_ps < 678; phase_ps += 36) begin
-      reset_on_full(phase_ps, 476);
-      reset_on_full(phase_ps, 595);
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      for (int turn = 0; turn < 3; turn++) begin
+        reset_on_full(entry, turn, 476);
+        reset_on_full(entry, turn, 595);
+      end
     end
     $display("%0d of %0d cases reached full buffers", full_cases, cases);
     if (2 * full_cases < cases) begin
