@@ -52,6 +52,11 @@ case $bench in
     file=rtl/rob_elastic_buffer.sv
     lines=1
     edit="s/= !lane_hold && (write_ptr/= 1'b1 \&\& (write_ptr/"
+    # The draws put the stuck bit on the write enable of one entry, so a level bench must catch it on each.
+    if [ "$bench" != eb_word ]; then
+      edit="s/= !lane_hold && (write_ptr/= (!lane_hold || entry == ENTRY) \&\& (write_ptr/"
+      variants="0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15"
+    fi
     ;;
   *)
     echo "usage: $0 regs|top_read|framer|port_resend|eb_word|port_lane_reset|top_lane_reset"
@@ -60,24 +65,29 @@ case $bench in
 esac
 
 # COPIES
+# Each variant of the survivor gets its own copy of the RTL. ENTRY in the edit stands for the variant.
 rm -rf "$work"
-mkdir -p "$work/rtl" "$work/mutant/rtl"
-cp rtl/*.sv "$work/mutant/rtl/"
-sed -e "$edit" "$file" > "$work/mutant/$file"
-changed=$(diff "$file" "$work/mutant/$file" | grep -c '^>' || true)
-if [ "$changed" -ne "$lines" ]; then
-  echo "$bench: $changed lines of $file changed where $lines were due, so survivor $number no longer applies"
-  exit 1
-fi
+mkdir -p "$work/rtl"
 for source in $sources; do
   echo "$root/$source"
 done > "$work/rtl/files.f"
-for source in $sources; do
-  case $source in
-    rtl/*) echo "$work/mutant/$source" ;;
-    *) echo "$root/$source" ;;
-  esac
-done > "$work/mutant/files.f"
+for variant in ${variants:-all}; do
+  copy=$work/mutant_$variant
+  mkdir -p "$copy/rtl"
+  cp rtl/*.sv "$copy/rtl/"
+  sed -e "$(printf '%s\n' "$edit" | sed "s/ENTRY/$variant/")" "$file" > "$copy/$file"
+  changed=$(diff "$file" "$copy/$file" | grep -c '^>' || true)
+  if [ "$changed" -ne "$lines" ]; then
+    echo "$bench: $changed lines of $file changed where $lines were due, so survivor $number no longer applies"
+    exit 1
+  fi
+  for source in $sources; do
+    case $source in
+      rtl/*) echo "$copy/$source" ;;
+      *) echo "$root/$source" ;;
+    esac
+  done > "$copy/files.f"
+done
 
 # RUNS
 # BENCH_SIMULATE is the simulator's command for the bench's top and the list files.f, and runs in the folder of
@@ -94,10 +104,17 @@ else
   echo "$bench on the RTL: FAIL, see $work/rtl/run.log"
   status=1
 fi
-if passes "$work/mutant"; then
-  echo "$bench with survivor $number: FAIL, the bench passes on it"
-  status=1
-else
-  echo "$bench with survivor $number: caught ($(grep 'BENCH FAIL' "$work/mutant/run.log" | tail -n 1 | sed 's/.*BENCH FAIL */BENCH FAIL /'))"
-fi
+for variant in ${variants:-all}; do
+  copy=$work/mutant_$variant
+  what="survivor $number${variants:+, entry $variant}"
+  if passes "$copy"; then
+    echo "$bench with $what: FAIL, the bench passes on it"
+    status=1
+  elif ! grep -q 'BENCH FAIL' "$copy/run.log"; then
+    echo "$bench with $what: FAIL, the bench did not run on it, see $copy/run.log"
+    status=1
+  else
+    echo "$bench with $what: caught ($(grep 'BENCH FAIL' "$copy/run.log" | tail -n 1 | sed 's/.*BENCH FAIL */BENCH FAIL /'))"
+  fi
+done
 exit $status
