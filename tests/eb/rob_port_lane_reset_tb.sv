@@ -119,10 +119,11 @@ module rob_port_lane_reset_tb;
   // Lane 7 stops for 15 lane cycles, so lanes 0 to 6 run 15 words ahead of it. On the second lane edge after it
   // restarts they would write over their oldest word. The lanes' reset falls delay_ps after the falling lane
   // edge before that edge, so that edge is held and writes nothing, and every word popped before the core side
-  // holds the lanes is from the stream, with no framing error. The lane edge at which lane 7 stops lies
-  // phase_ps after a rising core edge, and the phases cover the core cycle. In most cases the core side also
-  // sees the buffers full and reports an overflow. If few cases do, they miss the full buffers and must be
-  // placed again.
+  // holds the lanes is from the stream, with no framing error. A mutant may stick the write enable of one entry
+  // only, so the stop starts where the lanes' word count modulo 16 is entry, and over the 16 values each entry
+  // meets the held edge. Each turn adds 16 lane cycles, which moves the phase of the core clock. In most cases
+  // the core side also sees the buffers full and reports an overflow. If few cases do, they miss the full
+  // buffers and must be placed again.
   localparam int DEPTH = EB_DEPTH_DEFAULT;
 
   int failures = 0;

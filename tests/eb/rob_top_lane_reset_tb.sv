@@ -213,8 +213,8 @@ module rob_top_lane_reset_tb;
   // LANE RESET ON FULL BUFFERS
   // The partition's lane reset bench on port 4, judged by its error counters. Lane 7 stops for 15 lane cycles,
   // and the lanes' reset falls delay_ps after the falling lane edge before the second lane edge after lane 7
-  // restarts, where lanes 0 to 6 would write over their oldest word. No framing error may follow, and in most
-  // cases the overflow counter shows that the buffers were full.
+  // restarts, where lanes 0 to 6 would write over their oldest word. The stop starts at each write entry. No
+  // framing error may follow, and in most cases the overflow counter shows that the buffers were full.
   localparam int DEPTH = EB_DEPTH_DEFAULT;
 
   int full_cases = 0;
