@@ -612,6 +612,58 @@ The wait-state table holds at the nominal core period only, so the bus master ch
 The elastic buffer has a separate unit testbench at depths 4 and 16, at the skew limit and one word beyond it. It is
 not a sign-off run.
 
+Seven short benches fix behaviour that the interface leaves open, each aimed at a surviving mutant (see
+Surviving mutants). Three drive one unit alone. The other four drive the whole top or the partition, because the
+mutant draws change only the flattened level, and a unit that a bench instantiates by itself is built from the
+unchanged RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - bench
+     - drives
+     - what it fixes
+   * - ``rob_regs_tb``
+     - ``rob_regs``
+     - A read returns the register as it stands after the access edge, three core edges after the first edge
+       that samples the request, and the response holds while ``ack`` is high.
+   * - ``rob_top_read_tb``
+     - ``rob_top``
+     - The same read timing, seen through ``LANE_UP_0`` with lane 0 of port 0 reset between 3.5 and 10.5 core
+       cycles before the access edge. The lane's bit falls on the eighth core edge after its reset asserts.
+   * - ``rob_framer_tb``
+     - ``rob_framer``
+     - The resend slot is judged in its second cycle. A stale slot is freed then, and a slot in the window
+       starts its flit then.
+   * - ``rob_port_resend_tb``
+     - ``rob_port``
+     - For a resend sampled on edge 0, a stale one gives ``txf_resend_credit`` and ``sts_resend_stale`` after
+       edge 4, and one in the window has word 0 on ``tx_data`` from edge 4 and its credit after edge 5.
+   * - ``rob_eb_word_tb``
+     - ``rob_elastic_buffer``
+     - ``rd_word`` shows the entry at the read pointer in every cycle, also while ``rd_valid`` is low, against a
+       model of the storage, with lane and core resets meeting full and empty buffers.
+   * - ``rob_port_lane_reset_tb``
+     - ``rob_port``
+     - Lane 7 stops for 15 lane cycles, and the lanes' reset lands just before the lane edge where lanes 0 to 6
+       would write over their oldest word. The words popped before the core side holds the lanes give no
+       framing error. The stream puts words 16 apart on different codes. The stop starts at each of the 16
+       write entries, at three lane-cycle offsets, with two reset delays (96 cases). In most cases the port
+       also reports the overflow, which shows that the cases still reach full buffers.
+   * - ``rob_top_lane_reset_tb``
+     - ``rob_top``
+     - The same case on port 4, judged by its framing and overflow counters.
+
+``make test-benches`` runs each bench on the RTL, where it must pass, and on a copy of the RTL with its survivor
+written in, where it must fail. The four level benches are extra benches of sign-off at their own level, and
+``rob_eb_word_tb`` at both levels, where it adds coverage only.
+
+The lane reset benches depend on the timing of the buffer and the deskew. If the RTL moves the edge on which
+the buffers fill, the reset can land after the overwrite, where a framing error is correct, or miss the full
+buffers, which the overflow check reports. In either case the stop length and the reset delays must be found
+again.
+
 Other checks
 ~~~~~~~~~~~~
 
@@ -652,32 +704,38 @@ The mutant draw follows the text of each expression, so the framer's clock-gated
 ``aa43f9f`` after the tests below were added, at ``944a490`` while the survivors were studied, and at ``f9940b5``,
 whose enable on the register block's access words changed the text of ``rob_regs`` and the bus master's wait
 states. All three later draws gave the same survivors, and none of the drawn mutants lies in the new load logic.
+At ``6eb3c94`` the RTL is that of ``f9940b5``, so the draws are the same, and the extra benches of Testbench runs
+catch the four survivors.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 21 21 21 21
+   :widths: 16 17 17 17 17 16
 
    * - draw
      - ``d416d0d``
      - ``aa43f9f``
      - ``944a490``
      - ``f9940b5``
+     - ``6eb3c94``
    * - partition
      - 96.7% of 30, 90.0% of 20 in control
      - 100.0% of 30, 90.0% of 20 in control
      - 100.0% of 30, 90.0% of 20 in control
      - 100.0% of 30, 90.0% of 20 in control
+     - 100.0% of 30, 100.0% of 20 in control
    * - top
      - 93.3% of 30, 95.0% of 20 in control
      - 96.7% of 30, 95.0% of 20 in control
      - 96.7% of 30, 95.0% of 20 in control
      - 96.7% of 30, 95.0% of 20 in control
+     - 100.0% of 30, 100.0% of 20 in control
 
-A release counts the design's own bench alone, which catches 93.3% of the top's 30 at ``aa43f9f``, ``944a490``
-and ``f9940b5``, since the write-queue survivor falls only to the extra bench. Each survivor of the first runs is
-listed below with what now catches or leaves it, and the command that shows it. The formal runs behind the last
-two rows (``make test-survivors``) work on copies of the RTL with the mutant written in, and are not part of
-``make test``.
+A release counts the design's own bench alone, which catches 93.3% of the top's 30 from ``aa43f9f`` on, since
+the write-queue survivor falls only to an extra bench. At ``6eb3c94`` the design's own bench alone still catches
+100.0% and 90.0% of the partition's draws and 93.3% and 95.0% of the top's. Each survivor of the first runs is
+listed below with what catches it and the command that shows it. ``make test-benches`` runs each bench on the
+RTL and on a copy of the RTL with its survivor written in. The formal runs of ``make test-survivors`` still
+record why the last two rows went uncaught by the design's bench.
 
 .. list-table::
    :header-rows: 1
@@ -696,32 +754,29 @@ two rows (``make test-survivors``) work on copies of the RTL with the mutant wri
        (``make test-mutants-rob_port``).
    * - ``rob_regs``: ``access`` fires again in the second and third read cycles (survivor 28)
      - top
-     - Survives. The response is loaded twice more after ``ack`` rises, so a read returns the register as it
-       stands two core cycles later. The output changes, so no equivalence proof exists. A test would have to
-       fix the core cycle in which a read samples its register, which the interface leaves open. Loading the
-       access words once per request does not change this, since they stay loaded through the read.
+     - Caught by ``rob_top_read_tb`` (``make test-mutants-rob_top``). The response is loaded twice more after
+       ``ack`` rises, so a read returns the register as it stands two core cycles later. A ``LANE_UP_0`` read
+       then shows lane 0 down where its reset fell 5.5 or 6.5 core cycles before the access edge. ``rob_regs_tb``
+       also catches it on the register block alone, where the response moves while ``ack`` is high
+       (``make test-bench-regs test-bench-top_read``).
    * - ``rob_elastic_buffer``: ``!lane_hold`` stuck at 1 in ``entry_write`` (survivors 101 and 95)
      - top (``u_port4.u_lane4``) and partition (``u_lane6``)
-     - Survive. While the lane side is held, entry 0 is written on every lane edge, and on the first held edge
-       also the entry at the write pointer. ``rd_word`` shows entry 0 while ``rd_valid`` is low, when the
-       deskew marks no word valid. A valid word changes only when a lane reset meets a buffer that holds
-       ``EB_DEPTH`` words, which the core side already sees full and counts as an overflow. The buffer as
-       written hands out an overwritten word there too, at the next lane edge. ``make test-survivor-buffer``
-       shows such a trace at depth 4. It also proves the lane equal at its ports at depth 4, apart from
-       ``rd_word`` while ``rd_valid`` is low or the buffer is full, at the clock ratio of the design and with
-       each reset held for 16 core cycles or more (``tests/mutants/lane.sby``, task ``proof4``, 15 to 28
-       minutes). The same proof at depth 16 (task ``proof16``) did not finish in 45 minutes. A bench would
-       have to judge the word read in an overflow, which the interface does not define, so both stay listed
-       until a proof covers depth 16.
+     - Caught by ``rob_top_lane_reset_tb`` and ``rob_port_lane_reset_tb`` (``make test-mutants-rob_top
+       test-mutants-rob_port``). Each survivor sticks the write enable of one entry of one lane (entry 9 in
+       ``u_lane6``), which is then written on the first edge of a lane hold. At the level's pins this shows only
+       when a lane reset meets a buffer that holds ``EB_DEPTH`` words, as the formal runs found
+       (``make test-survivor-buffer``). The lane reset benches make that case at every entry, and the mutant
+       word gives a framing error. ``rob_eb_word_tb`` catches the mutant with every entry stuck on the buffer
+       alone, where ``rd_word`` changes while ``rd_valid`` is low (``make test-bench-eb_word
+       test-bench-port_lane_reset test-bench-top_lane_reset``).
    * - ``rob_framer``: the value after ``if (rst)`` stuck at 1, so ``slot_settled`` is 1 in every cycle
        (survivor 99)
      - partition
-     - Survives, and the output changes. The framer takes the resend slot in the first cycle of
-       ``slot_valid`` instead of the second, so a resend in the window leaves one cycle earlier, and a stale
-       one is dropped, with ``sts_resend_stale`` and ``txf_resend_credit``, one cycle earlier.
-       ``make test-survivor-framer`` shows the early drop on the transmit queue and framer, with the sender
-       keeping to its credits. The interface gives only the earliest edge for a flit on ``tx_data``, so a
-       test would have to fix a cycle that it leaves open.
+     - Caught by ``rob_port_resend_tb`` (``make test-mutants-rob_port``). The framer takes the resend slot in the
+       first cycle of ``slot_valid`` instead of the second, so a stale resend gives ``txf_resend_credit`` and
+       ``sts_resend_stale`` after edge 3 instead of 4, and one in the window has word 0 on ``tx_data`` from
+       edge 3. ``rob_framer_tb`` also catches it on the framer alone (``make test-bench-framer
+       test-bench-port_resend``).
 
 Targets
 -------
