@@ -49,6 +49,16 @@ dict for {key slack} $before {
     puts [format "eco start %-10s wns %8.1f" $key $slack]
 }
 
+# FUNCTIONAL CONSTRAINTS AFTER SHIFT
+# read_sdc adds to the constraints that stand. After the shift constraints, the test clock and the case
+# analysis of scan_en and the lane clocks are taken off before the functional ones are read again, since
+# otherwise the scan enable tree stays untimed: in run 029 the threshold recovery then slowed it by 230 ps.
+proc read_functional {sdc_file} {
+    delete_clock [get_clocks test_clk]
+    unset_case_analysis [get_ports {scan_en p*_rx_clk[*]}]
+    read_sdc $sdc_file
+}
+
 # REPAIR
 # Only misses are repaired. A layout that meets timing is written back as it was read.
 set setup_miss [expr {min([dict get $before "slow setup"], [dict get $before "fast setup"]) < 0}]
@@ -58,7 +68,7 @@ puts [format "eco start SLVT share %.1f%%" $slvt_share]
 set share_high [expr {$slvt_share > 30.0}]
 read_sdc constraints/rob_top.shift.sdc
 set shift_hold [expr {[sta::worst_slack_cmd min] * 1e12}]
-read_sdc $sdc_file
+read_functional $sdc_file
 puts [format "eco start shift hold wns %8.1f" $shift_hold]
 set shift_hold_miss [expr {$shift_hold < 0}]
 set snapshot [layout_snapshot $block]
@@ -81,7 +91,7 @@ if {$setup_miss || $hold_miss || $share_high || $shift_hold_miss} {
     }
     read_sdc constraints/rob_top.shift.sdc
     set shift_slacks [lmap port {0 1 2 3 4 5 6 7} {transmit_hold $port}]
-    read_sdc $sdc_file
+    read_functional $sdc_file
     for {set port 0} {$port < 8} {incr port} {
         set slack [expr {min([transmit_hold $port], [lindex $shift_slacks $port])}]
         if {$slack >= $hold_target} {
@@ -116,15 +126,15 @@ if {$setup_miss || $hold_miss || $share_high || $shift_hold_miss} {
 
     # SHIFT MODE HOLD
     # Paths between fabric and core registers are false for hold in functional mode, where the clocks are
-    # asynchronous. In shift mode both trees carry test_clk and the fabric tree ends about 100 ps before the
-    # core tree, which missed hold by up to 112 ps on the access words (sign-off reading of run 023). Hold is
-    # repaired once more with the shift constraints on top, and the functional ones are read again.
+    # asynchronous. In shift mode both trees carry test_clk, and the access words missed hold by 112 ps while
+    # the fabric tree ended before the core tree (sign-off reading of run 023). The tree stage now delays the
+    # fabric tree to the core tree's mean, and hold that is left is repaired here under the shift constraints.
     # Hold repair guards setup only in the mode it reads, and in run 028 its shift buffers on the access
     # words cost 356 ps of functional setup. Setup is repaired again in functional mode where it then misses.
     if {$shift_hold_miss} {
         read_sdc constraints/rob_top.shift.sdc
         repair_timing -hold -hold_margin $hold_margin {*}[eco_repair_options]
-        read_sdc $sdc_file
+        read_functional $sdc_file
         if {[sta::worst_slack_cmd max] < 0} {
             repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning \
                 {*}[eco_repair_options]
