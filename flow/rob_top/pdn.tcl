@@ -15,11 +15,14 @@ define_pdn_grid -name core -voltage_domains Core -starts_with POWER -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset 1.5
-add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset 1.5
+# Offsets of east-west straps count from the core's south edge, which is 0.54 um up, so they are taken
+# back by that margin and the M6 and M8 straps stay where they stood.
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch \
+    -offset [expr {1.5 - $core_bottom_margin}]
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
     -pitch $m7_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
-    -pitch $mesh_pitch -offset [expr {$mesh_offset - $mesh_width / 2}]
+    -pitch $mesh_pitch -offset [expr {$mesh_offset - $mesh_width / 2 - $core_bottom_margin}]
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
     -pitch $mesh_pitch -offset [expr {$mesh_offset - $mesh_width / 2}]
 add_pdn_connect -grid core -layers {M1 M2}

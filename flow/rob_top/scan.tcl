@@ -180,8 +180,7 @@ if {$stitched != $scan_flops || $stitched != $swapped} {
 # PORT BUFFERS
 # Every switching port of the top that meets logic gets a buffer at its pin, so that no port drives or
 # loads logic or a long wire directly. This comes after stitching, since the chains make the scan ports'
-# nets. The PHY ports lie on the partitions' pins, which have their own port buffers, and the top has no
-# rows within 70 um of them. Clock ports are buffered by their trees.
+# nets. The PHY ports have their strip buffers from the floorplan. Clock ports are buffered by their trees.
 set port_master [$db findMaster BUFx4_ASAP7_75t_L]
 set core_top [expr {$die_height - $core_top_margin}]
 set port_buffers 0

@@ -59,9 +59,24 @@ set site asap7sc7p5t
 # M5 pitches (0.054, 0.036, 0.048), so that every copy's pins fall on the top's own tracks.
 set port_grid 0.432
 
-# Rows stop 0.54 um (two rows) below the north edge, so that the core grid's M5 straps end short of the
-# north pins. The south edge has no margin because the partitions sit on it.
+# Rows stop 0.54 um (two rows) short of the north and the south edge, so that the core grid's M5 straps
+# and their vias end short of the pins on both edges.
 set core_top_margin 0.54
+set core_bottom_margin 0.54
+
+# PHY strip. The partitions stand 2.16 um (8 rows) above the south edge. Above the two margin rows, four
+# rows hold one buffer per PHY port of the partition above, and two rows stay free under the partition
+# as its halo. A partition has 594 PHY pins, 224.5 um of BUFx4 against 178 um of row, and up to 75 of them
+# within 5 um, so with four rows no buffer stands more than about 4 um beside its pin.
+set phy_strip_rows 8
+set phy_strip [expr {$phy_strip_rows * $row_height}]
+set phy_buffer_rows 4
+set phy_buffer_master BUFx4_ASAP7_75t_L
+set phy_buffer_reach 5.0
+
+# Transmit and receive data nets on both sides of the strip buffers, which no stage repairs.
+set phy_kept_nets {p*_tx_data[*] p*_tx_marker[*] p*_tx_valid p*_rx_data[*] p*_rx_marker[*]
+    phy_p*_tx_data_*_in phy_p*_tx_marker_*_in phy_p*_tx_valid_in phy_p*_rx_data_*_out phy_p*_rx_marker_*_out}
 
 # SRAM row. The two macros of a bank stand upright (84 um) over the middle of their partition with their
 # pin edges 11.88 um apart (220 sites, under the 12 um channel limit). The channel holds the bank request
@@ -71,12 +86,12 @@ set sram_width 33.25
 set sram_height 84.0
 set bank_channel 11.88
 
-# 27.0 um (100 rows) between the partition's north edge and the macros. The spine's second stage reaches
-# the four partitions of its half along this strip (512 wires), and the write data wires, whose pins
+# The macros keep their place over the raised partitions, so the strip between the partition's north
+# edge and the macros is 27.0 um less the PHY strip, 24.84 um (92 rows). The spine's second stage reaches the four partitions of its half along it (512 wires), and the write data wires, whose pins
 # spread under the macros, turn in it toward the bank channel. With 8.64 um, and again with 17.28 um, its
 # horizontal tracks overflowed at global routing (runs 006 and 008). The logic band above the macros is
-# then 250 - (70.47 + 27.0 + 84) = 68.53 um for the 1,700 east-west wires at the middle.
-set sram_gap 27.0
+# then 250 - (2.16 + 70.47 + 24.84 + 84) = 68.53 um for the 1,700 east-west wires at the middle.
+set sram_gap [expr {27.0 - $phy_strip}]
 
 # Rows are cut 1.08 um (20 sites) from every macro and block on the sides and 0.54 um (2 rows) above and
 # below, so that no cell sits on a pin edge. The bank channel keeps 9.72 um of rows.
@@ -146,7 +161,7 @@ set place_density 0.55
 
 # Fences, as boxes {x1 y1 x2 y2} in um with the instance names they hold. A fence keeps its cells inside
 # and every other cell out. Start places alone were undone by global placement.
-set band_bottom [expr {$port_height + $sram_gap + $sram_height}]
+set band_bottom [expr {$phy_strip + $port_height + $sram_gap + $sram_height}]
 
 # The register block and its AHB bridge at the east end, over port 7. Its settings and status links to
 # the middle are pipelined for that distance.
