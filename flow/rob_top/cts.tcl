@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] .. common reports.tcl]
 source [file join [file dirname [info script]] .. common scan.tcl]
+source [file join [file dirname [info script]] reports.tcl]
 
 # SETTINGS
 # The top may spend 60 ps of skew at its own registers. The tree builder holds back about 70 ps of any
@@ -48,13 +49,12 @@ set_routing_layers -signal $routing_layers -clock $clock_layers
 # 88% free (run 012). Repair may pay 20% of area for 1% of period, against 1.2% by default, for that room.
 repair_every_end 20
 
-# The PHY pins lie on the partition pins at the die edge, and the top has no rows within 70 um of them.
-# Hold repair put buffers on 958 transmit outputs, in the rows north of the partitions, with wires up
-# over partitions 0 to 3 on M7 and back, which crowded the die edge. Those nets are kept as they are.
-# The eight tx_ready inputs are left to repair, since they missed hold by 18 ps with nothing to delay
-# them (run 009). Repair delays them only as far as setup allows, which at the slow corner is not far
-# (run 012).
-set_dont_touch [get_nets {p*_tx_data[*] p*_tx_marker[*] p*_tx_valid p*_rx_data[*] p*_rx_marker[*]}]
+# The transmit and receive data nets, on both sides of their fixed strip buffers, are kept as they are.
+# Without the strip, hold repair put buffers on 958 transmit outputs, in the rows north of the
+# partitions, with wires up over partitions 0 to 3 on M7 and back, which crowded the die edge. The eight
+# tx_ready inputs are left to repair, since they missed hold by 18 ps with nothing to delay them (run
+# 009). Repair delays them only as far as setup allows, which at the slow corner is not far (run 012).
+set_dont_touch [get_nets $phy_kept_nets]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -93,34 +93,47 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_
     -sink_clustering_max_diameter $clock_cluster_diameter -no_timing
 
 # LANE CLOCKS
-# Each lane clock pin lies on its partition pin, and the receive data reach the partition with no top
-# cell between. The tree builder still gives each lane clock a buffer, whose rows lie 70 um north, and
-# that late clock would cost the capture flops its 70 ps of hold. The buffers are taken out again.
+# Each lane clock reaches its partition pin through a strip buffer of the same cell as its data's. The
+# tree builder still adds a buffer of its own, in rows 70 um north, and that late clock would cost the
+# capture flops their 70 ps of hold. Such buffers are taken out again, on both sides of the strip buffer.
 set lane_buffers 0
 foreach pin [$block getBTerms] {
     if {![string match {p[0-7]_rx_clk*} [$pin getName]]} {
         continue
     }
-    set net [$pin getNet]
-    foreach iterm [$net getITerms] {
-        set buffer [$iterm getInst]
-        if {![string match BUF* [[$buffer getMaster] getName]]} {
-            continue
-        }
-        set output_net [[$buffer findITerm Y] getNet]
-        set loads [lmap load [$output_net getITerms] {
-            if {[$load getInst] eq $buffer} {
+    set nets [list [$pin getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            set buffer [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match BUF* [[$buffer getMaster] getName]]} {
                 continue
             }
-            set load
-        }]
-        odb::dbInst_destroy $buffer
-        foreach load $loads {
-            $load disconnect
-            $load connect $net
+            set output_net [[$buffer findITerm Y] getNet]
+            if {[$buffer isDoNotTouch]} {
+                lappend nets $output_net
+                continue
+            }
+            set loads [lmap load [$output_net getITerms] {
+                if {[$load getInst] eq $buffer} {
+                    continue
+                }
+                set load
+            }]
+            odb::dbInst_destroy $buffer
+
+            # A strip buffer behind the removed one is released for the move of its input and kept again.
+            foreach load $loads {
+                set kept [[$load getInst] isDoNotTouch]
+                [$load getInst] setDoNotTouch 0
+                $load disconnect
+                $load connect $net
+                [$load getInst] setDoNotTouch $kept
+            }
+            odb::dbNet_destroy $output_net
+            lappend nets $net
+            incr lane_buffers
         }
-        odb::dbNet_destroy $output_net
-        incr lane_buffers
     }
 }
 puts "lane clock buffers removed: $lane_buffers"
@@ -267,6 +280,7 @@ check_placement -verbose
 # REPORTS
 estimate_parasitics -placement
 report_stage cts
+report_phy_ports cts
 report_arrivals $reports_dir/cts_timing.rpt {core_clk fab_clk}
 report_clock_skew -include_internal_latency -digits 1 >> $reports_dir/cts_timing.rpt
 report_clock_latency -include_internal_latency -digits 1 >> $reports_dir/cts_timing.rpt

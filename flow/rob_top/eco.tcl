@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] .. common reports.tcl]
 source [file join [file dirname [info script]] .. common eco.tcl]
 source [file join [file dirname [info script]] .. common threshold.tcl]
+source [file join [file dirname [info script]] reports.tcl]
 
 # SETTINGS
 # Layers, adjustment and margins as at the route stage, so that new routes follow the same rules.
@@ -30,11 +31,11 @@ set_routing_layers -signal $routing_layers -clock $clock_layers
 set_global_routing_layer_adjustment $routing_layers $route_adjustment
 set block [ord::get_db_block]
 
-# Repair policy of the route stage: no crosstalk buffers, every failing end, and the PHY nets other than
-# tx_ready kept as they are.
+# Repair policy of the route stage: no crosstalk buffers, every failing end, and the PHY data nets on
+# both sides of their strip buffers kept as they are.
 repair_without_crosstalk
 repair_every_end 20
-set_dont_touch [get_nets {p*_tx_data[*] p*_tx_marker[*] p*_tx_valid p*_rx_data[*] p*_rx_marker[*]}]
+set_dont_touch [get_nets $phy_kept_nets]
 
 # PARASITICS
 # The routed wires were extracted in a session of their own and are only read here, since sign-off's
@@ -66,8 +67,8 @@ if {$setup_miss || $hold_miss || $share_high || $shift_hold_miss} {
     global_route -start_incremental
 
     # PHY TRANSMIT HOLD
-    # The transmit nets are kept without top cells, so a hold miss at a transmit output at the fast corner
-    # is mended at the clock pin of the partition that launches it. A BUFx4 there delays the partition by
+    # The transmit nets carry their strip buffer alone, so a hold miss at a transmit output at the fast
+    # corner is mended at the clock pin of the partition that launches it. A BUFx4 there delays the partition by
     # about 9 ps at the fast corner. Partitions whose transmit outputs missed hold had 60 ps or more of
     # setup in hand on every path out of them (run 023).
     set hold_target 5.0
@@ -147,4 +148,5 @@ if {[llength [dict get $changes nets]]} {
     extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 }
 report_stage eco
+report_phy_ports eco
 write_eco_report $reports_dir/eco.rpt $before [worst_slacks] $changes $violations

@@ -40,14 +40,14 @@ rob_top-scan: $(TOP_BUILD)/scan.odb
 # CLOCK TREES
 TOP_FAST_VIEW := $(PORT_VIEWS)/rob_port_fast.lib
 $(eval $(call content_stamp,$(TOP_BUILD)/cts.md5,$(TOP_BUILD)/scan.odb $(TOP_FAST_VIEW) $(TOP_SDC) $(TOP_SCRIPTS) \
-    flow/common/reports.tcl flow/rob_top/cts.tcl))
+    flow/common/reports.tcl flow/rob_top/reports.tcl flow/rob_top/cts.tcl))
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.md5
 	$(TOP_ENV) $(call layout,flow/rob_top/cts.tcl,$(TOP_BUILD)/cts.log)
 rob_top-cts: $(TOP_BUILD)/cts.odb
 
 # ROUTING
 $(eval $(call content_stamp,$(TOP_BUILD)/route.md5,$(TOP_BUILD)/cts.odb $(TOP_SDC) $(TOP_SCRIPTS) \
-    flow/common/reports.tcl flow/common/threshold.tcl flow/rob_top/route.tcl))
+    flow/common/reports.tcl flow/common/threshold.tcl flow/rob_top/reports.tcl flow/rob_top/route.tcl))
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.md5
 	$(TOP_ENV) $(call layout,flow/rob_top/route.tcl,$(TOP_BUILD)/route.log)
 TOP_MACRO_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef $(PORT_VIEWS)/rob_port.lef
@@ -63,7 +63,7 @@ rob_top-route: $(TOP_BUILD)/route.odb $(TOP_BUILD)/reports/congestion.png
 # TIMING ECO
 # As at the partition: the routed wires are extracted in a session of their own.
 $(eval $(call content_stamp,$(TOP_BUILD)/eco.md5,$(TOP_BUILD)/route.odb $(TOP_SDC) constraints/rob_top.shift.sdc $(TOP_SCRIPTS) \
-    flow/common/spef.tcl flow/common/eco.tcl flow/common/reports.tcl flow/common/threshold.tcl flow/rob_top/eco.tcl))
+    flow/common/spef.tcl flow/common/eco.tcl flow/common/reports.tcl flow/common/threshold.tcl flow/rob_top/reports.tcl flow/rob_top/eco.tcl))
 $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.def &: $(TOP_BUILD)/eco.md5
 	$(TOP_ENV) SPEF_LEVEL=rob_top SPEF_STAGE=route $(call layout,flow/common/spef.tcl,$(TOP_BUILD)/route_spef.log)
 	$(TOP_ENV) $(call layout,flow/rob_top/eco.tcl,$(TOP_BUILD)/eco.log)

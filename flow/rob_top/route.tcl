@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] .. common reports.tcl]
 source [file join [file dirname [info script]] .. common threshold.tcl]
+source [file join [file dirname [info script]] reports.tcl]
 
 # SETTINGS
 # Placement judges crowding with a quarter of every layer held back. The routes themselves keep a tenth,
@@ -52,11 +53,9 @@ repair_without_crosstalk
 # 88% free (run 012). Repair may pay 20% of area for 1% of period, against 1.2% by default, for that room.
 repair_every_end 20
 
-# The PHY pins lie on the partition pins at the die edge, and the top has no rows within 70 um of them.
-# Hold repair put buffers on 958 transmit outputs, in the rows north of the partitions, with wires up
-# over partitions 0 to 3 on M7 and back, which crowded the die edge. Those nets are kept as they are,
-# but for the eight tx_ready inputs, as at the clock tree stage.
-set_dont_touch [get_nets {p*_tx_data[*] p*_tx_marker[*] p*_tx_valid p*_rx_data[*] p*_rx_marker[*]}]
+# The transmit and receive data nets and their strip buffers are kept as at the clock tree stage, and
+# the eight tx_ready inputs left to repair.
+set_dont_touch [get_nets $phy_kept_nets]
 
 # GLOBAL ROUTE
 # The bank 3 and bank 5 channel mouths and the middle of the north band stay over capacity by a few
@@ -70,6 +69,7 @@ estimate_parasitics -global_routing
 read_sdc $sdc_file
 estimate_parasitics -global_routing
 report_stage groute
+report_phy_ports groute
 
 # REPAIR ON GLOBAL ROUTES
 repair_design
@@ -81,6 +81,7 @@ global_route -start_incremental
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_stage grepair
+report_phy_ports grepair
 write_db $build_dir/groute.odb
 
 # The gate looks at register and macro inputs. The partitions' own output paths to the PHY pins miss
@@ -125,3 +126,4 @@ puts "threshold recovery: [recover_threshold [ord::get_db_block] 30.0 25e-12] ce
 write_db $build_dir/route.odb
 write_def $build_dir/route.def
 report_stage route
+report_phy_ports route
