@@ -402,8 +402,142 @@ proc partition_checks {block} {
     trace_chains $block [llength $scan_flops]
 }
 
+# PHY STRIP
+# Every PHY port of the top reaches its partition pin through one buffer of its own in the strip under
+# the partition: port, buffer and pin for an input, pin, buffer and port for an output.
+proc phy_path {bterm} {
+    global port_master
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        return no_net
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+        return [llength $iterms]_cells_at_port
+    }
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set iterm [lindex $iterms 0]
+    set buffer [$iterm getInst]
+    if {[[$iterm getMTerm] getName] ne [expr {$input ? "A" : "Y"}]} {
+        return port_at_[[$buffer getMaster] getName]/[[$iterm getMTerm] getName]
+    }
+    set other [$buffer findITerm [expr {$input ? "Y" : "A"}]]
+    set inner [$other getNet]
+    if {$inner eq "NULL"} {
+        return buffer_unconnected
+    }
+    set loads [lmap load [$inner getITerms] {expr {$load eq $other ? [continue] : $load}}]
+    if {[llength $loads] != 1 || [llength [$inner getBTerms]]} {
+        return [llength $loads]_cells_behind_buffer
+    }
+    set pin [lindex $loads 0]
+    if {[[[$pin getInst] getMaster] getName] ne $port_master} {
+        return buffer_not_at_partition
+    }
+    return [list $buffer $pin]
+}
+
+proc phy_strip_checks {block ports} {
+    global die dbu row_height core_bottom_margin phy_strip phy_buffer_rows phy_buffer_master phy_buffer_reach tap_master
+
+    # ROWS
+    set strip_bottom [expr {[$die yMin] + round($core_bottom_margin * $dbu)}]
+    set strip_top [expr {$strip_bottom + round($phy_buffer_rows * $row_height * $dbu)}]
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] >= $strip_bottom && [$box yMax] <= $strip_top} {
+            dict set rows [$box yMin] [list [$box xMin] [$box xMax]]
+        }
+    }
+    set tapped {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $tap_master && [$inst isPlaced]} {
+            set y [[$inst getBBox] yMin]
+            if {[dict exists $rows $y]} {
+                dict incr tapped $y
+            }
+        }
+    }
+    set short {}
+    dict for {y span} $rows {
+        if {[lindex $span 0] > [$die xMin] || [lindex $span 1] < [$die xMax] - round(0.1 * $dbu)} {
+            lappend short [format %.2f [um $y]]:length
+        }
+        if {![dict exists $tapped $y]} {
+            lappend short [format %.2f [um $y]]:no_taps
+        }
+    }
+    item phy_rows [expr {[dict size $rows] == $phy_buffer_rows && ![llength $short]}] \
+        [format "%d of %d full-width rows in the strip %.2f..%.2f um, %d taps %s" [dict size $rows] $phy_buffer_rows \
+            [um $strip_bottom] [um $strip_top] [tcl::mathop::+ 0 {*}[dict values $tapped]] [some $short]]
+
+    # PORTS, BUFFERS AND PLACES
+    set port_count 0
+    set pin_bad {}
+    set path_bad {}
+    set place_bad {}
+    set farthest 0.0
+    set masters {}
+    foreach bterm [$block getBTerms] {
+        set name [plain_name $bterm]
+        if {![regexp {^p(\d)_(.+)$} $name -> port pin_name]} {
+            continue
+        }
+        incr port_count
+        set path [phy_path $bterm]
+        if {[llength $path] != 2} {
+            lappend path_bad $name:$path
+            continue
+        }
+        lassign $path buffer pin
+        if {[plain_name [$pin getInst]] ne "u_port$port" || [[$pin getMTerm] getName] ne $pin_name} {
+            lappend path_bad $name:reaches_[plain_name [$pin getInst]]/[[$pin getMTerm] getName]
+            continue
+        }
+        set master [[$buffer getMaster] getName]
+        dict incr masters $master
+        if {$master ne $phy_buffer_master || ![$buffer isFixed]} {
+            lappend path_bad $name:[plain_name $buffer]_${master}_[$buffer getPlacementStatus]
+        }
+
+        # The port is the partition pin's shape moved down to the die edge, on the same layer.
+        set pin_box [$pin getBBox]
+        set pin_layer [[[lindex [[lindex [[$pin getMTerm] getMPins] 0] getGeometry] 0] getTechLayer] getName]
+        set boxes [pin_boxes $bterm]
+        set pin_ok [expr {[llength $boxes] == 1}]
+        foreach box $boxes {
+            if {[[$box getTechLayer] getName] ne $pin_layer || [$box xMin] != [$pin_box xMin] ||
+                [$box xMax] != [$pin_box xMax] || [$box yMin] != [$die yMin] || [$box getDY] != [$pin_box getDY]} {
+                set pin_ok 0
+            }
+        }
+        if {!$pin_ok} {
+            lappend pin_bad $name
+        }
+
+        # The buffer stands in the strip, under the partition and near its pin.
+        set box [$buffer getBBox]
+        set offset [um [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - ([$pin_box xMin] + [$pin_box xMax]) / 2.0)}]]
+        set farthest [expr {max($farthest, $offset)}]
+        set partition [[dict get $ports $port] getBBox]
+        if {[$box yMin] < $strip_bottom || [$box yMax] > $strip_top || [$box xMin] < [$partition xMin] ||
+            [$box xMax] > [$partition xMax] || $offset > $phy_buffer_reach} {
+            lappend place_bad [plain_name $buffer]
+        }
+    }
+    item phy_ports [expr {$port_count > 0 && ![llength $pin_bad]}] \
+        "$port_count PHY ports, [llength $pin_bad] not on the south edge in their partition pin's shape and layer [some $pin_bad]"
+    item phy_buffers [expr {$port_count > 0 && ![llength $path_bad]}] \
+        "[llength $path_bad] PHY ports without exactly one fixed $phy_buffer_master to their partition pin,\
+         buffers {$masters} [some $path_bad]"
+    item phy_buffer_places [expr {$port_count > 0 && ![llength $path_bad] && ![llength $place_bad]}] \
+        [format "%d PHY buffers outside the strip under their partition or over %.1f um from their pin, %.3f um at most %s" \
+            [llength $place_bad] $phy_buffer_reach $farthest [some $place_bad]]
+}
+
 proc top_checks {block def_file} {
-    global die dbu routing_layers sram_master port_master
+    global die dbu routing_layers sram_master port_master phy_strip
 
     # MACROS
     set ports {}
@@ -427,8 +561,8 @@ proc top_checks {block def_file} {
             continue
         }
         set box [[dict get $ports $port] getBBox]
-        if {[$box yMin] != [$die yMin]} {
-            lappend port_bad u_port$port:off_south_edge
+        if {[$box yMin] != [$die yMin] + round($phy_strip * $dbu)} {
+            lappend port_bad u_port$port:at_[um [$box yMin]]
         }
         if {$port > 0 && [dict exists $ports [expr {$port - 1}]]} {
             set channel [um [expr {[$box xMin] - [[[dict get $ports [expr {$port - 1}]] getBBox] xMax]}]]
@@ -439,7 +573,10 @@ proc top_checks {block def_file} {
         }
     }
     item partitions [expr {![llength $port_bad]}] \
-        "[dict size $ports] partitions on the south edge, channels {$channels} um (10 +- 0.5) [some $port_bad]"
+        [format "%d partitions %.2f um above the south edge, channels {%s} um (10 +- 0.5) %s" [dict size $ports] \
+            $phy_strip $channels [some $port_bad]]
+
+    phy_strip_checks $block $ports
 
     # PINS BY INTERFACE
     # The middle is the central third of the north edge, each end its outer tenth.

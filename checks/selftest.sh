@@ -22,6 +22,8 @@ expect_failure floorplan_port '^pins_south +FAIL .*rx_data\[0\]' \
     env CHECK_LEVEL=rob_port CHECK_DEF=tests/cases/floorplan_port_pin_north.def $CHECK_PNR checks/floorplan.tcl
 expect_failure floorplan_top '^sram_orientation +FAIL .*u_bank3/u_sram_a' \
     env CHECK_LEVEL=rob_top CHECK_DEF=tests/cases/floorplan_top_sram_turned.def $CHECK_PNR checks/floorplan.tcl
+expect_failure floorplan_phy '^phy_buffers +FAIL .*p3_tx_valid' \
+    env CHECK_LEVEL=rob_top CHECK_DEF=tests/cases/floorplan_top_phy_unbuffered.def $CHECK_PNR checks/floorplan.tcl
 expect_failure floorplan_missing '^CHECK floorplan FAIL cannot run' \
     env CHECK_LEVEL=rob_port CHECK_DEF=$SELFTEST_DIR/missing.def $CHECK_PNR checks/floorplan.tcl
 expect_failure vt_share '^slvt_share FAIL' $CHECK_PYTHON checks/vt_share.py tests/cases/vt_share_slvt.def
