@@ -403,38 +403,43 @@ proc partition_checks {block} {
 }
 
 # PHY STRIP
-# Every PHY port of the top reaches its partition pin through one buffer of its own in the strip under
-# the partition: port, buffer and pin for an input, pin, buffer and port for an output.
+# Every PHY port of the top reaches its partition pin through a chain of buffers, one of them its own fixed
+# strip buffer: port, buffers and pin for an input, pin, buffers and port for an output. Returns the chain
+# from the port, and the partition pin, or the reason why there is none.
 proc phy_path {bterm} {
     global port_master
     set net [$bterm getNet]
     if {$net eq "NULL"} {
         return no_net
     }
-    set iterms [$net getITerms]
-    if {[llength $iterms] != 1} {
-        return [llength $iterms]_cells_at_port
-    }
     set input [expr {[$bterm getIoType] eq "INPUT"}]
-    set iterm [lindex $iterms 0]
-    set buffer [$iterm getInst]
-    if {[[$iterm getMTerm] getName] ne [expr {$input ? "A" : "Y"}]} {
-        return port_at_[[$buffer getMaster] getName]/[[$iterm getMTerm] getName]
+    set chain {}
+    while 1 {
+        set iterms [$net getITerms]
+        if {[llength $chain]} {
+            set from [[lindex $chain end] findITerm [expr {$input ? "Y" : "A"}]]
+            set iterms [lmap iterm $iterms {expr {$iterm eq $from ? [continue] : $iterm}}]
+        }
+        if {[llength $iterms] != 1 || ([llength $chain] && [llength [$net getBTerms]])} {
+            return [llength $iterms]_cells_after_[llength $chain]_buffers
+        }
+        set iterm [lindex $iterms 0]
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq $port_master} {
+            if {![llength $chain]} {
+                return port_at_partition_pin
+            }
+            return [list $chain $iterm]
+        }
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne [expr {$input ? "A" : "Y"}]} {
+            return port_reaches_[[$inst getMaster] getName]/[[$iterm getMTerm] getName]
+        }
+        lappend chain $inst
+        set net [[$inst findITerm [expr {$input ? "Y" : "A"}]] getNet]
+        if {$net eq "NULL"} {
+            return buffer_unconnected
+        }
     }
-    set other [$buffer findITerm [expr {$input ? "Y" : "A"}]]
-    set inner [$other getNet]
-    if {$inner eq "NULL"} {
-        return buffer_unconnected
-    }
-    set loads [lmap load [$inner getITerms] {expr {$load eq $other ? [continue] : $load}}]
-    if {[llength $loads] != 1 || [llength [$inner getBTerms]]} {
-        return [llength $loads]_cells_behind_buffer
-    }
-    set pin [lindex $loads 0]
-    if {[[[$pin getInst] getMaster] getName] ne $port_master} {
-        return buffer_not_at_partition
-    }
-    return [list $buffer $pin]
 }
 
 proc phy_strip_checks {block ports} {
@@ -472,6 +477,43 @@ proc phy_strip_checks {block ports} {
         [format "%d of %d full-width rows in the strip %.2f..%.2f um, %d taps %s" [dict size $rows] $phy_buffer_rows \
             [um $strip_bottom] [um $strip_top] [tcl::mathop::+ 0 {*}[dict values $tapped]] [some $short]]
 
+    # HALO
+    # Between the strip's top rail and a partition, no supply shape may stand on M5 or below, where the PHY
+    # wires turn up to the partition pins. One row up from the rail leaves room for the rail's own vias.
+    set halo_bottom [expr {$strip_top + round($row_height * $dbu)}]
+    set partition_bottom [expr {[$die yMin] + round($phy_strip * $dbu)}]
+    set in_halo {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box yMax] <= $halo_bottom || [$box yMin] >= $partition_bottom} {
+                    continue
+                }
+                if {[$box isVia]} {
+                    set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+                    set level [[$via getBottomLayer] getRoutingLevel]
+                } else {
+                    set level [[$box getTechLayer] getRoutingLevel]
+                }
+                if {$level < 1 || $level > 5} {
+                    continue
+                }
+                dict for {port inst} $ports {
+                    set partition [$inst getBBox]
+                    if {[$box xMax] > [$partition xMin] && [$box xMin] < [$partition xMax]} {
+                        lappend in_halo [format "u_port%d:%.3f,%.3f" $port [um [$box xMin]] [um [$box yMin]]]
+                    }
+                }
+            }
+        }
+    }
+    item phy_halo [expr {![llength $in_halo]}] \
+        [format "%d supply shapes on M1..M5 under a partition between %.2f and %.2f um %s" [llength $in_halo] \
+            [um $halo_bottom] [um $partition_bottom] [some $in_halo]]
+
     # PORTS, BUFFERS AND PLACES
     set port_count 0
     set pin_bad {}
@@ -490,15 +532,23 @@ proc phy_strip_checks {block ports} {
             lappend path_bad $name:$path
             continue
         }
-        lassign $path buffer pin
+        lassign $path chain pin
         if {[plain_name [$pin getInst]] ne "u_port$port" || [[$pin getMTerm] getName] ne $pin_name} {
             lappend path_bad $name:reaches_[plain_name [$pin getInst]]/[[$pin getMTerm] getName]
             continue
         }
+
+        # tx_ready alone may carry hold buffers beside its strip buffer.
+        set fixed [lmap inst $chain {expr {[$inst isFixed] ? $inst : [continue]}}]
+        if {[llength $fixed] != 1 || ([llength $chain] > 1 && $pin_name ne "tx_ready")} {
+            lappend path_bad $name:[llength $chain]_buffers_[llength $fixed]_fixed
+            continue
+        }
+        set buffer [lindex $fixed 0]
         set master [[$buffer getMaster] getName]
         dict incr masters $master
-        if {$master ne $phy_buffer_master || ![$buffer isFixed]} {
-            lappend path_bad $name:[plain_name $buffer]_${master}_[$buffer getPlacementStatus]
+        if {$master ne $phy_buffer_master} {
+            lappend path_bad $name:[plain_name $buffer]_$master
         }
 
         # The port is the partition pin's shape moved down to the die edge, on the same layer.
@@ -529,8 +579,8 @@ proc phy_strip_checks {block ports} {
     item phy_ports [expr {$port_count > 0 && ![llength $pin_bad]}] \
         "$port_count PHY ports, [llength $pin_bad] not on the south edge in their partition pin's shape and layer [some $pin_bad]"
     item phy_buffers [expr {$port_count > 0 && ![llength $path_bad]}] \
-        "[llength $path_bad] PHY ports without exactly one fixed $phy_buffer_master to their partition pin,\
-         buffers {$masters} [some $path_bad]"
+        "[llength $path_bad] PHY ports without exactly one fixed $phy_buffer_master and only buffers to their partition\
+         pin, strip buffers {$masters} [some $path_bad]"
     item phy_buffer_places [expr {$port_count > 0 && ![llength $path_bad] && ![llength $place_bad]}] \
         [format "%d PHY buffers outside the strip under their partition or over %.1f um from their pin, %.3f um at most %s" \
             [llength $place_bad] $phy_buffer_reach $farthest [some $place_bad]]
