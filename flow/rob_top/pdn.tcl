@@ -96,6 +96,67 @@ foreach net_name {VDD VSS} {
 }
 puts "supply shapes and pins cut back to the die: $clipped"
 
+# PHY STRIP
+# Under the partitions the VSS M6 strap runs in the halo, 0.13 um below the partitions' pins, and its M5
+# vias broke the M5 spacing there beside 76 PHY wires on their way up to the pins. Those vias go, and every
+# M5 strap under a partition ends where the shortest of them ends, just past the strip's top rail and so
+# above each of its own vias. The M6 strap keeps its vias to M7.
+set partition_bottom [expr {round($phy_strip * $dbu)}]
+set partition_spans {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $port_master} {
+        lappend partition_spans [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+    }
+}
+set strip_straps {}
+set strip_vias {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            set under 0
+            foreach span $partition_spans {
+                if {[$box xMax] > [lindex $span 0] && [$box xMin] < [lindex $span 1]} {
+                    set under 1
+                }
+            }
+            if {!$under || [$box yMax] >= $partition_bottom} {
+                continue
+            }
+            if {[$box isVia]} {
+                set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+                if {[[$via getBottomLayer] getName] eq "M5"} {
+                    lappend strip_vias $box
+                }
+            } elseif {[[$box getTechLayer] getName] eq "M5"} {
+                lappend strip_straps [list $swire $box]
+            }
+        }
+    }
+}
+set strap_end [tcl::mathfunc::min {*}[lmap entry $strip_straps {[lindex $entry 1] yMax}]]
+set removed 0
+foreach box $strip_vias {
+    if {[$box yMin] > $strap_end} {
+        odb::dbSBox_destroy $box
+        incr removed
+    }
+}
+set shortened 0
+foreach entry $strip_straps {
+    lassign $entry swire box
+    if {[$box yMax] == $strap_end} {
+        continue
+    }
+    set coordinates [list [$box xMin] [$box yMin] [$box xMax] $strap_end]
+    set layer [$box getTechLayer]
+    set shape [$box getWireShapeType]
+    odb::dbSBox_destroy $box
+    odb::dbSBox_create $swire $layer {*}$coordinates $shape
+    incr shortened
+}
+puts [format "PHY strip: %d M5 to M6 vias removed, %d M5 straps cut back to %.3f um" $removed $shortened \
+    [expr {$strap_end / double($dbu)}]]
+
 # CHECKS
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
