@@ -3,16 +3,18 @@ Corduroy-ROB integration notes
 
 Corduroy-ROB is placed on each die-to-die edge of the die, between the PHY row to the south and the compute tiles
 to the north. The chip sees one hard block, ``rob_top``, of 1,500 by 250 um. Its eight port partitions
-``u_port0`` to ``u_port7`` (master ``rob_port``, 178.0 by 70.47 um) form its south edge, each directly over its
-PHY, so the PHY pins of port ``P`` are on the die edge under ``u_portP``. The outline, the pin sides and the power
-grid are fixed since the RTL freeze. The timing figures below are read from the layouts of the runs they name.
-The top's will change with its next layouts, since its clock tree is still open (see Open items).
+``u_port0`` to ``u_port7`` (master ``rob_port``, 178.0 by 70.47 um) stand in a row 2.16 um above its south edge,
+each directly over its PHY, and the PHY pins of port ``P`` are on the die edge under ``u_portP``. The outline, the
+pin sides and the power grid are fixed since the RTL freeze. The timing figures below are read from the layouts of
+the runs they name. The top's will change with its next layouts, since its clock tree is still open (see Open
+items).
 
 Pins
 ----
 
 Every signal pin of ``rob_top`` is on the north or the south edge. The table gives the places in the routed
-layout of run 013, in um from the block's south-west corner.
+layout of run 013, in um from the block's south-west corner. The PHY pins kept their x, layer and width when the
+partitions were raised onto the PHY strip.
 
 .. list-table::
    :header-rows: 1
@@ -56,10 +58,10 @@ layout of run 013, in um from the block's south-west corner.
      - A 16 um slot near partition ``P``, starting at x = 110, 200, 390, 530, 952, 972, 1,140 and 1,325 um for
        P = 0 to 7.
 
-Partition ``P`` stands at x = 3.024 + 187.92 P um. Its PHY pins are the partition's own pins: the top draws
-each PHY port on the partition pin, with no wire between them, so the PHY wiring must meet each pin on its layer
-and at its place. The block routes signals on M1 to M7 over its whole outline and carries its power meshes on M8
-and M9, so chip signals must not cross it.
+Partition ``P`` stands at x = 3.024 + 187.92 P um and y = 2.16 um. Each PHY pin lies on the die edge at the x
+of the partition pin that it serves, on the same layer and with the same width, and the PHY wiring must meet it
+there (see PHY strip). The block routes signals on M1 to M7 over its whole outline and carries its power meshes on
+M8 and M9, so chip signals must not cross it.
 
 The scan chains ``2P`` and ``2P+1`` pass partition ``P``, and chains 16 to 23 hold the top's own flops. Only two
 modes are constrained: ``func``, with ``test_mode`` and ``scan_en`` at 0, and ``shift``, with both at 1, in which
@@ -189,6 +191,40 @@ budget counts from the mean clock arrival at the block's port registers, so the 
 registers at these interfaces to that arrival (635.3 ps at SS and 408.8 ps at FF for ``core_clk`` in run 013).
 The lane inputs are timed against the lane clock at the pin, so the PHY launches a lane's words and its clock
 together.
+
+PHY strip
+---------
+
+Each PHY port reaches its partition pin through a buffer of its own, ``BUFx4_ASAP7_75t_L``, in the 2.16 um strip
+under the partition. An input passes port, buffer and partition pin, and an output partition pin, buffer and
+port. The buffers stand in four rows, within 3.7 um of their pin's x, and are fixed. The data nets on both sides of
+them are kept from repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - ports of each partition
+     - buffers
+     - repair
+   * - ``pP_rx_data``, ``pP_rx_marker``, ``pP_tx_data``, ``pP_tx_marker``, ``pP_tx_valid``
+     - 577
+     - none
+   * - ``pP_tx_ready``
+     - 1
+     - hold buffers may be added
+   * - ``pP_rx_clk[L]``
+     - 8
+     - the tree builder's buffer is removed
+   * - ``pP_rx_rst_n[L]``
+     - 8
+     - as any reset input
+
+A lane clock passes the same buffer as its lane's data, so clock and data are shifted alike and the lane
+budgets above hold at the pins as before. On extracted wires a lane's data buffers are at most 15 ps slower than
+its clock buffer at SS and 7 ps at FF, which adds to the receive hold. On a transmit output the buffer and its
+wires take 31 to 34 ps at SS and about 16 ps at FF. The partition's lighter load gives back about 9 ps of that at
+SS, and at FF it adds to the transmit hold margin, which was the tightest PHY figure without the strip.
 
 PHY transmit handshake
 ----------------------
@@ -338,5 +374,5 @@ Open items
 
 The README (section Closed and open) lists what is still open. For integration these matter most: the top's setup
 on ``pP_tx_ready``, its core clock insertion and skew, the top's IR drop, DRC and LVS, which sign-off has not read,
-the routing faults that sign-off finds on the top, the top's own ports, which have no buffer at the pin, and the
-test clock distribution in shift mode.
+the routing faults that sign-off finds on the top, sign-off's electrical and parasitics readings of the PHY strip,
+and the test clock distribution in shift mode.

@@ -451,9 +451,9 @@ The outline is long and narrow, 1,500 um by 250 um (6:1), between the PHY row to
 tiles to the north. It is fixed at RTL freeze. The partition outline below comes from the first synthesis of the
 partition, and the other sizes are still estimates.
 
-* The eight partitions sit in a row on the south edge, each under its PHY, with 10 um channels between them.
-  The width per partition is 1,500 / 8 − 10 ≈ 178 um. The south edge of each partition lies on the die edge, so its
-  PHY pins are the top's PHY ports.
+* The eight partitions sit in a row along the south edge, each over its PHY, with 10 um channels between them.
+  The width per partition is 1,500 / 8 − 10 ≈ 178 um. They stand on a PHY strip 2.16 um high, in which every PHY
+  port of the top has its own buffer (see PHY strip below).
 * Each partition must end at 68% utilization after scan, the clock tree, hold and timing repair. The scan swap
   (about 0.29 to 0.36 um² per flop), lane hold cells and repair growth add about 30%, so we size the outline at
   1.3 times the synthesized cell area over 0.68. The first synthesis gave 6,442 um² (38,271 cells), so the rows
@@ -467,17 +467,64 @@ partition, and the other sizes are still estimates.
 * A logic band of at least 40 um above the SRAM row carries the ingress spine, the gather buses and their register
   stages. The scheduler, bitmap, egress buffers and counters sit over ports 3 and 4, and the register block at the
   east end.
-* The height adds up as 70.47 um of partition, a 27.0 um strip, 84 um of SRAM and a 68.5 um logic band, 250 um
-  in all. The strip carries the spine's second stage to the transmit pins of four partitions (512 wires) and the
-  write data wires that turn from under the macros into the bank channel. We first planned 215 um with a strip of
-  17.28 um and a band of 43.25 um, but global routing overflowed by 183,228 tracks in the strips and the band;
-  on the taller die the overflow at placement fell to 17,999 tracks (runs 006 and 008).
+* The height adds up as a 2.16 um PHY strip, 70.47 um of partition, a 24.84 um strip, 84 um of SRAM and a
+  68.5 um logic band, 250 um in all. The strip between partitions and SRAMs was 27.0 um before the PHY strip was
+  added under the partitions, and the SRAMs and the band kept their places. It carries the spine's second stage
+  to the transmit pins of four partitions (512 wires) and the write data wires that turn from under the macros
+  into the bank channel. We first planned 215 um with a strip of 17.28 um and a band of 43.25 um, but global
+  routing overflowed by 183,228 tracks in the strips and the band; on the taller die the overflow at placement
+  fell to 17,999 tracks (runs 006 and 008).
 * Ingress and egress pins are at the middle of the north edge, AHB-Lite at the east end and the test pins at the
   west end.
 * The lane logic of each lane is placed in a region at its pins on the partition's south edge, with the Gray
   synchronizers at the core side of the region. The flit checker and write queue are at the partition's north
   edge under the SRAMs, the transmit queue and framer at the south edge beside the transmit pins.
 * Partitions route on M1 to M6 (supply too), the top on M1 to M7 for signals and M8 and M9 for power.
+
+PHY strip
+~~~~~~~~~
+
+Every port of the top that switches must have a buffer at its pin, and the PHY ports must stay on the die edge
+under their partition. We therefore raise the partitions and give each PHY port a buffer in a strip of rows under
+its partition pin, with a short wire on each side:
+
+* input: port, buffer, partition pin;
+* output: partition pin, buffer, port.
+
+Each PHY port lies on the die edge at the x of its partition pin, on the pin's layer (M3 or M5) and with its
+width. The buffer is ``BUFx4_ASAP7_75t_L``, the driving cell of the top's constraints, for data, markers, resets,
+``tx_ready`` and the lane clocks alike. A lane clock and its data thus pass equal buffers, and the receive hold at
+the capture flops (about 70 ps) stays as it was.
+
+A partition has 594 PHY pins. Their buffers take 594 × 0.378 = 224.5 um of row against the partition's 178 um,
+and up to 75 pins lie within 5 um of each other. Each buffer goes to the free site nearest its pin, in pin order
+and around the taps. With two rows the farthest buffer stands 7.1 um beside its pin, with three 4.9 um, and with
+four 3.7 um (0.4 um on average), which we take. The strip is then eight rows, 2.16 um:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - rows
+     - height
+     - use
+   * - 0, 1
+     - 0.54 um
+     - no rows, so that the grid's M5 straps and their vias stop short of the PHY pins on M5
+   * - 2 to 5
+     - 1.08 um
+     - buffer rows over the whole die width, with taps, whose rails reach the grid in the channels
+   * - 6, 7
+     - 0.54 um
+     - the partition's halo, left free for the wires up to its pins, with no supply strap in it
+
+The buffer rows are kept from global placement by a soft blockage, so that only repair may put a cell there (a hold
+buffer on ``tx_ready``, for example). The buffers and the data nets on both sides of them are fixed and kept from
+repair in every stage, as the PHY nets were before. The tree builder's buffer on a lane clock is still taken out,
+now on whichever side of the strip buffer it stands.
+
+The grid's M5 straps under a partition end at the strip's top rail. The grid generator ran the VSS straps up to
+0.13 um below the partition's M5 pins, and the first route broke the M5 spacing there beside 76 PHY wires.
 
 Logic band
 ~~~~~~~~~~
