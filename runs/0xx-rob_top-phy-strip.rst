@@ -1,0 +1,97 @@
+Top PHY strip
+=============
+
+Cause
+-----
+
+The PHY ports of the top were drawn on the partition pins, with no wire and no top cell between them. Sign-off's
+electrical check therefore listed 4,688 PHY ports without a buffer, and its parasitics check 4,752 loaded nets
+without parasitics (run 019). Every port of the top that switches must have a buffer at its pin.
+
+Changes
+-------
+
+* Floorplan: the partitions stand on a PHY strip of 2.16 um (8 rows), and the strip below the SRAMs is 24.84 um.
+  The SRAMs and the band keep their places. The rows start two rows above the south edge, and four rows hold one
+  ``BUFx4_ASAP7_75t_L`` per PHY port, fixed, at most 3.7 um beside its pin. Each PHY port lies on the die edge at
+  its partition pin's x, on the pin's layer and with its width. The plan (section PHY strip) derives the sizes.
+* Grid: the M6 and M8 offsets are taken back by the core's new 0.54 um margin, so those straps keep their places.
+  Under the partitions the M5 straps end at the strip's top rail and the VSS M6 strap loses its vias to M5 (see
+  Results).
+* Clock tree, route and ECO stages: the PHY data nets on both sides of their strip buffers are kept from repair,
+  and the tree builder's lane clock buffers are removed on either side of the strip buffer (64 in every run).
+  Each stage writes ``STAGE_phy.rpt`` with the worst PHY slack by interface and corner.
+* Floorplan check: items ``phy_rows``, ``phy_halo``, ``phy_ports``, ``phy_buffers`` and ``phy_buffer_places``.
+
+Results
+-------
+
+The reference is the main line's run of commit ``1d8272b`` at 8 threads. The strip layouts ran at 4 threads,
+and the layout tool repeats a layout only at the same thread count, so the repair figures of the two differ by
+more than the strip. Three strip runs from the same netlist placed 211,021, 206,156 and 212,533 cells, which
+shows the spread of repair alone.
+
+The first two routes ended with 87 and 105 router violations, 76 of them at the same places: M5 spacing between
+PHY wires and the M5 landing of the VSS M6 strap's vias, 0.13 um below the partitions' M5 pins. Cutting the M5
+straps back to the strip's top rail did not help, since the vias stayed. With the vias removed, the third route
+ended with none. The figures below are the third run's.
+
+PHY ports, worst slack in ps. Clock tree stage on placement wires, global route after its repair, and the
+routed and extracted layout before the ECO stage. The reference's figures come from its stage databases timed
+again by the same procedure, which on the strip layout agreed with the flow's own reports within 1.5 ps at the
+clock tree stage and 0.1 ps on extracted wires, but differed by 15 to 20 ps on transmit outputs at global route
+(the reference's global route column is therefore a rough one).
+
+=========================  ===========  =========  ===========  =========  ===========  =========
+Figure                     Tree, ref.   Tree       Groute, ref  Groute     Routed, ref  Routed
+=========================  ===========  =========  ===========  =========  ===========  =========
+tx outputs setup (SS)      +89.3        +46.9      +90.6        +56.7      +104.4       +49.2
+tx outputs hold (FF)       +13.9        +30.9      -12.3        -0.7       -2.2         +19.0
+tx_ready setup (SS)        +32.4        +18.0      -6.7         -20.6      +18.4        +9.1
+tx_ready hold (FF)         +42.5        +55.4      +41.4        +46.5      +39.2        +55.0
+rx data setup (SS)         +776.1       +772.4     +776.1       +772.1     +776.3       +772.1
+rx data hold (SS)          +15.4        +16.9      +15.4        +17.0      +15.4        +17.1
+rx data hold (FF)          +50.6        +49.6      +50.7        +49.6      +50.6        +49.6
+=========================  ===========  =========  ===========  =========  ===========  =========
+
+On extracted wires the strip buffer and its two wires take 31.4 to 33.6 ps on a transmit output at SS and 15.8
+to 16.5 ps at FF. On the clock tree stage's worst transmit path (``p5_tx_data[220]``) the partition's own output
+came 8.9 ps earlier for the lighter load, and the rest of the change in setup slack came from the tree (the
+partition clock pin 10.8 ps later, the registers' mean arrival 18 ps earlier). Transmit hold, the tightest PHY
+figure of the reference, gains the buffer's delay. On the receive side each lane's data buffers are 0.4 ps faster
+to 15.1 ps slower than its clock buffer at SS, and 0.2 ps faster to 6.7 ps slower at FF, so receive hold stays
+within 1.7 ps of the reference. The tree builder's lane clock buffers (64) were removed in every run.
+
+=========================================  ==============  ===============
+Figure                                     Reference       Strip
+=========================================  ==============  ===============
+Cells placed, without macros               184,195         212,533
+PHY strip buffers / taps in strip rows     0 / 0           4,752 / 188
+Placement global route overflow (tracks)   20,436          13,352
+Global route overflow, route stage         342             375
+  of which between partitions and SRAMs    157             218
+  of which in the PHY strip                n/a             0
+Setup after repair on global routes (SS)   -90.4           -91.0
+Hold after repair on global routes (FF)    -11.1           -0.7
+Router violations after routing            0               0
+Route stage setup (SS) / hold (FF)         not read        -0.0 / +10.0
+=========================================  ==============  ===============
+
+The overflow between the partitions and the SRAMs stood at 217, 227 and 218 tracks in the three strip runs
+against 157, all at the bank 5 channel mouth (x = 950 to 1,100 um) as before, plus about 12 tracks at bank 3.
+The strip there is 2.16 um lower, and the router's check read no violation in it after detailed routing.
+
+``make check-floorplan-rob_top`` passes on the third route and fails on the main line's floorplan (partitions,
+``phy_rows``, ``phy_buffers``) and on the second route's DEF (``phy_halo``, 133 vias).
+
+Not done or open:
+
+* The layout was finished with ``RULES_ROUNDS=`` (no rerouting rounds): the open router's checker reads 558
+  markers on it. The ECO stage's shift hold repair (2,325 buffers, shift hold -213.5 ps before it) took
+  functional setup from -0.0 to -362.3 ps. Neither comes from the strip.
+* The ECO stage's own PHY report found no path from the receive data ports, while the final layout, timed again,
+  gives the figures above. The cause was not traced.
+* Sign-off's electrical and parasitics groups were not read on the strip layout, since other sign-off runs held
+  the machine once it was finished. Whether they pass is the open question of this record.
+* No control run of the main line at 4 threads was made, so how much of the other 23,600 placed cells and of
+  the tree's moves comes from the strip is not known.
