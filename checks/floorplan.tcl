@@ -402,8 +402,192 @@ proc partition_checks {block} {
     trace_chains $block [llength $scan_flops]
 }
 
+# PHY STRIP
+# Every PHY port of the top reaches its partition pin through a chain of buffers, one of them its own fixed
+# strip buffer: port, buffers and pin for an input, pin, buffers and port for an output. Returns the chain
+# from the port, and the partition pin, or the reason why there is none.
+proc phy_path {bterm} {
+    global port_master
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        return no_net
+    }
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set chain {}
+    while 1 {
+        set iterms [$net getITerms]
+        if {[llength $chain]} {
+            set from [[lindex $chain end] findITerm [expr {$input ? "Y" : "A"}]]
+            set iterms [lmap iterm $iterms {expr {$iterm eq $from ? [continue] : $iterm}}]
+        }
+        if {[llength $iterms] != 1 || ([llength $chain] && [llength [$net getBTerms]])} {
+            return [llength $iterms]_cells_after_[llength $chain]_buffers
+        }
+        set iterm [lindex $iterms 0]
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq $port_master} {
+            if {![llength $chain]} {
+                return port_at_partition_pin
+            }
+            return [list $chain $iterm]
+        }
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne [expr {$input ? "A" : "Y"}]} {
+            return port_reaches_[[$inst getMaster] getName]/[[$iterm getMTerm] getName]
+        }
+        lappend chain $inst
+        set net [[$inst findITerm [expr {$input ? "Y" : "A"}]] getNet]
+        if {$net eq "NULL"} {
+            return buffer_unconnected
+        }
+    }
+}
+
+proc phy_strip_checks {block ports} {
+    global die dbu row_height core_bottom_margin phy_strip phy_buffer_rows phy_buffer_master phy_buffer_reach tap_master
+
+    # ROWS
+    set strip_bottom [expr {[$die yMin] + round($core_bottom_margin * $dbu)}]
+    set strip_top [expr {$strip_bottom + round($phy_buffer_rows * $row_height * $dbu)}]
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] >= $strip_bottom && [$box yMax] <= $strip_top} {
+            dict set rows [$box yMin] [list [$box xMin] [$box xMax]]
+        }
+    }
+    set tapped {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $tap_master && [$inst isPlaced]} {
+            set y [[$inst getBBox] yMin]
+            if {[dict exists $rows $y]} {
+                dict incr tapped $y
+            }
+        }
+    }
+    set short {}
+    dict for {y span} $rows {
+        if {[lindex $span 0] > [$die xMin] || [lindex $span 1] < [$die xMax] - round(0.1 * $dbu)} {
+            lappend short [format %.2f [um $y]]:length
+        }
+        if {![dict exists $tapped $y]} {
+            lappend short [format %.2f [um $y]]:no_taps
+        }
+    }
+    item phy_rows [expr {[dict size $rows] == $phy_buffer_rows && ![llength $short]}] \
+        [format "%d of %d full-width rows in the strip %.2f..%.2f um, %d taps %s" [dict size $rows] $phy_buffer_rows \
+            [um $strip_bottom] [um $strip_top] [tcl::mathop::+ 0 {*}[dict values $tapped]] [some $short]]
+
+    # HALO
+    # Between the strip's top rail and a partition, no supply shape may stand on M5 or below, where the PHY
+    # wires turn up to the partition pins. One row up from the rail leaves room for the rail's own vias.
+    set halo_bottom [expr {$strip_top + round($row_height * $dbu)}]
+    set partition_bottom [expr {[$die yMin] + round($phy_strip * $dbu)}]
+    set in_halo {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box yMax] <= $halo_bottom || [$box yMin] >= $partition_bottom} {
+                    continue
+                }
+                if {[$box isVia]} {
+                    set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+                    set level [[$via getBottomLayer] getRoutingLevel]
+                } else {
+                    set level [[$box getTechLayer] getRoutingLevel]
+                }
+                if {$level < 1 || $level > 5} {
+                    continue
+                }
+                dict for {port inst} $ports {
+                    set partition [$inst getBBox]
+                    if {[$box xMax] > [$partition xMin] && [$box xMin] < [$partition xMax]} {
+                        lappend in_halo [format "u_port%d:%.3f,%.3f" $port [um [$box xMin]] [um [$box yMin]]]
+                    }
+                }
+            }
+        }
+    }
+    item phy_halo [expr {![llength $in_halo]}] \
+        [format "%d supply shapes on M1..M5 under a partition between %.2f and %.2f um %s" [llength $in_halo] \
+            [um $halo_bottom] [um $partition_bottom] [some $in_halo]]
+
+    # PORTS, BUFFERS AND PLACES
+    set port_count 0
+    set pin_bad {}
+    set path_bad {}
+    set place_bad {}
+    set farthest 0.0
+    set masters {}
+    foreach bterm [$block getBTerms] {
+        set name [plain_name $bterm]
+        if {![regexp {^p(\d)_(.+)$} $name -> port pin_name]} {
+            continue
+        }
+        incr port_count
+        set path [phy_path $bterm]
+        if {[llength $path] != 2} {
+            lappend path_bad $name:$path
+            continue
+        }
+        lassign $path chain pin
+        if {[plain_name [$pin getInst]] ne "u_port$port" || [[$pin getMTerm] getName] ne $pin_name} {
+            lappend path_bad $name:reaches_[plain_name [$pin getInst]]/[[$pin getMTerm] getName]
+            continue
+        }
+
+        # tx_ready alone may carry hold buffers beside its strip buffer.
+        set fixed [lmap inst $chain {expr {[$inst isFixed] ? $inst : [continue]}}]
+        if {[llength $fixed] != 1 || ([llength $chain] > 1 && $pin_name ne "tx_ready")} {
+            lappend path_bad $name:[llength $chain]_buffers_[llength $fixed]_fixed
+            continue
+        }
+        set buffer [lindex $fixed 0]
+        set master [[$buffer getMaster] getName]
+        dict incr masters $master
+        if {$master ne $phy_buffer_master} {
+            lappend path_bad $name:[plain_name $buffer]_$master
+        }
+
+        # The port is the partition pin's shape moved down to the die edge, on the same layer.
+        set pin_box [$pin getBBox]
+        set pin_layer [[[lindex [[lindex [[$pin getMTerm] getMPins] 0] getGeometry] 0] getTechLayer] getName]
+        set boxes [pin_boxes $bterm]
+        set pin_ok [expr {[llength $boxes] == 1}]
+        foreach box $boxes {
+            if {[[$box getTechLayer] getName] ne $pin_layer || [$box xMin] != [$pin_box xMin] ||
+                [$box xMax] != [$pin_box xMax] || [$box yMin] != [$die yMin] || [$box getDY] != [$pin_box getDY]} {
+                set pin_ok 0
+            }
+        }
+        if {!$pin_ok} {
+            lappend pin_bad $name
+        }
+
+        # The buffer stands in the strip, under the partition and near its pin.
+        set box [$buffer getBBox]
+        set offset [um [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - ([$pin_box xMin] + [$pin_box xMax]) / 2.0)}]]
+        set farthest [expr {max($farthest, $offset)}]
+        set partition [[dict get $ports $port] getBBox]
+        if {[$box yMin] < $strip_bottom || [$box yMax] > $strip_top || [$box xMin] < [$partition xMin] ||
+            [$box xMax] > [$partition xMax] || $offset > $phy_buffer_reach} {
+            lappend place_bad [plain_name $buffer]
+        }
+    }
+    item phy_ports [expr {$port_count > 0 && ![llength $pin_bad]}] \
+        "$port_count PHY ports, [llength $pin_bad] not on the south edge in their partition pin's shape and layer [some $pin_bad]"
+    item phy_buffers [expr {$port_count > 0 && ![llength $path_bad]}] \
+        "[llength $path_bad] PHY ports without exactly one fixed $phy_buffer_master and only buffers to their partition\
+         pin, strip buffers {$masters} [some $path_bad]"
+    item phy_buffer_places [expr {$port_count > 0 && ![llength $path_bad] && ![llength $place_bad]}] \
+        [format "%d PHY buffers outside the strip under their partition or over %.1f um from their pin, %.3f um at most %s" \
+            [llength $place_bad] $phy_buffer_reach $farthest [some $place_bad]]
+}
+
 proc top_checks {block def_file} {
-    global die dbu routing_layers sram_master port_master
+    global die dbu routing_layers sram_master port_master phy_strip
 
     # MACROS
     set ports {}
@@ -427,8 +611,8 @@ proc top_checks {block def_file} {
             continue
         }
         set box [[dict get $ports $port] getBBox]
-        if {[$box yMin] != [$die yMin]} {
-            lappend port_bad u_port$port:off_south_edge
+        if {[$box yMin] != [$die yMin] + round($phy_strip * $dbu)} {
+            lappend port_bad u_port$port:at_[um [$box yMin]]
         }
         if {$port > 0 && [dict exists $ports [expr {$port - 1}]]} {
             set channel [um [expr {[$box xMin] - [[[dict get $ports [expr {$port - 1}]] getBBox] xMax]}]]
@@ -439,7 +623,10 @@ proc top_checks {block def_file} {
         }
     }
     item partitions [expr {![llength $port_bad]}] \
-        "[dict size $ports] partitions on the south edge, channels {$channels} um (10 +- 0.5) [some $port_bad]"
+        [format "%d partitions %.2f um above the south edge, channels {%s} um (10 +- 0.5) %s" [dict size $ports] \
+            $phy_strip $channels [some $port_bad]]
+
+    phy_strip_checks $block $ports
 
     # PINS BY INTERFACE
     # The middle is the central third of the north edge, each end its outer tenth.
