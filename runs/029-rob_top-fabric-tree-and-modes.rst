@@ -63,5 +63,26 @@ The project's checks on the final layout:
   for partitions (fixed in the check).
 * ``make check-stage_slack-rob_top``: fails on the -1.6 ps.
 
-Sign-off reading of this layout, ``--only slack,electrical,parasitics,crossings -j 1``: see the README's
-sign-off table. Crossings passed 10 of 11 items, the eleventh being the stale pending row.
+Sign-off reading of this layout, ``signoff run signoff/rob_top.toml --only slack,electrical,parasitics,crossings
+-j 1`` (78 minutes, 20.6 GB at most, with the route stages of run 030 beside it). Worst slack in ns by item:
+
+.. code-block:: text
+
+   setup/func/SS        fail -0.011396  u_port0/sts_lane_up[0] to status_lane_up[0]; 10 of 106295 ends miss
+   setup/func/TT        pass  0.07777   egr0_tready to u_egress0/g_head_data[11].u_gate/u_icg/ENA
+   setup/func/FF        pass  0.12065
+   hold/func/SS         pass  0.012779  p0_tx_ready to u_port0/tx_ready
+   hold/func/FF         pass  0.001366  p0_tx_ready to u_port0/tx_ready
+   output_hold/func/FF  pass  0.055781  u_port5/tx_data[164] to p5_tx_data[164]
+   setup/shift/SS       pass  0.88299
+   output_setup/shift/SS pass 0.20943   u_port4/scan_out[11] to scan_out[9]
+   hold/shift/FF        pass  0.010012  u_replicator/txf_data[688] to u_scheduler/u_bitmap/row[1789]/SI
+   output_hold/shift/FF pass  0.036609  u_port5/tx_data[164] to p5_tx_data[164]
+   slew, capacitance    pass in both modes at every corner (worst slew 0.2736 ns against 0.32)
+   port_buffers         fail 4688 PHY ports meet a partition pin with no buffer between
+   parasitics           fail 4752 of 190543 loaded nets at each corner, the PHY nets
+
+Shift mode is clean at every corner for the first time, and so is functional hold. The one miss is setup at the
+slow corner on partition 0's status outputs, whose clock pin the ECO stage had delayed by three buffers for
+transmit hold. The two slew faults of run 019 are gone. Crossings passed all ten of its items, and its pending
+row is removed.

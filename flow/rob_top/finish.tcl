@@ -39,6 +39,34 @@ puts $report "antenna violations: [check_antennas]"
 close $report
 
 # SCAN CHAIN TRACE
+# Setup repair also takes the kit's CKINVDC cells as data inverters, and in run 030 one stood in chain 17,
+# where the shared trace stops. The trace here follows them as well.
+proc scan_successors {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach pin [$net getBTerms] {
+            if {[string match scan_out* [$pin getName]]} {
+                lappend found [list port [$pin getName]]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[string match SDF* $master] && $pin eq "SI" || [string match DLL* $master] && $pin eq "D"} {
+                lappend found [list cell $inst]
+            } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $found
+}
 # Each of the top's chains is followed from its scan_in pin through buffers and scan inputs to its
 # lockup latch and scan_out pin. Every scan flop of the top must be met exactly once.
 set scan_flops 0
