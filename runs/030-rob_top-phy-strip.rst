@@ -1,6 +1,10 @@
 Top PHY strip
 =============
 
+The strip was built and tried on a branch from commit ``1d8272b`` at 4 threads (three layouts), then merged
+with runs 028 and 029's fixes and run at 8 threads on the main line (commit ``e9cce47`` and the two ECO
+stage changes of commit ``a9ad5fb``), which is the layout named run 030 in the README.
+
 Cause
 -----
 
@@ -95,3 +99,43 @@ Not done or open:
   the machine once it was finished. Whether they pass is the open question of this record.
 * No control run of the main line at 4 threads was made, so how much of the other 23,600 placed cells and of
   the tree's moves comes from the strip is not known.
+
+Main line
+---------
+
+The merged flow ran from the floorplan at 8 threads. Its first ECO stage met the shift-mode hold misses
+(-51.7 ps, 50 ends) with 2,043 buffers at the functional 10 ps margin, and the egress outputs then missed
+setup by 14.1 ps. Shift hold is now repaired with no margin beyond the mode's 8 ps of uncertainty (28 ends,
+1,204 buffers). The finish stage then stopped in its scan chain trace: chain 17 broke after 1,030 flops at a
+``CKINVDCx16`` that setup repair had put in as a data inverter, and which the trace did not follow. The trace
+now follows those cells, and all 31,727 scan flops were traced.
+
+Flow stage reports, slow corner for setup and fast corner for hold, in ps:
+
+=================================  ===========  ===========
+Figure                             Run 029      Run 030
+=================================  ===========  ===========
+Clock tree stage setup / hold      -4.9/+9.5    -3.1/+10.0
+After global-route repair          -33.4/-23.2  -178.3/+7.8
+Route stage setup / hold           -3.8/-2.6    +0.6/+10.1
+Shift hold before the ECO stage    -71.7        -51.7
+Transmit hold clock delays         12 buffers   1 buffer
+ECO stage setup / hold             -1.7/+10.1   +1.5/+5.0
+Routing rules markers by round     506, 139,    499, 135,
+                                   94, 80; 79   110, 93; 89
+Final setup / hold                 -1.6/+10.1   +1.5/+5.0
+Final transmit outputs setup (SS)  n/a          +45.0 (route)
+/ hold (FF)                                     /+23.6 (route)
+=================================  ===========  ===========
+
+The project's checks on the final layout:
+
+* ``make check-stage_slack-rob_top``: pass, the first time for the top.
+* ``make check-vt_share``: 26.5% SLVT of 178,074 cells. ``make check-floorplan-rob_top`` (with the strip
+  items) and ``make check-latency``: pass.
+* ``make check-cell_count-rob_top``: 178,074 cells without taps and fill: 79,880 synthesized, 40,410 design
+  repair, 42,320 setup repair, 7,045 hold, 2,444 tree, 4,752 strip buffers and 1,223 scan and other.
+* ``make check-clock_tree-rob_top``: top register skew 77.2 ps at the slow corner and 53.4 ps at the fast one
+  (limit 60), partitions 19.6 to 19.7 ps, 77.2 ps over both levels (limit 120), insertion 665.0 ps (limit 646),
+  lane trees 40.7 to 43.4 ps. The latest registers are the replicator's slot flops behind their stream gate
+  delays, the earliest the egress select flops.

@@ -75,4 +75,13 @@ Run    Level     Stage reached   WNS      TNS        Hold     Overflow  DRC     
                                                                                         rules stage 737-260-1,825-618 markers
 027    rob_port  full sign-off   +34.3    0          +9.7     0         0        65.7%  run 022's layout at commit 9d32a6b: SIGNOFF
                                                                                         PASS, 27 checks, 56 min, 5.4 GB
+028    rob_top   ECO stage       -356.5   -9,362     +8.3     n/a       n/a      n/a    fences taken down: placement -32.9, route
+                                                                                        -9.3; shift hold repair broke the access
+                                                                                        words; stopped in the rules stage
+029    rob_top   sign-off        -11.4    -52.4      +1.4     n/a       0        n/a    fabric tree delayed to the core mean,
+                                 (partial)                                              modes kept apart in the ECO stage: shift
+                                                                                        mode and functional hold clean at sign-off
+030    rob_top   final           +1.5     0          +5.0     n/a       0        n/a    PHY strip with a buffer at every PHY port;
+                                                                                        shift hold repaired without margin; top
+                                                                                        skew 77.2 ps, insertion 665.0 ps
 =====  ========  ==============  =======  =========  =======  ========  =======  =====  ==========================================

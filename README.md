@@ -10,53 +10,50 @@ hardened as two levels: the port partition `rob_port`, placed eight times along 
 
 ![Routed rob_top](doc/images/rob_top_final.png)
 
-*The routed `rob_top` (1,500 x 250 um) of run 020, drawn by `make rob_top-finish` and scaled to 1,600 pixels by
-`make images`: the eight partitions on the south edge, the 16 SRAMs above them in pairs around their bank
-channels, the logic band on top with the scheduler in the middle and the register block at the east end. The
-routed partition (run 018) is in `doc/images/rob_port_final.png`, and run 013's top placement and global-route
-congestion in `doc/images/rob_top_place.png` and `doc/images/rob_top_congestion.png`. The
+*The routed `rob_top` (1,500 x 250 um) of run 030, drawn by `make rob_top-finish` and scaled to 1,600 pixels by
+`make images`: the eight partitions on the PHY strip at the south edge, the 16 SRAMs above them in pairs around
+their bank channels, the logic band on top with the scheduler in the middle and the register block at the east
+end. The routed partition (run 022) is in `doc/images/rob_port_final.png`, and run 030's top placement and
+global-route congestion in `doc/images/rob_top_place.png` and `doc/images/rob_top_congestion.png`. The
 full-size pictures stay in `build/*/reports/`.*
 
 **Status: not signed off.** The partition passes every sign-off check at its own level: run 027 is run 022's
-layout, with the lane trees' gated branches in SLVT, signed off at commit `9d32a6b` (SIGNOFF PASS, 27 checks,
-written to `runs/signoff.csv`). The top is not signed off. Its best layout so far is run 023 (a trial of commit
-`c3cdf5e`'s top on run 018's partition): setup met at the slow corner after its ECO stage (+1.5 ps), the core
-tree within 646 ps of insertion and 120 ps across the hierarchy, fast-corner hold 5.7 ps short on partition
-transmit outputs. Runs 024 to 026 add run 022's partition, the register block's access-word enable for
-sign-off's crossings check, a clock delay for partitions whose transmit outputs miss hold, an SLVT share
-recovery and the shift-mode fixes. The clock tree then came out 100 to 150 ps deeper from netlists that differ
-in a few cells, and the latest layout of the flow (run 026, commit `9d32a6b`) misses setup by 289.5 ps on a
-chain of 160 buffers behind `fab_rst_n` and by 166 ps on the east reset into the register block. Each row below
-names the run of its figure.
+layout signed off at commit `9d32a6b` (SIGNOFF PASS, 27 checks, written to `runs/signoff.csv`). The top is not
+signed off. Its latest layout, run 030 at commit `a9ad5fb`, meets setup and hold in the flow's final report
+(+1.5 ps at the slow corner, +5.0 ps hold at the fast corner) with a buffer and a short wire at every PHY port.
+Sign-off's slack reading of run 029, the same flow without the PHY strip, found shift mode and functional hold
+clean at every corner and one functional setup miss of 11.4 ps; its crossings check passes. Open at the top:
+the core tree's skew (77.2 ps at SS) and insertion (665.0 ps), the whole sign-off run, the layout decks, IR and
+clocks readings, and the cell count. Each row below names the run of its figure.
 
 ## Targets and results
 
 | Target (the specification's) | Limit | Result | Run |
 |---|---|---|---|
-| Placed setup of each level, slow corner, with scan, gates, 5% OCV and uncertainty | no worse than -34 ps | partition met; top -108.0 ps (TNS -998.6 ps), one buffered wire that later repair mends; -2.5 ps on run 013's partition | flow placement stage, runs 018, 019 and 013 |
+| Placed setup of each level, slow corner, with scan, gates, 5% OCV and uncertainty | no worse than -34 ps | partition met; top -32.9 ps (TNS -102.7 ps) once the fences come down after placement (run 028); -108.0 ps in run 019 | flow placement stage, runs 018 and 028 |
 | Core clock setup and hold, partition, both modes | met at SS and FF | met: setup +34.3 ps, hold +9.7 ps | sign-off slack, run 027 |
-| Core clock setup and hold, top, after routing | met at SS and FF | best layout: setup +1.5 ps (SS), hold +12.3 ps (SS) and -5.7 ps (FF, partition transmit outputs); the flow's latest layout: setup -289.5 ps (`fab_rst_n`) and -166.4 ps (core clock, east reset into the register block) after its ECO stage, hold +9.7 ps (FF). Sign-off's reading of run 023 found no functional miss at SS and TT before its FF process was stopped by the machine's memory; shift mode missed `scan_out` setup by up to 506 ps and access-word hold by 112 ps | flow final stage, run 023; ECO stage, run 026; sign-off slack, run 023 |
-| Router violations, top | none | sign-off routing: 0 violations, 0 opens, 0 shorts on run 020. Run 023's router check reads 300, all supply pins that the M9 strap cut left 9 nm past the straps (the grid stage now cuts the pins too) | sign-off routing, run 021; final check, run 023 |
+| Core clock setup and hold, top, after routing | met at SS and FF | run 030 (PHY strip): setup +1.5 ps (SS), hold +17.1 ps (SS) and +5.0 ps (FF) in the flow's final report, sign-off reading running when this was written. Run 029 (same flow without the strip), sign-off: functional setup -11.4 ps at SS on partition 0's status outputs (10 ends), TT and FF met; functional hold +1.4 ps (FF); shift mode met at every corner (setup +209 ps at `scan_out`, hold +10.0 ps) | flow final stage, run 030; sign-off slack, run 029 |
+| Router violations, top | none | router's final check: 0 on runs 029 and 030 (the open checker reads 79 and 89 markers after the rules stage); sign-off routing: 0 violations, 0 opens, 0 shorts on run 020 | final check, runs 029 and 030; sign-off routing, run 021 |
 | Ingress throughput | at least 1.0 flit per cycle | 1.000 | bench `test=workload`, sign-off bench, run 018 |
 | Egress throughput | at least 2.0 flits per cycle | 2.000 | bench `test=workload`, sign-off bench, run 018 |
 | Read latency, bank request register to egress register | at most 5 cycles | 5 for all 8 banks and both egresses | hand-off latency report on the top of run 019 |
 | Core clock skew within the partition | at most 60 ps | 19.7 ps (SS), 13.3 ps (FF) on extracted wires; sign-off clocks pass | `make check-clock_tree-rob_port`, run 022 |
-| Core clock skew within the top | at most 60 ps | 82.1 ps (SS), 88.0 ps (FF) on extracted wires | `make check-clock_tree-rob_top`, run 023 |
-| Core clock skew across the hierarchy | at most 120 ps | 97.4 ps (SS), 95.6 ps (FF) | `make check-clock_tree-rob_top`, run 023 |
-| Core insertion from the top root | at most 646 ps | 632.7 ps to the latest register of the hierarchy (SS, extracted); runs 024 and 026 built trees 100 to 150 ps deeper | `make check-clock_tree-rob_top`, run 023 |
+| Core clock skew within the top | at most 60 ps | 77.2 ps (SS), 53.4 ps (FF) on extracted wires; 74.7 ps (SS) in run 029, 82.1 ps in run 023 | `make check-clock_tree-rob_top`, run 030 |
+| Core clock skew across the hierarchy | at most 120 ps | 77.2 ps (SS), 91,986 registers | `make check-clock_tree-rob_top`, run 030 |
+| Core insertion from the top root | at most 646 ps | 665.0 ps to the latest register (SS, extracted), the replicator's slot flops behind their stream gate delays; partitions' registers 587.9 to 637.4 ps; 632.7 ps in run 023 | `make check-clock_tree-rob_top`, run 030 |
 | Lane clock skew | at most 60 ps | 40.7 to 43.4 ps (SS), 30.9 to 34.1 ps (FF) on extracted wires; sign-off clocks pass | `make check-clock_tree-rob_port`, run 022 |
 | Lane clock insertion from the partition pin | at most 380 ps | 126.3 ps at most (SS) | `make check-clock_tree-rob_port`, run 022 |
 | Gray pointer bits, each | at most 600 ps | 123.7 to 208.4 ps (SS), 56.1 to 92.9 ps (FF) | hand-off Gray report, run 019 |
 | Gray bus arrival spread | at most 120 ps | 28.5 to 80.7 ps (SS) | hand-off Gray report, run 019 |
-| SLVT share | at most 32% of cells | partition 6.4% (run 022); top 25.8% (run 023 final), 21.7% after routing in run 026; 33.2% after routing in run 025, before the threshold recovery | `make check-vt_share` |
+| SLVT share | at most 32% of cells | partition 6.4% (run 022); top 26.5% of 178,074 cells (run 030 final) | `make check-vt_share`, run 030 |
 | Partition utilization | 68% | 65.7% | sign-off placement, run 027 |
 | Top bank channels | at most 12 um | 11.88 um | `make check-floorplan-rob_top`, run 013 |
 | Static IR drop | partition 1.0%, top 2.0% | partition 0.50%; top not read | sign-off ir, run 027 |
 | DRC and LVS | clean | partition clean; top not read | sign-off, run 027 |
 | Coverage | 90% of lines and branches | partition 100% and 100% (run 027); top 98.9% and 98.3% | sign-off coverage, run 027 and commit `40ea4cf` |
-| Mutants | 85% of 30, 70% of 20 in control | partition 100.0% and 90.0% (run 027); top 96.7% and 95.0% (93.3% by the design's own bench) | sign-off mutants, run 027 and commit `9d32a6b` |
+| Mutants | 85% of 30, 70% of 20 in control | 100.0% and 100.0% at both levels with the survivor benches (partition 95 and 99, top 28 and 101 are caught); by the design's own bench alone, partition 100.0% and 90.0%, top 93.3% and 95.0% | sign-off mutants at commit `4d70f4d` |
 | Scan chains shift | every chain of both levels | 24 top chains through 8 partitions, 131,951 flops | `make check-scan_shift-rob_top`, run 013 |
-| Cells at the top | about 110,000 placed, without taps and fill | 175,436 (81,591 synthesized, 47,867 design repair, 27,085 setup repair, 15,287 hold, 2,172 tree, 1,398 port buffers and other); 6.6 million fillers | `make check-cell_count-rob_top`, run 023 |
+| Cells at the top | about 110,000 placed, without taps and fill | 178,074 (79,880 synthesized, 40,410 design repair, 42,320 setup repair, 7,045 hold, 2,444 tree, 4,752 PHY strip buffers, 1,223 scan and other); 6.6 million fillers | `make check-cell_count-rob_top`, run 030 |
 
 ## RTL freeze
 
@@ -124,47 +121,45 @@ Closed:
 - The replicator's slot gates no longer take `ing_tvalid` (commit `fee7ae1`), and the stream gates are
   low-threshold ICGs with a clock delay where their flops are early (run 023).
 - The functional ECO flow for the partition: an empty ECO rebuilds the frozen layout exactly (`eco/`).
+- Top setup in the flow: the fences that kept repair buffers out of the east end are taken down after placement
+  (run 028, the 160-buffer chain behind `fab_rst_n` is gone), and the ECO stage reads the functional constraints
+  cleanly after the shift ones (run 029). Run 030 meets setup and hold in its final report.
+- Shift mode at the top: the fabric tree is delayed to the core tree's mean arrival, so both trees meet under
+  `test_clk` (run 029: 7 buffers, 478.7 to 654.6 ps against 649.5 ps). Sign-off's slack reading of run 029
+  passes shift mode at every corner, `scan_out` included.
+- Sign-off's crossings check at the top passes on run 029 (all ten items).
+- The four surviving mutants: benches that drive the whole partition or top catch each of them in sign-off's
+  draw (`make test-benches`, and the extra benches of both configurations); the plan's section Surviving mutants
+  lists them.
+- PHY ports of the top: each has a buffer in a 2.16 um strip under its partition and a short wire to the die
+  edge (run 030). Sign-off's electrical and parasitics checks were read on run 029, without the strip, and had
+  not been read on run 030 when this was written.
 - The project's checks on the routed layouts: floorplan, threshold mix, read latency, scan links, Gray buses,
   four-state simulation, scan shift through all chains and the self-test. `make check-cell_count-rob_top` tables
   the top's cells by the repair step and stage that added them and by net group.
 
 Open (each stands in `signoff/pending` where CI meets it):
 
-- Top setup with the flow as committed. Run 026 misses by 289.5 ps on `fab_rst_n` into the fabric reset
-  synchronizer, through a chain of about 160 buffers within 70 um of it, and by 166.4 ps on the east reset into the
-  register block's access words, after its ECO stage, and its routing rules stage did not converge (618 markers of
-  the open router's checker after four rounds). The cause of the buffer chain was not found. Run 023, with
-  run 018's partition and without the access-word enable, met setup (+1.5 ps).
-- The top's core clock tree has no trunk and follows small netlist changes: its latest register came at 632.7 ps
-  in run 023 and 100 to 150 ps later in runs 024 and 026. Skew among the top's registers is 82.1 ps (SS) against
-  60 ps (run 023). The plan's trunk over the SRAM row (run 017, not merged) took 67 to 83 ps a stage against 58.
-- Fast-corner hold at the partitions' transmit outputs, which the top keeps free of cells: -5.7 ps in run 023. The
-  ECO stage now delays the clock pin of such a partition (run 024: -6.9 to +5.9 ps).
-- Shift mode at the top. Run 023's sign-off reading missed `scan_out` setup by up to 506 ps (partition 7's chain
-  ran to the west end) and hold on the access words by 112 ps (fabric and core trees 100 ps apart under
-  `test_clk`). The scan pins of each partition now stand near it, and the ECO stage repairs hold under the shift
-  constraints (run 026, shift hold -118.6 ps before that repair); sign-off has not read shift mode on it.
-- Cells at the top: 175,436 without taps and fill, against a budget of about 110,000 (run 023). Design repair
-  at placement buffers long nets about every 40 um for timing; setup repair alone asks even more repeaters, and
-  moving the long nets to M6 and M7 cut only 12,000 at the cost of congestion (run 019). The rows hold about 13%
-  cells, spread over all of them (run 020's placement, 192,000 um2 of rows), so the 6.6 million fillers stay
-  unless the rows or the placement density change.
-- One whole sign-off run of the top has not been made. Group readings took up to 20 GB for each timing process
-  and 30.5 GB for routing (runs 019 and 021). Three top readings run side by side this round ran out of memory
-  (the clocks group after 75 minutes, and the functional fast-corner process of run 023's slack reading).
-- The PHY ports lie on the partition pins with no wire and no top buffer, so sign-off's electrical check lists
-  4,688 ports without a buffer and its parasitics check 4,752 nets without parasitics. The short wire from a
-  die-edge port with a buffer in a row strip south of the partitions is not built. Two slew faults were read on
-  run 019 (477 and 453 ps against 320 ps); run 023's electrical reading did not finish.
-- Flat timing across the hierarchy was last read on run 013's top. `make check-clock_tree-rob_top` now counts a
-  register for a clock only where that clock arrives, since the partitions' `test_clk` pins carry the core tree.
-- Four mutants survive (top draw at commit `9d32a6b`: 96.7% and 95.0%, 93.3% by the design's own bench; partition
-  draw 100.0% and 90.0% in run 027): the register read stage and the elastic-buffer write gate in the top's draw,
-  another write gate and `slot_settled` in the partition's. The plan (section Surviving mutants) gives each one's
-  state and the formal runs behind them (`make test-survivors`, outside CI). None is closed.
+- The top's core clock tree has no trunk. Skew among the top's registers is 77.2 ps at SS (53.4 ps at FF)
+  against 60 ps, and the latest register is 665.0 ps from the root against 646 ps (run 030): the replicator's
+  slot flops behind their stream gate delays, while the egress select flops come earliest. The plan's trunk
+  (run 017, not merged) took 67 to 83 ps a stage against 58.
+- Sign-off's functional setup on run 029 missed by 11.4 ps on partition 0's status outputs, whose clock pin the
+  ECO stage had delayed for transmit hold. Run 030 delays one partition by one buffer; its sign-off reading had
+  not ended when this was written.
+- Cells at the top: 178,074 without taps and fill, against a budget of about 110,000 (run 030). Design and setup
+  repair add about 83,000, mostly slew buffers at placement and rebuffering at the route stage. Hold cells fell to
+  7,045, within the plan's 7,000 budget give or take. The rows hold about 13% cells, so the 6.6 million fillers
+  stay unless the rows or the placement density change.
+- One whole sign-off run of the top has not been made. Group readings took up to 20.6 GB and 78 minutes for
+  slack, electrical, parasitics and crossings together (run 029), and 30.5 GB for routing (run 021); the clocks
+  group has never ended on the top. At `-j 1` the groups would take longer than a session here.
+- The routing rules stage converges (run 030: 499, 135, 110 and 93 markers, 89 left), and the router's own
+  check reads 0; sign-off's routing check was last read on run 020 (pass).
+- Flat timing across the hierarchy was last read on run 013's top.
 - Gate-level runs: the partition's final netlist passes sign-off's gatesim, 24 of 24 (run 027); the top's final
   netlist was not run again.
-- Sign-off's crossings check at the top has not been run on the access-word enable of commit `f9940b5`.
+- The top's hand-off views were not built again on runs 029 or 030.
 - The top's sign-off checks that fail or were not reached, in the readings below.
 
 ## Sign-off readings of the top
@@ -177,14 +172,14 @@ than this machine's 47 GB (run 011). The groups below were read one process at a
 |---|---|---|
 | lock, design, bench, coverage, mutants | pass | CI steps `test-function-rob_top` and `test-mutants-rob_top` |
 | corners | pass | run 020 (and run 013): slow corner at maximum RC and fast at minimum, as claimed |
-| slack | open | run 019: func SS setup -61.6 ps (`ing_tvalid` into the slot clock gates, 86 ends), FF hold -1.2 ps (one end); `tx_ready` meets; shift mode fails |
-| parasitics | open | run 019: the 4,752 PHY nets, whose top pins lie on the partition pins with no wire, get no parasitics |
-| electrical | open | run 019: 4,688 PHY ports without a buffer; two slew faults; capacitance and fanout pass |
+| slack | open | run 029: functional setup -11.4 ps at SS (partition 0's `sts_lane_up` into the top's status register, 10 ends), TT +77.8 ps, FF +120.7 ps; functional hold +12.8 (SS), +5.3 (TT), +1.4 ps (FF, `tx_ready`); shift mode met at every corner (worst hold +10.0 ps at FF). Run 019: -61.6 ps |
+| parasitics | open | run 029: the 4,752 PHY nets, whose top pins lay on the partition pins with no wire, get no parasitics; run 030 gives them a wire and a buffer, not read |
+| electrical | open | run 029: slew and capacitance pass in both modes at every corner (worst slew 0.274 ns against 0.32); 4,688 PHY ports without a buffer, which run 030 adds, not read |
 | clocks | not read | not read on runs 019 or 020; the run 013 reading had not ended after three hours |
 | routing, antenna | pass (routing) | run 020 read alone as run 021: 0 violations, opens or shorts, 77 minutes and 30.5 GB; antenna has no rules in the kit |
 | ir, drc, lvs | not read | the partition's pass (run 018) |
 | placement, grid, size, structure, macros | pass | run 020 |
-| crossings | open | run 020: the AHB access words into the register block are captured with no enable that sign-off traces to the listed synchronizer (43 bits); the other nine items pass. Commit `f9940b5` adds the enable and waits for a layout |
+| crossings | pass | run 029: all ten items, the access words now loaded on the request synchronizer's enable |
 | power, levels | not read | |
 | sdc, constrained, exceptions | pass (early) | CI's early reading of the routed DEF (`test-early-rob_top`) |
 
@@ -209,12 +204,15 @@ make signoff         # every level from a clean checkout to GDS, then the sign-o
 
 `make test` runs the steps in `tests/tests.mk` and ends with a line of passed and failed steps. A step that fails
 and is listed in `signoff/pending` counts as open. `.ci/run` runs it on a clean checkout, at 8 threads, the count of
-the recorded runs, so that CI repeats their layouts exactly. On this machine a clean checkout of commit `944a490` passed `.ci/run` in 99 minutes, with the two pending steps
-open. The steps changed since (floorplan, threshold mix, read latency, scan shift, self-test, Gray buses, scan
-links, four-state run, equivalence of the top, the partition's ECO flow, the partition's clock check and both
-benches with mutants) were run one by one on the layouts of runs 026 and 022 and pass; the top's early sign-off
-reading was not run on run 026's route. A whole `make signoff` of the top needs more memory than this machine's
-47 GB (run 011).
+the recorded runs, so that CI repeats their layouts exactly. The stop checks of commit `906a573` passed
+`.ci/run` on a clean checkout in 127 minutes, over the 120 minutes that closure allows. Since then the top's flow
+(placement, tree, ECO, rules and finish stages), the floorplan check and the survivor benches (`make
+test-benches`, and extra benches in both mutant steps) have changed. On the layouts of runs 029 and 030 the stage
+slack, threshold mix, floorplan, read latency and cell count checks were run one by one and pass; the survivor
+benches and both levels' mutant and coverage steps pass on the RTL. The other CI steps were not rerun this round,
+and `.ci/run` was not run on a clean checkout of the latest commit. A whole `make signoff` of the top needs more
+memory and time than this machine gives one session (run 029's reading of four timing groups alone took 78
+minutes).
 
 ## Where things are
 
