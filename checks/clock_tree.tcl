@@ -165,10 +165,10 @@ if {[catch {
         # The partition's own insertion counts from its pin, and is part of the top's budget.
         info_line core_insertion [format "%.1f to %.1f ps from the partition's core_clk pin" $early $late]
     } else {
-        # Partitions by their module, since the ECO stage's clock delay buffers take names that begin
-        # with the partition's.
+        # Partitions are the hierarchical instances, since the ECO stage's clock delay buffers take names
+        # that begin with the partition's.
         set ports [lsort -dictionary [lmap cell [get_cells -quiet u_port*] {
-            expr {[get_property $cell ref_name] eq "rob_port" ? [get_full_name $cell] : [continue]}
+            expr {[get_property $cell is_hierarchical] ? [get_full_name $cell] : [continue]}
         }]]
         if {![llength $ports]} {
             fail_to_run "no partition instance u_port* in $source_name"
