@@ -139,3 +139,20 @@ The project's checks on the final layout:
   (limit 60), partitions 19.6 to 19.7 ps, 77.2 ps over both levels (limit 120), insertion 665.0 ps (limit 646),
   lane trees 40.7 to 43.4 ps. The latest registers are the replicator's slot flops behind their stream gate
   delays, the earliest the egress select flops.
+
+``make check-flat_timing`` on run 030 (all nine netlists and SPEFs, 155 s, 8.3 GB): functional mode passes at
+both corners (setup +0.2 ps at SS, hold +5.0 ps at FF), every loaded driver has parasitics and no top port
+lies on a partition pin any more. Shift mode fails flat:
+
+.. code-block:: text
+
+   shift_slow_setup  FAIL  wns -98.8 ps, 2 failing endpoints   u_port4/scan_lockup5/Q -> scan_out[8]
+   shift_slow_hold   FAIL  wns -272.9 ps, 2304 failing endpoints  p0_rx_data[190] -> u_port0/u_lane5/capture[30]/D
+   shift_fast_hold   FAIL  wns -108.3 ps, 3623 failing endpoints  p0_rx_data[190] -> u_port0/u_lane5/capture[30]/D
+                           out of partition -17.4 ps            u_port3/u_framer/tx_data[164] -> p3_tx_data[164]
+
+Sign-off's shift reading of run 029, which times the partitions by their views, met all of these. The views
+are written in functional mode, and shift mode holds the lane clock pins low, so the arcs from the receive
+inputs into the lane capture flops are not in the top's shift timing at all; flat timing times them against
+the test clock's tree inside the partition. The scan_out path reads 300 ps apart between the two. Neither cause
+was traced further in this run.

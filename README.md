@@ -156,7 +156,10 @@ Open (each stands in `signoff/pending` where CI meets it):
   group has never ended on the top. At `-j 1` the groups would take longer than a session here.
 - The routing rules stage converges (run 030: 499, 135, 110 and 93 markers, 89 left), and the router's own
   check reads 0; sign-off's routing check was last read on run 020 (pass).
-- Flat timing across the hierarchy was last read on run 013's top.
+- Flat timing on run 030 (`make check-flat_timing`): functional mode passes at both corners, but shift mode
+  fails flat where sign-off's reading by the partition views passed: the receive inputs into the lane capture
+  flops miss hold by up to 272.9 ps (SS) and 108.3 ps (FF), 3,623 ends, and partition 4's `scan_out` path misses
+  setup by 98.8 ps. The views are written in functional mode and lack these shift arcs; not traced further.
 - Gate-level runs: the partition's final netlist passes sign-off's gatesim, 24 of 24 (run 027); the top's final
   netlist was not run again.
 - The top's hand-off views were not built again on runs 029 or 030.
