@@ -156,3 +156,21 @@ are written in functional mode, and shift mode holds the lane clock pins low, so
 inputs into the lane capture flops are not in the top's shift timing at all; flat timing times them against
 the test clock's tree inside the partition. The scan_out path reads 300 ps apart between the two. Neither cause
 was traced further in this run.
+
+``make handoff-rob_top`` on run 030 (5 min 40 s, 4.4 GB): the top's LEF, Liberty at three corners, netlist,
+GDS, SPEF and both SDC files, checked against the level (``build/handoff/rob_top/check.rpt``):
+
+.. code-block:: text
+
+   arcs_slow       PASS  1104 arcs of rob_top_slow.lib, 0 off by more than 3 ps
+   arcs_typical    PASS  1104 arcs of rob_top_typical.lib, 0 off by more than 3 ps
+   arcs_fast       PASS  1104 arcs of rob_top_fast.lib, 0 off by more than 3 ps
+   outline         PASS  every pin and obstruction shape inside the outline
+   size            PASS  1500.000 x 250.000 um in LEF and DEF
+   pins_missing    PASS  0
+   pins_shape      PASS  0
+   sdc_reasons     PASS  rob_top.func.sdc: 17 exceptions, 0 without a reason
+   sdc_reasons     PASS  rob_top.shift.sdc: 9 exceptions, 0 without a reason
+
+The largest model difference is 0.88 ps (typical, ``p0_tx_data[164]`` clock to output). The outline item, which
+failed on run 019's M9 supply shapes, passes with the grid stage's cut of straps and supply pins.

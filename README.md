@@ -114,8 +114,9 @@ Closed:
   PHY ports since).
 - Hand-off views of both levels (`make handoff`), each checked against its level: the partition's models match its
   own timing within 1.6 ps; the top's within 0.8 ps. Its check failed on M9 supply shapes 9 nm past the die's
-  south edge (run 019); the grid stage now cuts straps and supply pins back to the die (checked on the grid stage
-  of run 026's floorplan: 0 of 1,718 supply pin boxes outside), and the views were not built again.
+  south edge (run 019); the grid stage now cuts straps and supply pins back to the die, and the top's views of
+  run 030 pass every item (1,104 arcs within 3 ps at each corner, largest 0.88 ps; outline, size, pins and SDC
+  reasons pass). The partition's views are those of run 022.
 - Lane clock skew (run 022): the lane trees' gated branches go to SLVT after the core tree, 40.7 to 43.4 ps at SS
   on extracted wires against 58.8 to 63.3 ps, and `make check-clock_tree-rob_port` passes.
 - The replicator's slot gates no longer take `ing_tvalid` (commit `fee7ae1`), and the stream gates are
@@ -162,7 +163,6 @@ Open (each stands in `signoff/pending` where CI meets it):
   setup by 98.8 ps. The views are written in functional mode and lack these shift arcs; not traced further.
 - Gate-level runs: the partition's final netlist passes sign-off's gatesim, 24 of 24 (run 027); the top's final
   netlist was not run again.
-- The top's hand-off views were not built again on runs 029 or 030.
 - The top's sign-off checks that fail or were not reached, in the readings below.
 
 ## Sign-off readings of the top
