@@ -174,3 +174,26 @@ GDS, SPEF and both SDC files, checked against the level (``build/handoff/rob_top
 
 The largest model difference is 0.88 ps (typical, ``p0_tx_data[164]`` clock to output). The outline item, which
 failed on run 019's M9 supply shapes, passes with the grid stage's cut of straps and supply pins.
+
+Sign-off reading of run 030, ``signoff run signoff/rob_top.toml --only slack,electrical,parasitics -j 1``
+(82 minutes). Worst slack in ns by item:
+
+.. code-block:: text
+
+   setup/func/SS         pass 0.002345  ing_tdata[24] to u_replicator/g_slot_data[0].front[24]/D
+   setup/func/TT         pass 0.062916
+   setup/func/FF         pass 0.10331
+   hold/func/SS          pass 0.017085  p3_rx_data[190] to u_port3/rx_data[190]
+   hold/func/FF          pass 0.005004  u_egress0/g_head_data[14].slice[25] to g_head_data[13].slice[0]/SI
+   output_hold/func/FF   pass 0.071418  u_port6/tx_data[164] to p6_tx_data[164]
+   setup/shift/SS        pass 0.80794
+   output_setup/shift/SS pass 0.075252  u_port4/scan_out[11] to scan_out[9]
+   hold/shift/FF         pass 0.005004
+   output_hold/shift/FF  pass 0.048712
+   parasitics            pass at SS, TT and FF
+   port_buffers          pass
+   slew/func/SS          fail 2 pins over; load_slew262136/A 0.3587 ns, rebuffer199826/A 0.3342 ns (at most 0.32)
+
+Slack passes in both modes at every corner, the first time for the top, and the PHY strip closes the port buffer
+and parasitics items. Their pending rows are removed. Two slew misses are new: the ECO stage repairs timing
+only, and no slew repair follows it.

@@ -81,7 +81,7 @@ Run    Level     Stage reached   WNS      TNS        Hold     Overflow  DRC     
 029    rob_top   sign-off        -11.4    -52.4      +1.4     n/a       0        n/a    fabric tree delayed to the core mean,
                                  (partial)                                              modes kept apart in the ECO stage: shift
                                                                                         mode and functional hold clean at sign-off
-030    rob_top   final           +1.5     0          +5.0     n/a       0        n/a    PHY strip with a buffer at every PHY port;
+030    rob_top   sign-off        +2.3     0          +5.0     n/a       0        n/a    PHY strip with a buffer at every PHY port;
                                                                                         shift hold repaired without margin; top
                                                                                         skew 77.2 ps, insertion 665.0 ps
 =====  ========  ==============  =======  =========  =======  ========  =======  =====  ==========================================

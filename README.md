@@ -19,12 +19,11 @@ full-size pictures stay in `build/*/reports/`.*
 
 **Status: not signed off.** The partition passes every sign-off check at its own level: run 027 is run 022's
 layout signed off at commit `9d32a6b` (SIGNOFF PASS, 27 checks, written to `runs/signoff.csv`). The top is not
-signed off. Its latest layout, run 030 at commit `a9ad5fb`, meets setup and hold in the flow's final report
-(+1.5 ps at the slow corner, +5.0 ps hold at the fast corner) with a buffer and a short wire at every PHY port.
-Sign-off's slack reading of run 029, the same flow without the PHY strip, found shift mode and functional hold
-clean at every corner and one functional setup miss of 11.4 ps; its crossings check passes. Open at the top:
-the core tree's skew (77.2 ps at SS) and insertion (665.0 ps), the whole sign-off run, the layout decks, IR and
-clocks readings, and the cell count. Each row below names the run of its figure.
+signed off. Its latest layout, run 030 at commit `a9ad5fb`, has a buffer and a short wire at every PHY port,
+and sign-off's slack, parasitics and port buffer items pass on it in both modes at every corner (functional
+setup +2.3 ps at SS, hold +5.0 ps at FF). Sign-off's crossings check passed on run 029, the same flow without the
+strip. Open at the top: two slew misses, the core tree's skew (77.2 ps at SS) and insertion (665.0 ps), flat
+shift timing, the whole sign-off run, the layout decks, IR, power and clocks readings, and the cell count. Each row below names the run of its figure.
 
 ## Targets and results
 
@@ -32,7 +31,7 @@ clocks readings, and the cell count. Each row below names the run of its figure.
 |---|---|---|---|
 | Placed setup of each level, slow corner, with scan, gates, 5% OCV and uncertainty | no worse than -34 ps | partition met; top -32.9 ps (TNS -102.7 ps) once the fences come down after placement (run 028); -108.0 ps in run 019 | flow placement stage, runs 018 and 028 |
 | Core clock setup and hold, partition, both modes | met at SS and FF | met: setup +34.3 ps, hold +9.7 ps | sign-off slack, run 027 |
-| Core clock setup and hold, top, after routing | met at SS and FF | run 030 (PHY strip): setup +1.5 ps (SS), hold +17.1 ps (SS) and +5.0 ps (FF) in the flow's final report, sign-off reading running when this was written. Run 029 (same flow without the strip), sign-off: functional setup -11.4 ps at SS on partition 0's status outputs (10 ends), TT and FF met; functional hold +1.4 ps (FF); shift mode met at every corner (setup +209 ps at `scan_out`, hold +10.0 ps) | flow final stage, run 030; sign-off slack, run 029 |
+| Core clock setup and hold, top, after routing | met at SS and FF | met in both modes at every corner: functional setup +2.3 ps (SS), hold +5.0 ps (FF); shift setup +75.3 ps at `scan_out`, hold +5.0 ps | sign-off slack, run 030 |
 | Router violations, top | none | router's final check: 0 on runs 029 and 030 (the open checker reads 79 and 89 markers after the rules stage); sign-off routing: 0 violations, 0 opens, 0 shorts on run 020 | final check, runs 029 and 030; sign-off routing, run 021 |
 | Ingress throughput | at least 1.0 flit per cycle | 1.000 | bench `test=workload`, sign-off bench, run 018 |
 | Egress throughput | at least 2.0 flits per cycle | 2.000 | bench `test=workload`, sign-off bench, run 018 |
@@ -133,8 +132,8 @@ Closed:
   draw (`make test-benches`, and the extra benches of both configurations); the plan's section Surviving mutants
   lists them.
 - PHY ports of the top: each has a buffer in a 2.16 um strip under its partition and a short wire to the die
-  edge (run 030). Sign-off's electrical and parasitics checks were read on run 029, without the strip, and had
-  not been read on run 030 when this was written.
+  edge (run 030). Sign-off's port buffer and parasitics items pass on run 030.
+- Sign-off's slack at the top: both modes at every corner pass on run 030.
 - The project's checks on the routed layouts: floorplan, threshold mix, read latency, scan links, Gray buses,
   four-state simulation, scan shift through all chains and the self-test. `make check-cell_count-rob_top` tables
   the top's cells by the repair step and stage that added them and by net group.
@@ -145,9 +144,8 @@ Open (each stands in `signoff/pending` where CI meets it):
   against 60 ps, and the latest register is 665.0 ps from the root against 646 ps (run 030): the replicator's
   slot flops behind their stream gate delays, while the egress select flops come earliest. The plan's trunk
   (run 017, not merged) took 67 to 83 ps a stage against 58.
-- Sign-off's functional setup on run 029 missed by 11.4 ps on partition 0's status outputs, whose clock pin the
-  ECO stage had delayed for transmit hold. Run 030 delays one partition by one buffer; its sign-off reading had
-  not ended when this was written.
+- Slew at the top: sign-off's electrical check on run 030 finds two pins over 0.32 ns at SS (`load_slew262136/A`
+  0.359 ns, `rebuffer199826/A` 0.334 ns). The ECO stage repairs timing only.
 - Cells at the top: 178,074 without taps and fill, against a budget of about 110,000 (run 030). Design and setup
   repair add about 83,000, mostly slew buffers at placement and rebuffering at the route stage. Hold cells fell to
   7,045, within the plan's 7,000 budget give or take. The rows hold about 13% cells, so the 6.6 million fillers
@@ -175,9 +173,9 @@ than this machine's 47 GB (run 011). The groups below were read one process at a
 |---|---|---|
 | lock, design, bench, coverage, mutants | pass | CI steps `test-function-rob_top` and `test-mutants-rob_top` |
 | corners | pass | run 020 (and run 013): slow corner at maximum RC and fast at minimum, as claimed |
-| slack | open | run 029: functional setup -11.4 ps at SS (partition 0's `sts_lane_up` into the top's status register, 10 ends), TT +77.8 ps, FF +120.7 ps; functional hold +12.8 (SS), +5.3 (TT), +1.4 ps (FF, `tx_ready`); shift mode met at every corner (worst hold +10.0 ps at FF). Run 019: -61.6 ps |
-| parasitics | open | run 029: the 4,752 PHY nets, whose top pins lay on the partition pins with no wire, get no parasitics; run 030 gives them a wire and a buffer, not read |
-| electrical | open | run 029: slew and capacitance pass in both modes at every corner (worst slew 0.274 ns against 0.32); 4,688 PHY ports without a buffer, which run 030 adds, not read |
+| slack | pass | run 030: both modes at every corner (functional setup +2.3 ps at SS, hold +5.0 ps at FF; shift hold +5.0 ps) |
+| parasitics | pass | run 030: every loaded net annotated at SS, TT and FF, the PHY nets through their strip wires |
+| electrical | open | run 030: port buffers and capacitance pass; slew misses on two pins at SS (0.359 and 0.334 ns against 0.32), one at TT and FF |
 | clocks | not read | not read on runs 019 or 020; the run 013 reading had not ended after three hours |
 | routing, antenna | pass (routing) | run 020 read alone as run 021: 0 violations, opens or shorts, 77 minutes and 30.5 GB; antenna has no rules in the kit |
 | ir, drc, lvs | not read | the partition's pass (run 018) |
