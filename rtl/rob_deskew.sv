@@ -8,6 +8,7 @@ module rob_deskew #(
   input  logic [7:0]        lane_valid,
   input  logic [7:0]        lane_overflow,
   input  logic [7:0]        lane_running,
+  input  logic [7:0]        lane_high,
   output logic [7:0]        lane_pop,
   output logic [255:0]      word,
   output logic              word_start,
@@ -21,13 +22,17 @@ module rob_deskew #(
 
   import rob_pkg::*;
 
-  // A lane gives up its marker after the tolerated skew of DEPTH - 4 lane words (about 2.1 core cycles each),
-  // and before the lane overwrites the marker at about 2.1 * DEPTH cycles.
+  // A holding lane gives up its marker after the tolerated skew of DEPTH - 4 lane words (about 2.1 core cycles
+  // each), or as soon as its buffer shows DEPTH - 1 words, whichever comes first. The count covers a marker that
+  // reached the head of an empty buffer; the buffer level covers one that reached the head with words already
+  // behind it, as after a give-up while another lane of the port was in reset. Either way the lane lets the
+  // marker go before the buffer fills and overwrites it.
   localparam int HOLD_LIMIT = 2 * DEPTH - 4;
   localparam int TIMER_BITS = $clog2(2 * DEPTH);
 
   logic [7:0] holding;
   logic [7:0] give_up;
+  logic hunt_done;
   logic [7:0] hunt_pop;
   logic all_valid;
   logic all_holding;
@@ -53,7 +58,7 @@ module rob_deskew #(
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
       holding[lane] = lane_valid[lane] && (lane_word[lane][35:32] == MK_ALIGN);
-      give_up[lane] = hold_time[lane] == TIMER_BITS'(HOLD_LIMIT);
+      give_up[lane] = (hold_time[lane] == TIMER_BITS'(HOLD_LIMIT)) || lane_high[lane];
       hunt_pop[lane] = lane_valid[lane] && (!holding[lane] || give_up[lane]);
     end
   end
@@ -64,10 +69,10 @@ module rob_deskew #(
   // The joint pop comes one cycle after all lanes were seen holding, to keep the wide AND off the pointer path.
   // Holding lanes do not move meanwhile, unless one gave up in that cycle, which cancels the pop.
   assign align_now = align_next && !gave_up;
-  assign take = aligned ? all_valid : align_now;
+  assign take = hunt_done ? all_valid : align_now;
 
   always_comb begin
-    if (aligned) begin
+    if (hunt_done) begin
       lane_pop = {8{all_valid}};
     end else if (align_now) begin
       lane_pop = '1;
@@ -81,14 +86,14 @@ module rob_deskew #(
       align_next <= 1'b0;
       gave_up <= 1'b0;
     end else begin
-      align_next <= !aligned && !align_now && all_holding;
+      align_next <= !hunt_done && !align_now && all_holding;
       gave_up <= |(holding & give_up);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 8; lane++) begin
-      if (rst || aligned || align_now || !holding[lane] || give_up[lane]) begin
+      if (rst || hunt_done || align_now || !holding[lane] || give_up[lane]) begin
         hold_time[lane] <= '0;
       end else begin
         hold_time[lane] <= hold_time[lane] + 1'b1;
@@ -124,19 +129,21 @@ module rob_deskew #(
                              (pending_start != is_data));
   assign abort = error || (|lane_overflow) || !(&lane_running);
 
+  // The hunt ends with the joint pop of the held markers; their fields are checked in the next cycle, and a bad
+  // field or any other error starts the hunt again.
   always_ff @(posedge clk) begin
     if (rst) begin
       valid_q <= 1'b0;
-      aligned <= 1'b0;
+      hunt_done <= 1'b0;
       pending_start <= 1'b0;
     end else begin
       valid_q <= take && !abort;
       if (abort) begin
-        aligned <= 1'b0;
+        hunt_done <= 1'b0;
       end else if (align_now) begin
-        aligned <= 1'b1;
+        hunt_done <= 1'b1;
       end
-      if (abort || !aligned) begin
+      if (abort || !hunt_done) begin
         pending_start <= 1'b0;
       end else if (valid_q) begin
         pending_start <= is_start;
@@ -150,12 +157,16 @@ module rob_deskew #(
   assign word_align = valid_q && !error && is_align;
 
   // STATUS
+  // The port reads as aligned once the markers that ended the hunt have passed the field check, and stops at the
+  // same edge as the hunt starts again.
   always_ff @(posedge clk) begin
     if (rst) begin
+      aligned <= 1'b0;
       frame_err <= 1'b0;
       overflow <= 1'b0;
       lane_up <= '0;
     end else begin
+      aligned <= hunt_done && !abort;
       frame_err <= error;
       overflow <= |lane_overflow;
       lane_up <= lane_running;

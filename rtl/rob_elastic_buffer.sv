@@ -12,10 +12,19 @@ module rob_elastic_buffer #(
   output logic [35:0] rd_word,
   output logic        rd_valid,
   output logic        overflow,
-  output logic        running
+  output logic        running,
+  output logic        rd_high
 );
 
   localparam int ADDR = $clog2(DEPTH);
+
+  // The pointers wrap at twice the depth and the entry is the pointer's low bits, so the depth must be a power of
+  // two. The design supports 4, 8 and 16 entries, and any other depth stops elaboration here: the $fatal where a
+  // tool honours elaboration tasks, and the instance of a module that does not exist where a tool only warns.
+  if (DEPTH != 4 && DEPTH != 8 && DEPTH != 16) begin : g_depth_unsupported
+    $fatal(1, "rob_elastic_buffer: DEPTH %0d is not supported; use 4, 8 or 16", DEPTH);
+    rob_elastic_buffer_depth_not_4_8_or_16 u_stop ();
+  end
 
   logic core_rst_lane;
   logic lane_hold;
@@ -107,6 +116,8 @@ module rob_elastic_buffer #(
 
   assign level = write_bin_core - read_ptr;
   assign full = !core_hold && level[ADDR];
+  // The deskew's hunt gives up a held marker once the buffer holds DEPTH - 1 words behind the read pointer.
+  assign rd_high = !core_hold && (level >= (ADDR + 1)'(DEPTH - 1));
   assign read_next = read_ptr + 1'b1;
   assign rd_valid = !core_hold && (write_gray_core != read_gray);
   assign rd_word = storage[read_ptr[ADDR-1:0]];

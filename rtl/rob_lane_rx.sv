@@ -15,7 +15,8 @@ module rob_lane_rx #(
   output logic [35:0] rd_word,
   output logic        rd_valid,
   output logic        overflow,
-  output logic        running
+  output logic        running,
+  output logic        rd_high
 );
 
   logic lane_clk;
@@ -67,7 +68,8 @@ module rob_lane_rx #(
     .rd_word(rd_word),
     .rd_valid(rd_valid),
     .overflow(overflow),
-    .running(running)
+    .running(running),
+    .rd_high(rd_high)
   );
 
 endmodule

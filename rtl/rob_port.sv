@@ -56,6 +56,7 @@ module rob_port #(
   logic [7:0] lane_valid;
   logic [7:0] lane_overflow;
   logic [7:0] lane_running;
+  logic [7:0] lane_high;
   logic [7:0] lane_pop;
   logic [255:0] word;
   logic word_start;
@@ -121,7 +122,8 @@ module rob_port #(
     .rd_word(lane_word[0]),
     .rd_valid(lane_valid[0]),
     .overflow(lane_overflow[0]),
-    .running(lane_running[0])
+    .running(lane_running[0]),
+    .rd_high(lane_high[0])
   );
 
   rob_lane_rx #(
@@ -140,7 +142,8 @@ module rob_port #(
     .rd_word(lane_word[1]),
     .rd_valid(lane_valid[1]),
     .overflow(lane_overflow[1]),
-    .running(lane_running[1])
+    .running(lane_running[1]),
+    .rd_high(lane_high[1])
   );
 
   rob_lane_rx #(
@@ -159,7 +162,8 @@ module rob_port #(
     .rd_word(lane_word[2]),
     .rd_valid(lane_valid[2]),
     .overflow(lane_overflow[2]),
-    .running(lane_running[2])
+    .running(lane_running[2]),
+    .rd_high(lane_high[2])
   );
 
   rob_lane_rx #(
@@ -178,7 +182,8 @@ module rob_port #(
     .rd_word(lane_word[3]),
     .rd_valid(lane_valid[3]),
     .overflow(lane_overflow[3]),
-    .running(lane_running[3])
+    .running(lane_running[3]),
+    .rd_high(lane_high[3])
   );
 
   rob_lane_rx #(
@@ -197,7 +202,8 @@ module rob_port #(
     .rd_word(lane_word[4]),
     .rd_valid(lane_valid[4]),
     .overflow(lane_overflow[4]),
-    .running(lane_running[4])
+    .running(lane_running[4]),
+    .rd_high(lane_high[4])
   );
 
   rob_lane_rx #(
@@ -216,7 +222,8 @@ module rob_port #(
     .rd_word(lane_word[5]),
     .rd_valid(lane_valid[5]),
     .overflow(lane_overflow[5]),
-    .running(lane_running[5])
+    .running(lane_running[5]),
+    .rd_high(lane_high[5])
   );
 
   rob_lane_rx #(
@@ -235,7 +242,8 @@ module rob_port #(
     .rd_word(lane_word[6]),
     .rd_valid(lane_valid[6]),
     .overflow(lane_overflow[6]),
-    .running(lane_running[6])
+    .running(lane_running[6]),
+    .rd_high(lane_high[6])
   );
 
   rob_lane_rx #(
@@ -254,7 +262,8 @@ module rob_port #(
     .rd_word(lane_word[7]),
     .rd_valid(lane_valid[7]),
     .overflow(lane_overflow[7]),
-    .running(lane_running[7])
+    .running(lane_running[7]),
+    .rd_high(lane_high[7])
   );
 
   // RECEIVE PATH
@@ -267,6 +276,7 @@ module rob_port #(
     .lane_valid(lane_valid),
     .lane_overflow(lane_overflow),
     .lane_running(lane_running),
+    .lane_high(lane_high),
     .lane_pop(lane_pop),
     .word(word),
     .word_start(word_start),
