@@ -104,6 +104,11 @@ expect_failure handoff_missing '^CHECK handoff_views FAIL cannot run' \
 # FLOW STAGES
 expect_failure stage_slack '^FAIL +rob_port final fast hold' \
     $CHECK_PYTHON checks/stage_slack.py rob_port tests/cases/stage_slack
+# The first detailed route was clean; a short left after it (here by the repair) is in the finish stage's markers.
+expect_failure stage_slack_repair '^FAIL +rob_port router markers at final: 1' \
+    $CHECK_PYTHON checks/stage_slack.py rob_port tests/cases/stage_slack_repair_short
+expect_failure stage_slack_no_count '^unparsed line: router violations:' \
+    $CHECK_PYTHON checks/stage_slack.py rob_port tests/cases/stage_slack_no_count
 
 # The ECO stage leaves a hold miss at the fast corner.
 expect_failure eco_repair '^hold_met +FAIL .*-2.4' \

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] .. common router_violations.tcl]
 
 # READ
 read_lef $tech_lef
@@ -26,7 +27,7 @@ check_placement -verbose
 
 # CHECKS
 set report [open $reports_dir/final_checks.rpt w]
-puts $report "router violations: [detailed_route -check_only]"
+puts $report "router violations: [router_violations $reports_dir/final_drc.rpt]"
 puts $report "wiring faults: [wiring_faults]"
 puts $report "antenna violations: [check_antennas]"
 close $report

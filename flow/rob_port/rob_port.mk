@@ -3,7 +3,7 @@ PORT_SDC := constraints/rob_port.func.sdc
 PORT_RTL := $(PACKAGES) $(addprefix rtl/,rob_sync.sv rob_rst_sync.sv rob_clk_mux.sv rob_clk_gate.sv \
     rob_crc32.sv rob_elastic_buffer.sv rob_lane_rx.sv rob_deskew.sv rob_flit_check.sv rob_write_queue.sv \
     rob_tx_queue.sv rob_framer.sv rob_port.sv)
-PORT_SCRIPTS := flow/outline.tcl flow/rob_port/settings.tcl
+PORT_SCRIPTS := flow/outline.tcl flow/rob_port/settings.tcl flow/common/router_violations.tcl
 PORT_ENV := PORT_BUILD=$(PORT_BUILD)
 PORT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)

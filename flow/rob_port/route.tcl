@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] groups.tcl]
 source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] .. common router_violations.tcl]
 
 # READ
 read_lef $tech_lef
@@ -60,7 +61,7 @@ read_sdc $sdc_file
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 routed_timing_repair $platform/rcx_patterns.rules $setup_margin $hold_margin
 report_stage route
-puts "router violations: [detailed_route -check_only]"
+puts "router violations: [router_violations $reports_dir/route_repaired_drc.rpt]"
 
 # ANTENNAS
 # The kit's LEFs carry no antenna rules and no diode cell, so there is nothing to repair. The check runs

@@ -1,4 +1,4 @@
-TOP_SCRIPTS := flow/outline.tcl flow/rob_top/settings.tcl
+TOP_SCRIPTS := flow/outline.tcl flow/rob_top/settings.tcl flow/common/router_violations.tcl
 TOP_VIEWS := $(PORT_VIEWS)/rob_port.lef $(PORT_VIEWS)/rob_port_slow.lib
 TOP_ENV := TOP_BUILD=$(TOP_BUILD) PORT_VIEWS=$(PORT_VIEWS)
 TOP_LEFS := $(PORT_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef $(PORT_VIEWS)/rob_port.lef
@@ -40,7 +40,7 @@ rob_top-scan: $(TOP_BUILD)/scan.odb
 # CLOCK TREES
 TOP_FAST_VIEW := $(PORT_VIEWS)/rob_port_fast.lib
 $(eval $(call content_stamp,$(TOP_BUILD)/cts.md5,$(TOP_BUILD)/scan.odb $(TOP_FAST_VIEW) $(TOP_SDC) $(TOP_SCRIPTS) \
-    flow/common/reports.tcl flow/rob_top/reports.tcl flow/rob_top/cts.tcl))
+    flow/common/reports.tcl flow/common/scan.tcl flow/rob_top/reports.tcl flow/rob_top/cts.tcl))
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.md5
 	$(TOP_ENV) $(call layout,flow/rob_top/cts.tcl,$(TOP_BUILD)/cts.log)
 rob_top-cts: $(TOP_BUILD)/cts.odb
@@ -99,7 +99,7 @@ rob_top-rules: $(TOP_BUILD)/rules.odb
 # kit and keep their LEF view.
 TOP_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 $(eval $(call content_stamp,$(TOP_BUILD)/finish.md5,$(TOP_BUILD)/rules.odb $(TOP_SDC) $(TOP_SCRIPTS) \
-    flow/common/reports.tcl flow/rob_top/finish.tcl))
+    flow/common/reports.tcl flow/common/scan.tcl flow/rob_top/finish.tcl))
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(TOP_BUILD)/finish.md5
 	$(TOP_ENV) $(call layout,flow/rob_top/finish.tcl,$(TOP_BUILD)/finish.log)
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(PORT_BUILD)/final.gds flow/rob_top/gds.py

@@ -123,6 +123,7 @@ if {$violations == 0} {
 # specification's 32%). Cells with 25 ps in hand go back to RVT down to 30%, with no change to the wires.
 puts [format "SLVT share after repair %.1f%%" [slvt_share [ord::get_db_block]]]
 puts "threshold recovery: [recover_threshold [ord::get_db_block] 30.0 25e-12] cells back to RVT"
+puts "router violations after repair: [router_violations $reports_dir/route_repaired_drc.rpt]"
 write_db $build_dir/route.odb
 write_def $build_dir/route.def
 report_stage route
