@@ -5,7 +5,7 @@ SIGNOFF := signoff
 SIGNOFF_JOBS ?= 8
 
 TEST_STEPS := test-function-rob_port test-function-rob_top test-mutants-rob_port test-mutants-rob_top \
-    test-elastic-buffer test-benches \
+    test-elastic-buffer test-benches test-bus-timing test-lane-release \
     test-flow test-eco-rob_port check-selftest test-early-rob_port test-early-rob_top check-stage_slack-rob_port check-stage_slack-rob_top \
     check-floorplan-rob_port check-floorplan-rob_top check-vt_share check-latency check-scan_links check-gray_bus \
     check-clock_tree-rob_port check-four_state check-scan_shift check-scan_shift-rob_top equiv-rob_port equiv-rob_top
@@ -38,6 +38,28 @@ test-benches: $(addprefix test-bench-,$(BENCH_NAMES))
 $(addprefix test-bench-,$(BENCH_NAMES)): test-bench-%:
 	BENCH_BUILD=$(abspath build/test/benches) BENCH_SIMULATE='$(call simulate,rob_$*_tb,files.f)' \
 	    sh tests/mutants/benches.sh $*
+
+# INTERFACE FIGURES
+# The register bus's wait states, and the first word a lane writes after its reset, against the figures of the
+# interface at the nominal clock periods.
+FIGURES_BUILD := $(abspath build/test/figures)
+LANE_RX_RTL := rtl/rob_pkg.sv rtl/rob_sync.sv rtl/rob_rst_sync.sv rtl/rob_clk_gate.sv rtl/rob_clk_mux.sv \
+    rtl/rob_elastic_buffer.sv rtl/rob_lane_rx.sv
+
+# $(call figure_bench,TOP,SOURCES,FOLDER): passes when no line says BENCH FAIL and the last BENCH line is a pass.
+figure_bench = mkdir -p $(3) && printf '$(CURDIR)/%s\n' $(2) > $(3)/files.f && \
+    { (cd $(3) && $(call simulate,$(1),files.f)) > $(3)/run.log 2>&1 && ! grep -q 'BENCH FAIL' $(3)/run.log && \
+      grep '^BENCH' $(3)/run.log | tail -n 1 | grep -q '^BENCH PASS'; } \
+    || { tail -20 $(3)/run.log; echo "$(1) failed, see $(3)/run.log"; exit 1; }
+
+BUS_TIMING_SOURCES := $(wildcard sim/cells/*.sv) sim/fakeram7_256x256.sv $(TOP_RTL) tests/regs/rob_top_bus_tb.sv
+LANE_RELEASE_SOURCES := $(wildcard sim/cells/*.sv) $(LANE_RX_RTL) tests/eb/rob_lane_release_tb.sv
+
+.PHONY: test-bus-timing test-lane-release
+test-bus-timing:
+	$(call figure_bench,rob_top_bus_tb,$(BUS_TIMING_SOURCES),$(FIGURES_BUILD)/bus)
+test-lane-release:
+	$(call figure_bench,rob_lane_release_tb,$(LANE_RELEASE_SOURCES),$(FIGURES_BUILD)/lane)
 
 # SURVIVING MUTANTS
 # Formal runs on the units of the survivors that no bench catches, each on a copy of the RTL with the mutant
