@@ -20,9 +20,9 @@ overriding it, so the block is built at the default.
      - meaning
    * - ``EB_DEPTH``
      - 16
-     - Entries of each lane's elastic buffer in ``rob_port``. Accepted values are 4, 8 and 16, because the write
-       pointer crosses as a Gray code and needs a power of two. The depth sets the lane skew the block tolerates
-       (see the plan, section Lane receive), not its throughput.
+     - Entries of each lane's elastic buffer in ``rob_port``. Supported values are 4, 8 and 16, because the write
+       pointer crosses as a Gray code and needs a power of two. Any other value stops elaboration. The depth sets
+       the lane skew the block tolerates (see the plan, section Lane receive), not its throughput.
 
 Ports of rob_top
 ----------------
@@ -640,12 +640,14 @@ in reset.
 
 After a lane reset, a core reset, an overflow or a framing error the port is out of alignment and hunts. Each lane
 reads its buffer until a word with the ``MK_ALIGN`` code is at its head, and stops there. When all eight lanes hold
-one, the eight are taken together and their lane and ``8'hA5`` fields are checked. If they are right the port is
-aligned (``sts_aligned``) and the marker is processed like any other; if not, a framing error is counted and the hunt
-starts again. Other words read during the hunt are discarded without counting. An overflow during the hunt is
-counted. A lane that
-has held its marker for ``2 * EB_DEPTH - 4`` core cycles (28 at depth 16) drops it and hunts again, so a marker
-lost on one lane delays alignment to the next marker and no further.
+one, the eight are taken together and their lane and ``8'hA5`` fields are checked in the next cycle. If they are
+right, ``sts_aligned`` rises one core cycle after the joint pop and the marker is processed like any other. If not,
+a framing error is counted and the hunt starts again. Other words read during the hunt are discarded without
+counting. An overflow during the hunt is counted. A lane gives up its marker and hunts again after holding it for
+``2 * EB_DEPTH - 4`` core cycles (28 at depth 16), the tolerated skew of ``EB_DEPTH - 4`` lane words, or as soon as
+its buffer shows ``EB_DEPTH - 1`` words to the core side, whichever comes first. A marker lost on one lane thus
+delays alignment to the next marker and no further, and a lane that reaches its marker with words already behind it
+lets the marker go before its buffer fills, so no overflow is counted.
 
 Once aligned, one word is taken in each core cycle in which all eight buffers hold a word. Each word is handled by its code:
 

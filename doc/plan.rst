@@ -86,7 +86,8 @@ write pointer crosses to the core domain as a Gray code through a two-flop synch
 storage words through a mux selected by its read pointer and qualified by the synchronized write pointer. The
 read pointer stays in the core domain, since nothing on the lane side uses it. The Gray pointer is
 ``log2(EB_DEPTH) + 1`` bits wide (5 bits at depth 16) and needs a power of two, so depths 4, 8 and 16 are
-accepted. ``EB_DEPTH`` is a parameter of ``rob_port`` only, and the hardened partition is built at 16.
+supported and any other depth stops elaboration. ``EB_DEPTH`` is a parameter of ``rob_port`` only, and the
+hardened partition is built at 16.
 
 The core reset reaches the lane side as a level through a two-flop synchronizer, and the lane side holds its write
 pointer while either reset is asserted. The lane side's held level goes back to the core side the same way, and
@@ -112,12 +113,14 @@ Deskew
 
 After a lane reset, a core reset, an overflow or a framing error the port is out of alignment and hunts. Each
 lane reads its buffer until an alignment marker is at its head and stops there. When all eight hold one, they are
-popped together and the port is aligned. A lane that has held its marker longer than the tolerated skew gives it
-up and hunts again. Without that rule a marker lost on one lane would leave the other seven holding theirs until
-they overflow, and the port would then align one marker interval apart and fail every CRC. The hold limit is
-``2 × EB_DEPTH − 4`` core cycles, 28 at depth 16. That is about 13.3 lane words, just over the tolerated skew of
-12 words and short of the roughly 2.1 × ``EB_DEPTH`` core cycles after which the lane would overwrite the
-marker.
+popped together, their lane and ``8'hA5`` fields are checked in the next cycle, and the port shows aligned one core
+cycle after the pop. A lane gives up its marker and hunts again after ``2 × EB_DEPTH − 4`` core cycles (28 at
+depth 16, about 13.3 lane words, just over the tolerated skew of 12 words), or as soon as its buffer shows
+``EB_DEPTH − 1`` words to the core side, whichever comes first. The count covers a marker lost on another lane,
+which would otherwise leave the lanes holding theirs until they overflow, so that the port aligns one marker
+interval apart and fails every CRC. The buffer level covers a lane that reaches its marker with words already
+behind it, as after a give-up while another lane of the port was in reset. Either way the lane lets the marker go
+before its buffer fills and overwrites it, and no overflow is counted.
 
 Once aligned, one 256-bit word with its 32 marker bits is popped in each core cycle in which all eight buffers
 hold a word. The receive path never stalls.
