@@ -220,6 +220,9 @@ them are kept from repair.
      - 8
      - as any reset input
 
+The eight lane clocks of one port recover one transmitter and share its frequency. The lane buffers absorb only
+their phase and skew, and have no rate compensation.
+
 A lane clock passes the same buffer as its lane's data, so clock and data are shifted alike and the lane
 budgets above hold at the pins as before. On extracted wires a lane's data buffers are at most 15 ps slower than
 its clock buffer at SS and 7 ps at FF, which adds to the receive hold. On a transmit output the buffer and its

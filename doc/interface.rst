@@ -175,7 +175,8 @@ sampled on the rising edge of its clock. Inputs marked static hold one value for
      - 8
      - in
      -
-     - Recovered receive clock of each lane, 700 MHz ±300 ppm.
+     - Recovered receive clock of each lane, 700 MHz ±300 ppm. The eight lane clocks of one port recover one
+       transmitter and share its frequency. The buffers absorb only their phase and skew.
    * - ``pP_rx_rst_n``
      - 8
      - in
@@ -569,7 +570,8 @@ While the port is aligned, each of these is one framing error:
 * an ``MK_DATA`` word that does not follow an ``MK_START`` word
 * an ``MK_START`` word that is not followed at once by an ``MK_DATA`` word
 
-A framing error drops the flit in progress, counts once, and takes the port out of alignment.
+A framing error drops the flit in progress, counts once, and takes the port out of alignment. The word that
+reveals it and the word after it are discarded, and the hunt starts with the next word.
 
 Transmit rules
 --------------
@@ -742,7 +744,7 @@ the acknowledge of the previous one has dropped.
 The core domain loads the access words in the first cycle in which it sees the synchronized request, and takes
 the access in the next cycle. The acknowledge rises two core cycles after the synchronized request for a write,
 and four for a read. The number of wait states therefore depends on the phase of the two clocks and on the access
-before, within these ranges (at the nominal clock periods):
+before, within these ranges at the nominal clock periods (checked by ``make test-bus-timing``):
 
 .. list-table::
    :header-rows: 1
@@ -754,12 +756,15 @@ before, within these ranges (at the nominal clock periods):
      - 4 or 5
    * - write, previous handshake closed
      - 5 or 6
-   * - read issued right after the previous access ended
+   * - read whose address phase is the cycle after the last cycle of the previous access
      - 6 or 7
-   * - write issued right after the previous access ended
+   * - write whose address phase is the cycle after the last cycle of the previous access
      - 6 or 7
-   * - first access after a fabric reset
-     - 9 or 10
+   * - read or write whose address phase is the last cycle of the previous access
+     - 7 or 8
+   * - first access after a fabric reset, sampled on the ``k``-th ``fab_clk`` edge after ``fab_rst_n`` rises
+       (``k`` = 3 to 7), whether or not the reset abandoned an access
+     - ``12 - k`` or ``13 - k`` (9 or 10 at ``k`` = 3)
    * - ERROR answered at once
      - 1, followed by the second ERROR cycle
 
@@ -966,7 +971,8 @@ Registers
      - RO
      - 0
      - Bit ``16+p`` rises when port ``p``'s next expected slot has been empty, while some other slot of the port
-       is resident, for more than ``GAP_TIME`` core cycles. It drops when the condition ends.
+       is resident, for more than ``GAP_TIME`` core cycles. It drops when the condition ends. A skip that leaves
+       the new next expected slot empty keeps the bit set.
 
 ``INT_ENABLE`` (``0x014``)
 
@@ -1197,7 +1203,8 @@ takes the spine ahead of the ingress slice.
      - window
      - RO
      - 0
-     - Last window received from the peer.
+     - Last window received from the peer. While the port is disabled or in core reset, window and valid
+       read 0.
    * - 16
      - valid
      - RO
@@ -1267,7 +1274,8 @@ Error counters (``0x100 + 0x20p + 4k``)
      - threshold
      - RW
      - 0
-     - ``THRESHOLD[r]``. Zero turns the status bit of replica ``r`` off.
+     - ``THRESHOLD[r]``. Zero stops status bit ``r`` from being set. A bit already set stays until it is
+       cleared.
 
 Resets
 ------
@@ -1292,8 +1300,10 @@ Each clock domain has its own reset. No port accepts a transfer while the logic 
      - Both sides of that lane's buffer are reset, ``sts_lane_up[L]`` is low and the lane's words are ignored.
        The port leaves alignment and drops the flit in progress without counting it. Its transmit side, the other
        lanes and the other ports go on. The peer window keeps its value.
-     - The buffer restarts once both of its sides are out of reset. The port aligns at the next complete
-       alignment marker. Flits the peer sent in the meantime are lost and show as a gap.
+     - The buffer restarts once both of its sides are out of reset. Words on the lane's first three edges after
+       ``pP_rx_rst_n[L]`` rises may be ignored, the third only when the first edge follows the rise by less than
+       0.61 ns. From the fourth edge every word is written (``make test-lane-release``). The port aligns at the
+       next complete alignment marker. Flits the peer sent in the meantime are lost and show as a gap.
    * - fabric (``fab_rst_n``)
      - Only the bus side of the register block is reset. It drives ``ahb_hreadyout`` high, and answers any
        transfer that starts while it is held with the two-cycle ERROR. An access in flight is abandoned without a
@@ -1353,7 +1363,8 @@ Where two requests can meet on one address or resource, the outcome is as follow
    * - An AHB access in the first cycle after the core reset ends (as seen from the fabric domain)
      - Works normally.
    * - An AHB access in flight when the core reset asserts
-     - Ends with ERROR. A write may have taken effect before the reset, which then restores the reset value.
+     - Ends with ERROR, or OKAY if the core domain acknowledged it before its reset reached the fabric domain. A
+       write may have taken effect before the reset, which then restores the reset value.
    * - A register write while traffic flows
      - The write takes effect on one core edge. A port disabled between the two words of a flit still sends word
        1. After an ``EGRESS_MAP`` change, granted flits leave by the egress that granted them and new grants
