@@ -20,6 +20,9 @@ layout = $(PNR) -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null 
     || { tail -20 $(2); exit 1; }
 
 # SIMULATION
-# $(call simulate,TOP,FILE_LIST): four-state run of a bench, kit cells from their Verilog models.
-simulate = $(SIM) sim -nospecify -f $(2) --top $(1) --seed 1
+# $(call simulate,TOP,FILE_LIST[,NAME=VALUE ...]): four-state run of a bench, kit cells from their Verilog models,
+# with the top's parameters set as listed.
+simulate = $(SIM) sim -nospecify -f $(2) --top $(1) --seed 1 $(foreach parameter,$(3),-G $(parameter))
+# $(call elaborate,TOP,FILE_LIST[,NAME=VALUE ...]): elaboration alone, which fails on a missing module.
+elaborate = $(SIM) elab -f $(2) --top $(1) $(foreach parameter,$(3),-G $(parameter))
 include tools/equiv.mk
