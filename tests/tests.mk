@@ -5,7 +5,7 @@ SIGNOFF := signoff
 SIGNOFF_JOBS ?= 8
 
 TEST_STEPS := test-function-rob_port test-function-rob_top test-mutants-rob_port test-mutants-rob_top \
-    test-elastic-buffer test-benches \
+    test-elastic-buffer test-buffer-depths test-benches \
     test-flow test-eco-rob_port check-selftest test-early-rob_port test-early-rob_top check-stage_slack-rob_port check-stage_slack-rob_top \
     check-floorplan-rob_port check-floorplan-rob_top check-vt_share check-latency check-scan_links check-gray_bus \
     check-clock_tree-rob_port check-four_state check-scan_shift check-scan_shift-rob_top equiv-rob_port equiv-rob_top
@@ -29,6 +29,11 @@ test-mutants-rob_top:
 # UNIT BENCH
 test-elastic-buffer:
 	EB_BUILD=$(abspath build/test/eb) sh tests/eb/run.sh
+
+# BUFFER DEPTHS
+test-buffer-depths:
+	DEPTHS_BUILD=$(abspath build/test/depths) DEPTHS_ELABORATE='$(call elaborate,rob_port,files.f,EB_DEPTH=$$depth)' \
+	    sh tests/eb/depths.sh
 
 # BENCHES ON THE SURVIVORS
 # Each bench runs on the RTL and on a copy of the RTL with its survivor written in, where it must fail.
