@@ -30,6 +30,12 @@ files = ["tests/framer/rob_port_resend_tb.sv"]
 top = "rob_port_lane_reset_tb"
 files = ["tests/eb/rob_port_lane_reset_tb.sv"]
 
+# Lane resets while the port hunts, markers with a bad lane or tag field at the end of the hunt, and lanes skewed
+# by the tolerated 12 words. sts_overflow and sts_aligned are checked in every core cycle.
+[[extra_bench]]
+top = "rob_port_deskew_tb"
+files = ["tests/deskew/rob_port_deskew_tb.sv"]
+
 # The buffer's own bench adds coverage only. The draw mutates the partition as one flattened module, and a lone buffer
 # is built from the unchanged RTL, so this bench cannot catch a mutant of the draw.
 [[extra_bench]]

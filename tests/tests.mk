@@ -5,7 +5,7 @@ SIGNOFF := signoff
 SIGNOFF_JOBS ?= 8
 
 TEST_STEPS := test-function-rob_port test-function-rob_top test-mutants-rob_port test-mutants-rob_top \
-    test-elastic-buffer test-buffer-depths test-benches \
+    test-elastic-buffer test-buffer-depths test-benches test-deskew \
     test-flow test-eco-rob_port check-selftest test-early-rob_port test-early-rob_top check-stage_slack-rob_port check-stage_slack-rob_top \
     check-floorplan-rob_port check-floorplan-rob_top check-vt_share check-latency check-scan_links check-gray_bus \
     check-clock_tree-rob_port check-four_state check-scan_shift check-scan_shift-rob_top equiv-rob_port equiv-rob_top
@@ -34,6 +34,16 @@ test-elastic-buffer:
 test-buffer-depths:
 	DEPTHS_BUILD=$(abspath build/test/depths) DEPTHS_ELABORATE='$(call elaborate,rob_port,files.f,EB_DEPTH=$$depth)' \
 	    sh tests/eb/depths.sh
+
+# DESKEW BENCH
+# The partition's deskew bench runs at every supported buffer depth, on the RTL and on copies with a fault of the
+# hunt written in, where it must fail.
+DESKEW_DEPTHS := 16 8 4
+.PHONY: test-deskew $(addprefix test-deskew-,$(DESKEW_DEPTHS))
+test-deskew: $(addprefix test-deskew-,$(DESKEW_DEPTHS))
+$(addprefix test-deskew-,$(DESKEW_DEPTHS)): test-deskew-%:
+	DESKEW_BUILD=$(abspath build/test/deskew/depth$*) \
+	    DESKEW_SIMULATE='$(call simulate,rob_port_deskew_tb,files.f,EB_DEPTH=$*)' sh tests/deskew/run.sh
 
 # BENCHES ON THE SURVIVORS
 # Each bench runs on the RTL and on a copy of the RTL with its survivor written in, where it must fail.
