@@ -1527,6 +1527,18 @@ module rob_tb;
         check_errors(p, 0, 0, 0, 0, 0, -1);
       end
     end
+
+    // Lane reset with a marker every 16 words
+    // The other seven lanes of port 1 hunt while lane 3 is in reset for 300 cycles. A lane that reaches a marker
+    // with words already behind it must let the marker go before its buffer overflows.
+    set_align_interval(16);
+    peer[1].interval = 16;
+    core_cycles(100);
+    rx_rst_n[1][3] = 0;
+    core_cycles(300);
+    rx_rst_n[1][3] = 1;
+    wait_aligned(8'h02);
+    check_errors(1, 0, 0, 0, -1, -1, -1);
     finish_run();
   endtask
 
