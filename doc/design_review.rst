@@ -4,7 +4,8 @@ Corduroy-ROB design review
 Before design work began, the plan was reviewed against the requirements by reviewers who had no part in it. They
 worked concrete cases through it step by step, recomputed its budgets, and reported only faults they could show
 with a failing case (R1 to R14). A second review of the revised plan added six cases (C1 to C6). After the first layouts, the closure plan was
-reviewed the same way (K1 to K5). The plan was fixed
+reviewed the same way (K1 to K5). Cases run against the interface after the layouts found three faults of the
+receive path (D1 to D3). The plan was fixed
 for every finding, and the table keeps the result. The last column gives each covering test's result at the commit that the README names.
 
 .. list-table::
@@ -213,3 +214,26 @@ for every finding, and the table keeps the result. The last column gives each co
        hierarchy at SS), not on a trunk layout. Run 023: 97.4 ps across the hierarchy (SS) and 82.1 ps among
        the top's registers, against 120 and 60 ps. In run 024's flow reports the derate on about 770 ps of
        insertion took about 75 ps from every port budget
+   * - D1
+     - One lane of a port is held in reset while the other seven receive markers every 16 to 24 words. The
+       others give up a marker, read on and reach the next one with words already behind it. Holding it for the
+       full limit fills the buffer, and the port counts 3 to 6 overflows although every lane runs normally.
+     - serious
+     - A holding lane also gives up its marker when its buffer shows ``EB_DEPTH - 1`` words to the core side
+       (commit ``6a9cb39``). The tolerated skew of ``EB_DEPTH - 4`` words is unchanged.
+     - ``rob_port_deskew_tb`` at depths 16, 8 and 4 (``make test-deskew``), ``test=side_resets``: pass; both fail
+       on the RTL before the fix
+   * - D2
+     - A marker with a wrong lane or ``8'hA5`` field ends the hunt. ``sts_aligned`` rises on the joint pop and
+       falls a cycle later when the field check fails, so software can read a port aligned that is not.
+     - minor
+     - ``sts_aligned`` is a status flop set one cycle after the pop, once the fields have passed the check
+       (commit ``6a9cb39``).
+     - ``rob_port_deskew_tb``, 16 cases over both fields and every lane: pass; fails on the RTL before the fix
+   * - D3
+     - ``rob_port`` at ``EB_DEPTH`` 12 elaborates and then loses words, because the buffer addresses its entries
+       with the pointer's low bits.
+     - serious
+     - Depths other than 4, 8 and 16 stop elaboration (commit ``6a9cb39``). The requirement's range of 4 to 16 is
+       not met, and the README lists the narrower range as a miss.
+     - ``make test-buffer-depths``: pass

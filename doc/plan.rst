@@ -641,6 +641,8 @@ Testbench runs
    * - ``test=side_resets``
      - A lane reset alone and a fabric reset alone in mid-traffic, each with an access right after, and a lane
        reset on each even port just after a flit's data word enters the lane buffer, which must lose that flit.
+       Last, one lane of port 1 held in reset for 300 cycles with a marker every 16 words, after which the
+       port's CRC, framing and overflow counters must read 0.
    * - ``test=registers``
      - Register block, ``ahb_irq`` with the bus idle, next-expected rewrite with resident slots, skip accepted and
        refused, link restart, and interleaved streams on one port.
@@ -661,6 +663,18 @@ The wait-state table holds at the nominal core period only, so the bus master ch
 
 The elastic buffer has a separate unit testbench at depths 4 and 16, at the skew limit and one word beyond it. It is
 not a sign-off run.
+
+The deskew has a partition bench of its own, ``rob_port_deskew_tb``, which checks ``sts_overflow`` and
+``sts_aligned`` in every core cycle. It resets each lane in turn for 30 cycles at 12 offsets after a marker
+(a marker every 128 words), and for 300 cycles at marker intervals of 16 to 32, and no overflow may be
+counted. It ends the hunt on markers with a wrong lane or ``8'hA5`` field on each lane, where ``sts_aligned`` must
+stay low, and aligns lanes skewed by ``EB_DEPTH - 4`` words. ``make test-deskew`` runs it at depths 16, 8 and 4,
+and on two copies of the RTL with a fault of the hunt written in, where it must fail. At depth 16 it is also an
+extra bench of the partition's sign-off. ``make test-buffer-depths`` elaborates the partition at depths 4, 8 and
+16, and requires depths 12 and 3 to stop elaboration.
+
+``make test-bus-timing`` checks the bus behaviour table's wait states on the whole top, and ``make
+test-lane-release`` the first word that a lane writes after its reset, over the phases of the two clocks.
 
 Seven short benches fix behaviour that the interface leaves open, each aimed at a surviving mutant (see
 Surviving mutants). Three drive one unit alone. The other four drive the whole top or the partition, because the
