@@ -138,19 +138,17 @@ handoff-gray_bus:
 	        || exit 1; \
 	done
 
-# Core and lane clocks of each level on its own SPEF, and of the flat top, at both corners.
+# Core and lane clocks of the partition on its own SPEF, and of the top through the hierarchy, which also gives the
+# skew across both levels, one corner a section.
 handoff-clock:
 	$(HANDOFF_REPORT) --start $(HANDOFF_REPORTS)/clock.rpt "Core and lane clocks by level and across the hierarchy" \
-	    $(TOP_TREE_DEF) $(PORT_TREE_DEF) $(FLAT_NETLISTS) $(TOP_BUILD)/final.spef $(PORT_BUILD)/final.spef
+	    $(PORT_FINAL_DEF) $(FLAT_NETLISTS) $(TOP_BUILD)/final.spef $(PORT_BUILD)/final.spef
 	for corner in slow fast; do \
 	    $(HANDOFF_REPORT) $(HANDOFF_REPORTS)/clock.rpt clock_tree "rob_port, $$corner corner, $(PORT_BUILD)/final.spef" \
-	        env CHECK_CORNER=$$corner CHECK_SPEF=$(PORT_BUILD)/final.spef \
-	        $(MAKE) --no-print-directory check-clock_tree-rob_port || exit 1; \
-	    $(HANDOFF_REPORT) $(HANDOFF_REPORTS)/clock.rpt clock_tree "rob_top, $$corner corner, $(TOP_BUILD)/final.spef" \
-	        env CHECK_CORNER=$$corner CHECK_SPEF=$(TOP_BUILD)/final.spef \
-	        $(MAKE) --no-print-directory check-clock_tree-rob_top || exit 1; \
-	    $(HANDOFF_REPORT) $(HANDOFF_REPORTS)/clock.rpt clock_tree "flat top, $$corner corner" env CHECK_CORNER=$$corner \
-	        $(MAKE) --no-print-directory check-clock_tree-flat || exit 1; \
+	        $(MAKE) --no-print-directory check-clock_tree-rob_port CLOCK_CORNERS=$$corner || exit 1; \
+	    $(HANDOFF_REPORT) $(HANDOFF_REPORTS)/clock.rpt clock_tree \
+	        "rob_top through the hierarchy, $$corner corner, $(TOP_BUILD)/final.spef" \
+	        $(MAKE) --no-print-directory check-clock_tree-rob_top CLOCK_CORNERS=$$corner || exit 1; \
 	done
 
 # Bank request register to egress register, for every bank and both egresses, in the top's netlist.
