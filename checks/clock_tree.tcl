@@ -191,6 +191,25 @@ if {[catch {
         item core_insertion [expr {$late <= $insertion_limit}] \
             [format "%.1f ps from the top's core_clk pin to its latest register (limit %.0f)" $late $insertion_limit]
 
+        # ARRIVALS FOR INTEGRATION
+        # The chip balances its registers at the block's ports to the mean arrival of the block's own.
+        set values [lmap sink $own_sinks {lindex $sink 1}]
+        info_line core_registers [format "top registers %.1f to %.1f ps, mean %.1f ps" \
+            {*}[spread $own_sinks] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+        set pins [lmap port $ports {get_pins -quiet $port/core_clk}]
+        set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+        if {[llength $arrivals] != [llength $ports] || "" in $arrivals} {
+            fail_to_run "no clock arrival at a partition's core_clk pin"
+        }
+        info_line partition_pins [format "%d partition core_clk pins at %.1f to %.1f ps" [llength $arrivals] \
+            [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+        set fabric [sink_latencies fab_clk]
+        if {[llength $fabric]} {
+            set values [lmap sink $fabric {lindex $sink 1}]
+            info_line fab_registers [format "%d fab_clk registers %.1f to %.1f ps, mean %.1f ps" [llength $fabric] \
+                {*}[spread $fabric] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+        }
+
         set macros [sink_latencies core_clk macros]
         if {[llength $macros]} {
             lassign [spread $macros] early late

@@ -49,48 +49,59 @@ module rob_port_deskew_tb #(
   wire  [15:0]  sts_peer_window;
   wire          sts_peer_window_valid;
 
-  rob_port #(
-    .EB_DEPTH(EB_DEPTH)
-  ) dut (
-    .core_clk(core_clk),
-    .core_rst(core_rst),
-    .test_clk(1'b0),
-    .test_mode(1'b0),
-    .scan_en(1'b0),
-    .scan_in(12'd0),
-    .scan_out(),
-    .rx_clk({8{lane_clk}}),
-    .rx_rst_n(lanes_rst_n),
-    .rx_data(rx_data),
-    .rx_marker(rx_marker),
-    .tx_data(),
-    .tx_marker(),
-    .tx_valid(),
-    .tx_ready(1'b1),
-    .txf_valid(1'b0),
-    .txf_data('0),
-    .txf_resend(1'b0),
-    .txf_credit(),
-    .txf_resend_credit(),
-    .wr_valid(wr_valid),
-    .wr_seq(wr_seq),
-    .wr_data(),
-    .wr_pop(wr_valid),
-    .rx_next_seq(16'd0),
-    .cfg_enable(cfg_enable),
-    .cfg_align_interval(8'd255),
-    .cfg_tx_seq_load(1'b0),
-    .cfg_tx_seq(16'd0),
-    .sts_aligned(sts_aligned),
-    .sts_lane_up(),
-    .sts_crc_err(sts_crc_err),
-    .sts_frame_err(sts_frame_err),
-    .sts_overflow(sts_overflow),
-    .sts_resend_stale(),
-    .sts_peer_window(sts_peer_window),
-    .sts_peer_window_valid(sts_peer_window_valid),
+`define DESKEW_TB_PORTS \
+    .core_clk(core_clk), \
+    .core_rst(core_rst), \
+    .test_clk(1'b0), \
+    .test_mode(1'b0), \
+    .scan_en(1'b0), \
+    .scan_in(12'd0), \
+    .scan_out(), \
+    .rx_clk({8{lane_clk}}), \
+    .rx_rst_n(lanes_rst_n), \
+    .rx_data(rx_data), \
+    .rx_marker(rx_marker), \
+    .tx_data(), \
+    .tx_marker(), \
+    .tx_valid(), \
+    .tx_ready(1'b1), \
+    .txf_valid(1'b0), \
+    .txf_data('0), \
+    .txf_resend(1'b0), \
+    .txf_credit(), \
+    .txf_resend_credit(), \
+    .wr_valid(wr_valid), \
+    .wr_seq(wr_seq), \
+    .wr_data(), \
+    .wr_pop(wr_valid), \
+    .rx_next_seq(16'd0), \
+    .cfg_enable(cfg_enable), \
+    .cfg_align_interval(8'd255), \
+    .cfg_tx_seq_load(1'b0), \
+    .cfg_tx_seq(16'd0), \
+    .sts_aligned(sts_aligned), \
+    .sts_lane_up(), \
+    .sts_crc_err(sts_crc_err), \
+    .sts_frame_err(sts_frame_err), \
+    .sts_overflow(sts_overflow), \
+    .sts_resend_stale(), \
+    .sts_peer_window(sts_peer_window), \
+    .sts_peer_window_valid(sts_peer_window_valid), \
     .sts_tx_seq()
-  );
+
+  // Sign-off's mutant runs build the partition as one flattened module with no parameters, so the bench passes
+  // the depth only where tests/deskew/any_depth.svh is read ahead of it.
+`ifdef ROB_DESKEW_TB_ANY_DEPTH
+  rob_port #(.EB_DEPTH(EB_DEPTH)) dut (`DESKEW_TB_PORTS);
+`else
+  rob_port dut (`DESKEW_TB_PORTS);
+
+  initial begin
+    if (EB_DEPTH != EB_DEPTH_DEFAULT) begin
+      $error("BENCH FAIL EB_DEPTH %0d needs tests/deskew/any_depth.svh", EB_DEPTH);
+    end
+  end
+`endif
 
   // PEER
   // Every lane runs on the same clock. A word is sent on all lanes at once and reaches lane l's pins skew[l]

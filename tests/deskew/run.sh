@@ -20,7 +20,7 @@ fault_edit() {
 # COPIES
 sources=$(echo sim/cells/*.sv)
 sources="$sources $(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/rob_port.json)"
-sources="$sources tests/deskew/rob_port_deskew_tb.sv"
+sources="$sources tests/deskew/any_depth.svh tests/deskew/rob_port_deskew_tb.sv"
 rm -rf "$out"
 mkdir -p "$out/rtl"
 for source in $sources; do

@@ -1,0 +1,1 @@
+`define ROB_DESKEW_TB_ANY_DEPTH
