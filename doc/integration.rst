@@ -13,8 +13,7 @@ Pins
 ----
 
 Every signal pin of ``rob_top`` is on the north or the south edge. The table gives the places in the routed
-layout of run 013, in um from the block's south-west corner. The PHY pins kept their x, layer and width when the
-partitions were raised onto the PHY strip.
+layout of run 032, in um from the block's south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +34,7 @@ partitions were raised onto the PHY strip.
    * - ``pP_tx_valid``, ``pP_tx_ready``
      - south
      - M3
-     - Among the transmit pins.
+     - Among the transmit pins, 131 um from the partition's west edge.
    * - ``test_clk``, ``core_clk``, ``core_rst_n``, ``fab_clk``
      - north
      - M5
@@ -43,25 +42,31 @@ partitions were raised onto the PHY strip.
    * - ``egr0_*``, ``ing_*``, ``egr1_*``
      - north
      - M5
-     - x = 636.9 to 870.5, ``egr0`` west, ``ing`` in the middle, ``egr1`` east.
+     - x = 632.8 to 867.8, ``egr0`` west (632.8 to 690.0), ``ing`` in the middle (690.1 to 807.2), ``egr1`` east
+       (810.1 to 867.8).
    * - ``fab_rst_n``, ``ahb_*``
      - north
      - M5
-     - x = 1,375 to 1,495.
-   * - ``test_mode``, ``scan_en``, ``scan_in[23:16]``, ``scan_out[23:16]``
+     - x = 1,375.0 to 1,494.6.
+   * - ``test_mode``, ``scan_en``
      - north
      - M5
-     - x = 5 to 105.
+     - x = 57.4 and 57.5.
+   * - ``scan_in[23:16]``, ``scan_out[23:16]``
+     - north
+     - M5
+     - x = 5.0 to 5.7 and 104.3 to 104.9.
    * - ``scan_in[2P+1:2P]``, ``scan_out[2P+1:2P]``
      - north
      - M5
-     - A 16 um slot near partition ``P``, starting at x = 110, 200, 390, 530, 952, 972, 1,140 and 1,325 um for
-       P = 0 to 7.
+     - Near partition ``P``, at x = 110.0, 200.1, 390.1, 545.7, 952.0, 972.0, 1,140.0 and 1,325.0 to 1,326.7 um
+       for P = 0 to 7.
 
-Partition ``P`` stands at x = 3.024 + 187.92 P um and y = 2.16 um. Each PHY pin lies on the die edge at the x
-of the partition pin that it serves, on the same layer and with the same width, and the PHY wiring must meet it
-there (see PHY strip). The block routes signals on M1 to M7 over its whole outline and carries its power meshes on
-M8 and M9, so chip signals must not cross it.
+Partition ``P`` stands at y = 2.16 um, and at x = 3.024, 190.944, 378.864, 567.216, 755.136, 943.056, 1,130.976
+and 1,318.896 um for P = 0 to 7. Each PHY pin lies on the die edge at the x of the partition pin that it serves,
+on the same layer and with the same width, and the PHY wiring must meet it there (see PHY strip). The block
+routes signals on M1 to M7 over its whole outline and carries its power meshes on M8 and M9, so chip signals must
+not cross it.
 
 The scan chains ``2P`` and ``2P+1`` pass partition ``P``, and chains 16 to 23 hold the top's own flops. Only two
 modes are constrained: ``func``, with ``test_mode`` and ``scan_en`` at 0, and ``shift``, with both at 1, in which
