@@ -60,9 +60,40 @@ proc read_functional {sdc_file} {
     read_sdc $sdc_file
 }
 
+# UNBUFFERED PORTS
+# The scan stage buffers a port only where it meets logic, and takes a port whose loads are all buffers as
+# buffered already. Setup repair at the tree stage may then remove those buffers: in run 032 eight AHB inputs met
+# logic at their pins. Such ports get a BUFx4 at the pin here, and this stage's setup repair removes no buffer.
+# The new buffers stay free to be sized: held at BUFx4, the one on ing_tvalid left -5.3 ps at SS.
+proc unbuffered_ports {block} {
+    set ports {}
+    foreach pin [$block getBTerms] {
+        set net [$pin getNet]
+        if {$net eq "NULL" || [$pin getSigType] ne "SIGNAL" ||
+            [regexp {^(p\d_|core_clk$|fab_clk$|test_clk$)} [$pin getName]]} {
+            continue
+        }
+        set insts [lmap iterm [$net getITerms] {$iterm getInst}]
+        set logic [lmap inst $insts {
+            expr {[regexp {^(BUF|TIE)} [[$inst getMaster] getName]] ? [continue] : $inst}
+        }]
+        if {[llength $logic]} {
+            lappend ports $pin
+        }
+    }
+    return $ports
+}
+set port_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die_box [$block getDieArea]
+set unbuffered [unbuffered_ports $block]
+puts "eco start unbuffered ports: [llength $unbuffered]"
+
 # REPAIR
-# Only misses are repaired. A layout that meets timing is written back as it was read.
-set setup_miss [expr {min([dict get $before "slow setup"], [dict get $before "fast setup"]) < 0}]
+# Only misses are repaired, and setup where it has less than the margin in hand, since sign-off read up to 3.5
+# ps less than the route stage on extracted wires (run 032). A layout that meets timing with the margin is
+# written back as it was read.
+set setup_miss [expr {min([dict get $before "slow setup"], [dict get $before "fast setup"]) < $setup_margin}]
 set hold_miss [expr {min([dict get $before "slow hold"], [dict get $before "fast hold"]) < 0}]
 set slvt_share [slvt_share $block]
 puts [format "eco start SLVT share %.1f%%" $slvt_share]
@@ -73,8 +104,31 @@ read_functional $sdc_file
 puts [format "eco start shift hold wns %8.1f" $shift_hold]
 set shift_hold_miss [expr {$shift_hold < 0}]
 set snapshot [layout_snapshot $block]
-if {$setup_miss || $hold_miss || $share_high || $shift_hold_miss} {
+if {$setup_miss || $hold_miss || $share_high || $shift_hold_miss || [llength $unbuffered]} {
     global_route -start_incremental
+
+    foreach pin $unbuffered {
+        set net [$pin getNet]
+        set name port_[regsub -all {\W+} [$pin getName] _]_eco
+        set buffer [odb::dbInst_create $block $port_master $name]
+        set inner [odb::dbNet_create $block [expr {[$pin getIoType] eq "INPUT" ? "${name}_out" : "${name}_in"}]]
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        if {[$pin getIoType] eq "INPUT"} {
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $inner
+        } else {
+            [$buffer findITerm A] connect $inner
+            [$buffer findITerm Y] connect $net
+        }
+        set box [$pin getBBox]
+        set x [expr {min(max([$box xMin], $dbu), [$die_box xMax] - 2 * $dbu)}]
+        $buffer setLocation $x [expr {round(($die_height - $core_top_margin - 0.27) * $dbu)}]
+        $buffer setPlacementStatus PLACED
+        puts "port buffer $name at [$pin getName]"
+    }
 
     # PHY TRANSMIT HOLD
     # The transmit nets carry their strip buffer alone, so a hold miss at a transmit output at the fast
@@ -107,7 +161,7 @@ if {$setup_miss || $hold_miss || $share_high || $shift_hold_miss} {
             $slack $count]
     }
     if {$setup_miss} {
-        repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning \
+        repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
             {*}[eco_repair_options]
     }
 
@@ -117,7 +171,7 @@ if {$setup_miss || $hold_miss || $share_high || $shift_hold_miss} {
     # with 25 ps in hand go back to RVT down to a share of 30%, and setup is repaired once more.
     if {[slvt_share $block] > 30.0} {
         puts "threshold recovery: [recover_threshold $block 30.0 25e-12] cells back to RVT"
-        repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning \
+        repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
             {*}[eco_repair_options]
     }
     puts [format "SLVT share %.1f%%" [slvt_share $block]]
@@ -140,7 +194,7 @@ if {$setup_miss || $hold_miss || $share_high || $shift_hold_miss} {
         repair_timing -hold -hold_margin 0 {*}[eco_repair_options]
         read_functional $sdc_file
         if {[sta::worst_slack_cmd max] < 0} {
-            repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning \
+            repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
                 {*}[eco_repair_options]
         }
     }
