@@ -160,11 +160,6 @@ if {$setup_miss || $hold_miss || $share_high || $shift_hold_miss || [llength $un
         puts [format "u_port%d: transmit hold %.1f ps at the fast corner, %d clock delay buffers" $port \
             $slack $count]
     }
-    # Near the margin, setup repair here weighed area as the route stage does and stopped short of it: in run 033
-    # both setup repairs of this stage ended below the margin, each noting that a further step cost more area
-    # than it was worth, the stage ended at +2.7 ps and sign-off read -0.2 ps at SS on ing_tdata[421]. The die
-    # has more than six times the cells' area free, so this stage pays the highest price for a near miss.
-    repair_every_end 81
     if {$setup_miss} {
         repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
             {*}[eco_repair_options]
@@ -190,15 +185,15 @@ if {$setup_miss || $hold_miss || $share_high || $shift_hold_miss || [llength $un
     # the fabric tree ended before the core tree (sign-off reading of run 023). The tree stage now delays the
     # fabric tree to the core tree's mean, and hold that is left is repaired here under the shift constraints.
     # Hold repair guards setup only in the mode it reads, and in run 028 its shift buffers on the access
-    # words cost 356 ps of functional setup. Setup is repaired again in functional mode wherever it is then
-    # below the stage's margin. Shift hold is repaired to no margin beyond the mode's own 8 ps of uncertainty.
-    # With the functional 10 ps, 50 failing ends became 2,043 buffers, and the egress outputs then missed
-    # functional setup by 14.1 ps (run 030, first ECO stage).
+    # words cost 356 ps of functional setup. Setup is repaired again in functional mode where it then misses.
+    # Shift hold is repaired to no margin beyond the mode's own 8 ps of uncertainty. With the functional
+    # 10 ps, 50 failing ends became 2,043 buffers, and the egress outputs then missed functional setup by
+    # 14.1 ps (run 030, first ECO stage).
     if {$shift_hold_miss} {
         read_sdc constraints/rob_top.shift.sdc
         repair_timing -hold -hold_margin 0 {*}[eco_repair_options]
         read_functional $sdc_file
-        if {[sta::worst_slack_cmd max] * 1e12 < $setup_margin} {
+        if {[sta::worst_slack_cmd max] < 0} {
             repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
                 {*}[eco_repair_options]
         }
