@@ -17,7 +17,7 @@ foreach corner {slow fast} {
         read_liberty -corner $corner $lib
     }
 }
-read_db $build_dir/rules.odb
+read_db $build_dir/trim.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 source $platform/setRC.tcl

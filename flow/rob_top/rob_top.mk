@@ -28,7 +28,7 @@ $(TOP_BUILD)/reports/place.png $(TOP_BUILD)/reports/place_small.png &: $(TOP_BUI
 	$(call draw_layout,$(TOP_LEFS),$(TOP_BUILD)/place.def,$(TOP_BUILD)/reports/place.png)
 rob_top-place: $(TOP_BUILD)/place.odb $(TOP_BUILD)/reports/place.png
 
-.PHONY: rob_top-scan rob_top-cts rob_top-route rob_top-eco rob_top-rules rob_top-finish
+.PHONY: rob_top-scan rob_top-cts rob_top-route rob_top-eco rob_top-rules rob_top-trim rob_top-finish
 
 # SCAN CHAINS
 $(eval $(call content_stamp,$(TOP_BUILD)/scan.md5,$(TOP_BUILD)/place.odb $(TOP_SDC) $(TOP_SCRIPTS) \
@@ -94,11 +94,23 @@ $(TOP_BUILD)/rules.odb $(TOP_BUILD)/rules.def &: $(TOP_BUILD)/rules.md5
 	grep '^route check markers' $(TOP_BUILD)/reports/rules.rpt.log
 rob_top-rules: $(TOP_BUILD)/rules.odb
 
+# NEAR MISSES
+# Hold buffers on the paths that end short of the setup margin go to SLVT where hold allows, on the wires
+# of the routing rules stage, extracted in a session of their own (flow/common/near_miss.tcl). No wire changes.
+$(eval $(call content_stamp,$(TOP_BUILD)/trim.md5,$(TOP_BUILD)/rules.odb $(TOP_SDC) constraints/rob_top.shift.sdc \
+    $(TOP_SCRIPTS) flow/common/spef.tcl flow/common/eco.tcl flow/common/near_miss.tcl flow/common/reports.tcl \
+    flow/rob_top/trim.tcl))
+$(TOP_BUILD)/trim.odb $(TOP_BUILD)/trim.def &: $(TOP_BUILD)/trim.md5
+	$(TOP_ENV) SPEF_LEVEL=rob_top SPEF_STAGE=rules $(call layout,flow/common/spef.tcl,$(TOP_BUILD)/rules_spef.log)
+	$(TOP_ENV) $(call layout,flow/rob_top/trim.tcl,$(TOP_BUILD)/trim.log)
+	grep '^trim:' $(TOP_BUILD)/trim.log
+rob_top-trim: $(TOP_BUILD)/trim.odb
+
 # FINISH
 # The GDS takes the kit's cell layouts and the partition's routed GDS. The SRAMs have no layout in the
 # kit and keep their LEF view.
 TOP_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-$(eval $(call content_stamp,$(TOP_BUILD)/finish.md5,$(TOP_BUILD)/rules.odb $(TOP_SDC) $(TOP_SCRIPTS) \
+$(eval $(call content_stamp,$(TOP_BUILD)/finish.md5,$(TOP_BUILD)/trim.odb $(TOP_SDC) $(TOP_SCRIPTS) \
     flow/common/reports.tcl flow/common/scan.tcl flow/rob_top/finish.tcl))
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(TOP_BUILD)/finish.md5
 	$(TOP_ENV) $(call layout,flow/rob_top/finish.tcl,$(TOP_BUILD)/finish.log)
