@@ -13,7 +13,7 @@ Pins
 ----
 
 Every signal pin of ``rob_top`` is on the north or the south edge. The table gives the places in the routed
-layout of run 032, in um from the block's south-west corner.
+layout of run 034, in um from the block's south-west corner. Runs 033 and 034 keep run 032's floorplan and pins.
 
 .. list-table::
    :header-rows: 1
@@ -95,19 +95,17 @@ The drops of the two levels add. We share the 3% per rail as 1.0% inside a parti
      - static drop
    * - ``rob_port``
      - 1.0%
-     - 0.64%, sign-off of run 010 (the partition before the ``tx_ready`` clock gates). The present partition has
-       not been read.
+     - 0.53% on ``VDD`` and 0.51% on ``VSS``, sign-off of run 031, with ideal supplies at the partition's M6 pins.
    * - ``rob_top``
      - 2.0%
-     - Not read yet. Sign-off of the top stopped before its IR check in run 011, and did not reach it on run 013's
-       layout.
+     - Not read. Sign-off's drop analysis of the top needs over 28 GB, and run 033's reading was stopped in it to
+       keep a timing reading alive.
 
 Clocks
 ------
 
-Insertion runs from the block's pin to the clock pins of the registers, on extracted wires of the routed layout.
-The top's figures come from the layout of run 013, whose partition view is that of run 010. Inside a partition it
-is the view's clock-tree arc (first table entry) from the partition pin.
+Insertion runs from the block's pin to the clock pins of the registers, on extracted wires of the routed layouts
+of run 034 (top) and run 031 (partition), read by ``make handoff-clock`` (excerpt in ``doc/reports/clock.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -121,32 +119,34 @@ is the view's clock-tree arc (first table entry) from the partition pin.
    * - ``core_clk``
      - 678 ps
      - 20 ps
-     - Top registers 588.4 to 663.7 ps (mean 635.3), SRAMs 616.4 to 661.9 ps, partition pins 443.5 to 482.3 ps.
-       Inside a partition 129.7 to 151.4 ps, and 143.6 to 170.0 ps with the ``tx_ready`` clock gates.
-     - Top registers 379.3 to 446.5 ps (mean 408.8), SRAMs 397.9 to 444.4 ps, partition pins 294.6 to 316.2 ps.
-       Inside a partition 77.0 to 93.7 ps, and 87.5 to 103.7 ps with the clock gates.
+     - Top registers 576.1 to 691.7 ps (mean 610.9), SRAMs 607.0 to 633.8 ps, partition pins 421.2 to 459.0 ps,
+       partition registers 585.2 to 648.5 ps. Inside a partition 172.7 to 198.5 ps from its pin.
+     - Top registers 366.1 to 440.2 ps (mean 391.8), SRAMs 385.1 to 410.0 ps, partition pins 273.9 to 300.9 ps,
+       partition registers 369.6 to 417.6 ps. Inside a partition 99.3 to 120.5 ps.
    * - ``pP_rx_clk[L]``
      - 1.428 ns
      - 40 ps
-     - 1.1 to 1.3 ps to the partition pin, then 66.2 to 136.3 ps to the lane's registers.
-     - 0.7 ps to the partition pin, then 37.9 to 81.3 ps.
+     - 147.4 to 152.3 ps to a lane's latest register, through its strip buffer. Lane skew 40.6 to 44.1 ps.
+     - 91.3 to 94.7 ps. Lane skew 31.7 to 34.0 ps.
    * - ``fab_clk``
      - 2.0 ns
      - 60 ps
-     - 701.4 to 791.5 ps.
-     - 448.6 to 533.2 ps.
+     - 590.0 to 602.2 ps (mean 591.0).
+     - 365.2 to 378.4 ps (mean 367.3).
    * - ``test_clk``
      - 4.0 ns
      - 120 ps
-     - Shift mode only. Its distribution at the top is not built yet.
+     - Shift mode only. ``test_clk`` enters the core and the fabric clock muxes at the roots and then runs on the
+       core and fabric trees, and each partition's ``test_clk`` pin is fed from the core mux output. The fabric
+       tree is delayed by six buffers so that its registers' mean arrival (639.0 ps) meets the core registers'
+       (628.2 ps), estimates of the tree stage of run 032, whose tree run 034 keeps.
      -
 
 Hold uncertainty is 8 ps on every clock, and all clocks are asynchronous to each other. The lane clock's period is
-that of 700 MHz plus 300 ppm. The partition figures with the clock gates come from the partition of commit
-``f7d05ea`` (run 014's design), whose typical view gives 107.8 to 127.1 ps for ``core_clk``. The top was laid
-out on that partition only in the trial of run 014, whose tree stage clocked the top's registers at 658.3 to
-730.3 ps at the slow corner. The specification asks for at most 646 ps of core insertion and 60 ps of skew at
-the top's registers, which run 013 does not meet.
+that of 700 MHz plus 300 ppm. The specification asks for at most 646 ps of core insertion and 60 ps of skew among
+the top's registers, and 120 ps across the hierarchy. Run 034 meets the hierarchy (115.6 ps at SS) but not the
+top's own skew (115.6 ps at SS, 74.1 ps at FF) or the insertion at SS (691.7 ps, at the replicator's slot
+registers behind their stream gate delays).
 
 Port budgets
 ------------
@@ -193,7 +193,8 @@ Port budgets
 
 Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output loaded with 4 fF. Apart from the lane inputs, a
 budget counts from the mean clock arrival at the block's port registers, so the chip must balance its own
-registers at these interfaces to that arrival (635.3 ps at SS and 408.8 ps at FF for ``core_clk`` in run 013).
+registers at these interfaces to that arrival (for ``core_clk`` in run 034, 610.9 ps at SS and 391.8 ps at FF
+over the top's own registers; 591.0 and 367.3 ps for ``fab_clk``).
 The lane inputs are timed against the lane clock at the pin, so the PHY launches a lane's words and its clock
 together.
 
@@ -244,11 +245,9 @@ from a ``core_clk`` register balanced to the block's mean register arrival, so t
 holds for every partition.
 
 Inside the partition, ``tx_ready`` drives only the enables of eight clock gates, one for each 32-bit lane of the
-PHY word register. At the partition pin the slow view asks for 51.1 ps of setup and 16.2 ps of hold (run 014), a
-window of 67.3 ps. Before the clock gates, the pin selected the load mux of each of the 260 bits and asked for
-166.8 ps and 61.8 ps, and the top's routed layout of run 013, built on that partition, misses setup on the eight
-``tx_ready`` inputs by 56.4 ps. On the gated partition ``tx_ready`` met at the top in run 014, but the top's tree
-moved against three other interfaces, so these figures will change with the next top layout.
+PHY word register. At the partition pin the slow view of run 031 asks for 48.6 ps of setup and 6.9 ps of hold at
+the sharpest input slew, and up to 109.3 ps of setup at the slowest. In the ECO stage of run 033, on extracted
+wires, ``pP_tx_ready`` meets setup by 23.3 ps at SS (port 3) and hold by 49.6 ps at FF (port 4).
 
 Reset sequencing
 ----------------
@@ -380,7 +379,8 @@ passes, the views come from the latest routed layouts, and the README gives thei
 Open items
 ----------
 
-The README (section Closed and open) lists what is still open. For integration these matter most: the top's setup
-on ``pP_tx_ready``, its core clock insertion and skew, the top's IR drop, DRC and LVS, which sign-off has not read,
-the routing faults that sign-off finds on the top, sign-off's electrical and parasitics readings of the PHY strip,
-and the test clock distribution in shift mode.
+The README (section Closed and open) lists what is still open. For integration these matter most: the top's core
+clock insertion and skew (see Clocks), so that the chip's balance point at the block's ports is the mean arrival
+given there, and the checks that sign-off has not yet read on the top (clocks, IR drop, DRC and LVS). Sign-off's
+slack reading times shift mode through the partition views; read flat over both netlists, shift mode misses hold
+on the receive inputs into the lane capture flops (see the README).
