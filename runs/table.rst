@@ -84,4 +84,16 @@ Run    Level     Stage reached   WNS      TNS        Hold     Overflow  DRC     
 030    rob_top   sign-off        +2.3     0          +5.0     n/a       0        n/a    PHY strip with a buffer at every PHY port;
                                                                                         shift hold repaired without margin; top
                                                                                         skew 77.2 ps, insertion 665.0 ps
+031    rob_port  full sign-off   +19.9    0          +10.2    0         0        66.3%  deskew give-up at EB_DEPTH - 1 words and
+                                                                                        checked sts_aligned: SIGNOFF PASS, 27
+                                                                                        checks, 58 min at commit 0381caf
+032    rob_top   sign-off        -0.8     n/a        +9.9     309       0        n/a    on run 031: 8 ports lost their buffers in
+                 (partial)                                                              tree repair; setup -0.78 ps at sign-off
+                                                                                        where the flow read +2.7
+033    rob_top   sign-off        -0.2     -0.2       +9.9     309       0        n/a    run 032 rebuilt, ECO stage buffers 8
+                 (partial)                                                              ports: electrical passes; setup -0.22 ps
+                                                                                        on ing_tdata[421] through 6 hold buffers
+034    rob_top   sign-off        +4.1     0          +9.9     309       0        n/a    run 033 + near-miss stage: 61 hold
+                 (partial)                                                              buffers to SLVT, flow +2.7 to +7.5 ps;
+                                                                                        slack, electrical, parasitics pass
 =====  ========  ==============  =======  =========  =======  ========  =======  =====  ==========================================
