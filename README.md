@@ -165,7 +165,7 @@ One whole sign-off of the top has not been run. The groups below were read one p
 | electrical | pass | run 034: slew (worst 0.3034 ns against 0.32), capacitance and port buffers pass in both modes at every corner |
 | parasitics | pass | runs 033 and 034 |
 | crossings | pass | run 033: all ten items (32 minutes) |
-| sdc, constrained, exceptions | pass (early) | CI's early reading of the top's route stage (`test-early-rob_top`) passes them; the early reading of run 034's final layout was started after the timing reading and had not ended when this was written |
+| sdc, constrained, exceptions | pass (early) | CI's early reading of the top's route stage (`test-early-rob_top`) passes them; an early reading of run 034's final layout passed lock and placement, and its timing audit was still running after an hour when this was written |
 | corners, placement, grid, size, structure, macros | pass | run 020 (corners also run 013); not read on run 034 |
 | routing, antenna | pass (routing) | run 020 read alone as run 021: 0 violations, opens or shorts, 77 minutes and 30.5 GB; antenna has no rules in the kit; not read on run 034 |
 | clocks | not read | has not ended on the top in any reading; the project's clock check stands in (table above) |
