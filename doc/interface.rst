@@ -571,7 +571,8 @@ While the port is aligned, each of these is one framing error:
 * an ``MK_START`` word that is not followed at once by an ``MK_DATA`` word
 
 A framing error drops the flit in progress, counts once, and takes the port out of alignment. The word that
-reveals it and the word after it are discarded, and the hunt starts with the next word.
+reveals it is discarded, and the word after it may be too. The hunt starts with the first word that is not
+discarded.
 
 Transmit rules
 --------------
