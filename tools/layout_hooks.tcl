@@ -12,6 +12,13 @@ proc wiring_faults {} {
     return [check_wiring]
 }
 
+# ESTIMATES FROM THE EXTRACTION RULES
+# The router's estimates at placement and on global routes foretell extraction from the rules named here.
+# Without them it takes the platform's values for each layer and for clock wires.
+proc estimates_from_rules {rules} {
+    set_extraction_rules_file $rules
+}
+
 # CLOCK TREE REPAIR
 proc clock_tree_repair {args} {
     repair_clock_tree {*}$args
