@@ -7,8 +7,7 @@ source [file join [file dirname [info script]] reports.tcl]
 # The top may spend 60 ps of skew at its own registers. The tree builder holds back about 70 ps of any
 # limit for legalizing and routing (CTS-0911), so 40 ps only keeps it balancing as hard as it can. Sink
 # clusters of 30 um took the tree from 24 levels to 16 and the insertion from 770 to 630 ps against
-# 15 um clusters. The platform's clock wire estimate (51 ohm/um) is about three times that of M5, which
-# the trees run on.
+# 15 um clusters. Clock wires are estimated from the extraction rules, as all wires are (settings).
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_max_skew 40
@@ -16,7 +15,6 @@ set clock_sink_slew 55
 set clock_cluster_size 30
 set clock_cluster_diameter 30
 set clock_layers M5-M7
-set clock_wire_layer M5
 
 # An SRAM clock pin loads 25 fF, so an SRAM pair weighs about four times the flops of a leaf.
 # Its buffer is a BUFx16f, since one of the leaf's own size clocked the SRAMs 43 ps after the registers.
@@ -39,7 +37,7 @@ read_sdc $sdc_file
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
-set_wire_rc -clock -layer $clock_wire_layer
+estimates_from_rules $extraction_rules
 set_dont_use [lsearch -all -inline -not $dont_use_cells SDF*]
 set_routing_layers -signal $routing_layers -clock $clock_layers
 

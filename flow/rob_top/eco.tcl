@@ -26,6 +26,7 @@ read_sdc $sdc_file
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
+estimates_from_rules $extraction_rules
 set_dont_use [lsearch -all -inline -not $dont_use_cells SDF*]
 set_routing_layers -signal $routing_layers -clock $clock_layers
 set_global_routing_layer_adjustment $routing_layers $route_adjustment

@@ -23,6 +23,7 @@ read_sdc $sdc_file
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
+estimates_from_rules $extraction_rules
 set block [ord::get_db_block]
 
 # FILL

@@ -10,6 +10,7 @@ read_sdc $sdc_file
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
+estimates_from_rules $extraction_rules
 set_dont_use $dont_use_cells
 set_routing_layers -signal $routing_layers
 

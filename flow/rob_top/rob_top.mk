@@ -1,4 +1,4 @@
-TOP_SCRIPTS := flow/outline.tcl flow/rob_top/settings.tcl flow/common/router_violations.tcl
+TOP_SCRIPTS := flow/outline.tcl flow/rob_top/settings.tcl flow/common/router_violations.tcl $(LAYOUT_HOOKS)
 TOP_VIEWS := $(PORT_VIEWS)/rob_port.lef $(PORT_VIEWS)/rob_port_slow.lib
 TOP_ENV := TOP_BUILD=$(TOP_BUILD) PORT_VIEWS=$(PORT_VIEWS)
 TOP_LEFS := $(PORT_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef $(PORT_VIEWS)/rob_port.lef

@@ -12,6 +12,9 @@ set setup_margin 0
 set hold_margin 10
 set route_iterations 40
 
+# The tree stage's skew limit, for the trees' second balance on global routes.
+set clock_max_skew 40
+
 # Detailed routing starts only within route_setup_gate ps of setup at register and macro inputs. A
 # layout for a sign-off reading can be routed past a miss with ROUTE_SETUP_GATE in the environment, and
 # ROUTE_TIME_LIMIT (seconds) stops the detailed router with violations left.
@@ -37,6 +40,7 @@ read_sdc $sdc_file
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
+estimates_from_rules $extraction_rules
 set_dont_use [lsearch -all -inline -not $dont_use_cells SDF*]
 set_routing_layers -signal $routing_layers -clock $clock_layers
 set_global_routing_layer_adjustment $routing_layers $route_adjustment
@@ -62,6 +66,15 @@ set_dont_touch [get_nets $phy_kept_nets]
 # tracks on some gcell edges. The route is kept with that overflow, and the detailed router's count of
 # violations decides.
 global_route -congestion_report_file $reports_dir/congestion.rpt -allow_congestion -verbose
+estimate_parasitics -global_routing
+
+# CLOCK TREES ON GLOBAL ROUTES
+# With the extraction rules, global routes foretell the extracted clock arrivals to a few ps, where the tree
+# stage's placement estimate is off by about 8 ps from register to register (settings). The trees are
+# evened out once more here, before any repair, so that setup and hold are repaired on the arrivals that the
+# routed layout will have. On run 034's tree stage database, read with the rules, one round took the spread
+# of the top's register clock arrivals on global routes from 96.6 to 57.3 ps, in 8 s.
+clock_tree_repair -max_skew $clock_max_skew -no_timing -rounds 4
 estimate_parasitics -global_routing
 
 # The port budgets count from the registers' mean clock arrival, which moves with the wires, so the SDC

@@ -147,6 +147,17 @@ set v8_cut_pitch 0.114
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 
+# WIRE ESTIMATES
+# Each stage names the extraction rules after its own wire values, so that the estimates at placement and on
+# global routes foretell extraction. With the kit's values for each layer and for clock wires alone, the
+# clock tree was balanced and timing repaired on clock arrivals that routing then moved. On run 034's routed
+# layout before repair, the global-route estimate put the top's registers 77.8 ps later than extraction on
+# average, with a standard deviation of 18.5 ps between registers, and the tree stage's placement estimate
+# 18.8 ps later with 18.6 ps; the core skew grew from 58.7 ps at the tree stage to 111.1 ps once extracted.
+# With the rules, the global-route estimate of the same layout came within 2.3 ps (standard deviation, mean
+# -0.1 ps) of extraction, and the placement estimate within 7.6 ps.
+set extraction_rules $platform/rcx_patterns.rules
+
 # Bump pads are 16 um wide and 50 um apart on each rail, with the two rails 25 um apart in x. Each pad
 # feeds the sign-off IR analysis at five points, 3 um apart, along the M9 strap under it.
 set bump_pitch 50.0

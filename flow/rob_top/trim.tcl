@@ -24,6 +24,7 @@ read_sdc $sdc_file
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
+estimates_from_rules $extraction_rules
 foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/rules.spef
 }
