@@ -187,12 +187,13 @@ if {$setup_miss || $hold_miss || $share_high || $shift_hold_miss || [llength $un
     # fabric tree to the core tree's mean, and hold that is left is repaired here under the shift constraints.
     # Hold repair guards setup only in the mode it reads, and in run 028 its shift buffers on the access
     # words cost 356 ps of functional setup. Setup is repaired again in functional mode where it then misses.
-    # Shift hold is repaired to no margin beyond the mode's own 8 ps of uncertainty. With the functional
-    # 10 ps, 50 failing ends became 2,043 buffers, and the egress outputs then missed functional setup by
-    # 14.1 ps (run 030, first ECO stage).
+    # Shift hold is repaired to 3 ps beyond the mode's own 8 ps of uncertainty. With the functional 10 ps,
+    # 50 failing ends became 2,043 buffers, and the egress outputs then missed functional setup by 14.1 ps
+    # (run 030, first ECO stage). With no margin, the routed and extracted repair read -0.3 ps (run 035).
+    set shift_hold_margin 3
     if {$shift_hold_miss} {
         read_sdc constraints/rob_top.shift.sdc
-        repair_timing -hold -hold_margin 0 {*}[eco_repair_options]
+        repair_timing -hold -hold_margin $shift_hold_margin {*}[eco_repair_options]
         read_functional $sdc_file
         if {[sta::worst_slack_cmd max] < 0} {
             repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \

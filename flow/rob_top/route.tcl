@@ -77,6 +77,52 @@ estimate_parasitics -global_routing
 clock_tree_repair -max_skew $clock_max_skew -no_timing -rounds 4
 estimate_parasitics -global_routing
 
+# PARTITION CLOCK PINS
+# The eight partitions are copies of one layout, so their registers are clocked together only when their
+# core_clk pins are. The tree builder and the balance above count a partition by the insertion of its timing
+# view and leave its pin anywhere within the skew limit: in run 035 the pins stood 36 ps apart (403.9 to
+# 439.7 ps at SS, extracted), and the skew over both levels was 83.0 ps where the top's own registers spread
+# over 51.7 ps. Each pin earlier than the latest by more than half a delay step gets a BUFx2 ahead of it,
+# round by round, with the step measured on each round's global routes.
+set partition_delay_cell BUFx2_ASAP7_75t_L
+proc partition_pin_arrivals {} {
+    set arrivals {}
+    foreach pin [get_pins u_port*/core_clk] {
+        dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
+    }
+    return $arrivals
+}
+set partition_arrivals [partition_pin_arrivals]
+set partition_latest [tcl::mathfunc::max {*}[dict values $partition_arrivals]]
+set partition_step 20.0
+set partition_delays 0
+for {set round 0} {$round < 4} {incr round} {
+    set early {}
+    dict for {name arrival} $partition_arrivals {
+        if {$partition_latest - $arrival > $partition_step / 2} {
+            lappend early $name
+        }
+    }
+    if {![llength $early]} {
+        break
+    }
+    global_route -start_incremental
+    foreach name $early {
+        insert_buffer -buffer_cell $partition_delay_cell -load_pins [get_pins $name] \
+            -buffer_name partition_clock_delay -net_name partition_clock_delay
+        incr partition_delays
+    }
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    set arrivals [partition_pin_arrivals]
+    set steps [lmap name $early {expr {[dict get $arrivals $name] - [dict get $partition_arrivals $name]}}]
+    set partition_step [expr {max(2.0, [tcl::mathop::+ {*}$steps] / [llength $steps])}]
+    set partition_arrivals $arrivals
+}
+puts [format "partition clock pins: %d delay buffers, pins at %.1f to %.1f ps" $partition_delays \
+    [tcl::mathfunc::min {*}[dict values $partition_arrivals]] [tcl::mathfunc::max {*}[dict values $partition_arrivals]]]
+
 # The port budgets count from the registers' mean clock arrival, which moves with the wires, so the SDC
 # is read again on every new set of parasitics.
 read_sdc $sdc_file
