@@ -83,7 +83,9 @@ estimate_parasitics -global_routing
 # view and leave its pin anywhere within the skew limit: in run 035 the pins stood 36 ps apart (403.9 to
 # 439.7 ps at SS, extracted), and the skew over both levels was 83.0 ps where the top's own registers spread
 # over 51.7 ps. Each pin earlier than the latest by more than half a delay step gets a BUFx2 ahead of it,
-# round by round, with the step measured on each round's global routes.
+# round by round, with the step measured on each round's global routes. The first round takes the step of
+# run 036's first try, 34.1 ps at SS: starting from 20 ps, it put a buffer on pins 14 to 16 ps early, which
+# then stood 20 ps after the latest.
 set partition_delay_cell BUFx2_ASAP7_75t_L
 proc partition_pin_arrivals {} {
     set arrivals {}
@@ -94,7 +96,7 @@ proc partition_pin_arrivals {} {
 }
 set partition_arrivals [partition_pin_arrivals]
 set partition_latest [tcl::mathfunc::max {*}[dict values $partition_arrivals]]
-set partition_step 20.0
+set partition_step 34.1
 set partition_delays 0
 for {set round 0} {$round < 4} {incr round} {
     set early {}
