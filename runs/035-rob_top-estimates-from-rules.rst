@@ -83,7 +83,7 @@ Setup after placement (TNS)                -109.9 (-12,517)     -181.6 (-4,488)
 Standard cells at placement, with taps     204,575              183,120
 Setup / hold after the clock tree          -13.5 / +10.0        -124.1 / +5.0
 Setup / hold on global routes              -458.6 / -45.9       -217.7 / +1.3
-Setup / hold after repair on global routes -98.2 / -6.6         -84.2 / +9.9
+Setup / hold after global-route repair     -98.2 / -6.6         -84.2 / +9.9
 Setup / hold after routing, extracted      +1.0 / +10.0         -3.6 / +10.0
 Setup / hold after the ECO stage           +2.7 / +10.0         -4.8 / +7.7
 Open checker markers, rules rounds         547, 184, 124, 108   431, 121, 91, 81

@@ -17,11 +17,13 @@ Run    Level     Stage reached   WNS      TNS        Hold     Overflow  DRC     
 004    rob_port  full sign-off   +29.6    0          +9.6     0         0        66.4%  drc, lvs and equiv pass, latch allow and
                                                                                         scan_out budget left to the configuration
 005    rob_top   clock tree      -259.5   -62,580    +0.8     n/a       n/a      14.8%  trees without timing, 30 um clusters, scan
-                                                                                        order by leaf: hold buffers 12,556 to 3,274
+                                                                                        order by leaf: hold buffers 12,556 to
+                                                                                        3,274
 006    rob_top   detailed route  -469.5   -207,934   +5.3     39,579    164,532  15.0%  crowded strips at banks 3 and 5 and north
                  (stopped)                                                              band, routed past the setup gate to read
 007    rob_port  full sign-off   +29.6    0          +9.6     0         0        66.4%  26 checks pass, record written afterwards;
-                                                                                        structure, crossings, rtl, gatesim now pass
+                                                                                        structure, crossings, rtl, gatesim now
+                                                                                        pass
 008    rob_top   placement       -174.0   -45,149    n/a      17,999    n/a      10.9%  die 250 um, strip 27.0 um, band 68.5 um:
                                                                                         overflow 183,228 to 17,999, trial only
 009    rob_top   detailed route  -238.5   -3,803     -8.4     120       0        11.2%  die 250 um; V6 vias and PHY pin shapes
@@ -48,8 +50,8 @@ Run    Level     Stage reached   WNS      TNS        Hold     Overflow  DRC     
                                                                                         east half 55 ps late; not merged
 017    rob_top   final           -105.9   -34,078    -19.3    320       228      n/a    trial A: trunk over the SRAM row, rule
                                                                                         kept (M6 least width, M7 0.16 um); routed
-                                                                                        registers 610.4-710.9 ps, root groups late;
-                                                                                        not merged
+                                                                                        registers 610.4-710.9 ps, root groups
+                                                                                        late; not merged
 018    rob_port  full sign-off   +36.8    0          +9.4     0         0        65.4%  gated PHY word register merged: SIGNOFF
                                                                                         PASS, 27 checks; tx_ready 51.1 / 16.2 ps
 019    rob_top   final           -58.8    -2,281     +1.0     n/a       0        11.2%  top on run 018's views, port buffers:
@@ -73,13 +75,13 @@ Run    Level     Stage reached   WNS      TNS        Hold     Overflow  DRC     
                                                                                         by partition, shift hold in the ECO stage:
                                                                                         fab_rst_n and east reset paths open;
                                                                                         rules stage 737-260-1,825-618 markers
-027    rob_port  full sign-off   +34.3    0          +9.7     0         0        65.7%  run 022's layout at commit 9d32a6b: SIGNOFF
-                                                                                        PASS, 27 checks, 56 min, 5.4 GB
+027    rob_port  full sign-off   +34.3    0          +9.7     0         0        65.7%  run 022's layout at commit 9d32a6b:
+                                                                                        SIGNOFF PASS, 27 checks, 56 min, 5.4 GB
 028    rob_top   ECO stage       -356.5   -9,362     +8.3     n/a       n/a      n/a    fences taken down: placement -32.9, route
                                                                                         -9.3; shift hold repair broke the access
                                                                                         words; stopped in the rules stage
 029    rob_top   sign-off        -11.4    -52.4      +1.4     n/a       0        n/a    fabric tree delayed to the core mean,
-                                 (partial)                                              modes kept apart in the ECO stage: shift
+                 (partial)                                                              modes kept apart in the ECO stage: shift
                                                                                         mode and functional hold clean at sign-off
 030    rob_top   sign-off        +2.3     0          +5.0     n/a       0        n/a    PHY strip with a buffer at every PHY port;
                                                                                         shift hold repaired without margin; top
@@ -96,4 +98,11 @@ Run    Level     Stage reached   WNS      TNS        Hold     Overflow  DRC     
 034    rob_top   sign-off        +4.1     0          +9.9     309       0        n/a    run 033 + near-miss stage: 61 hold
                  (partial)                                                              buffers to SLVT, flow +2.7 to +7.5 ps;
                                                                                         slack, electrical, parasitics pass
+035    rob_top   finish          -3.6     -5.0       +7.7     337       0        n/a    estimates from the extraction rules, trees
+                                                                                        balanced again on global routes: top skew
+                                                                                        51.7 ps, hierarchy 83.0; tx_ready misses
+036    rob_top   sign-off        0.0      0          +7.2     337       0        n/a    partition clock pins balanced: top skew
+                 (partial)                                                              51.5 ps, hierarchy 60.1, insertion 651.2;
+                                                                                        slack, electrical, parasitics and
+                                                                                        crossings pass; 171,491 cells
 =====  ========  ==============  =======  =========  =======  ========  =======  =====  ==========================================
