@@ -13,7 +13,7 @@ Pins
 ----
 
 Every signal pin of ``rob_top`` is on the north or the south edge. The table gives the places in the routed
-layout of run 034, in um from the block's south-west corner. Runs 033 and 034 keep run 032's floorplan and pins.
+layout of run 036, in um from the block's south-west corner. Run 036 keeps run 032's floorplan and pins.
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +105,7 @@ Clocks
 ------
 
 Insertion runs from the block's pin to the clock pins of the registers, on extracted wires of the routed layouts
-of run 034 (top) and run 031 (partition), read by ``make handoff-clock`` (excerpt in ``doc/reports/clock.txt``).
+of run 036 (top) and run 031 (partition), read by ``make handoff-clock`` (excerpt in ``doc/reports/clock.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -119,10 +119,10 @@ of run 034 (top) and run 031 (partition), read by ``make handoff-clock`` (excerp
    * - ``core_clk``
      - 678 ps
      - 20 ps
-     - Top registers 576.1 to 691.7 ps (mean 610.9), SRAMs 607.0 to 633.8 ps, partition pins 421.2 to 459.0 ps,
-       partition registers 585.2 to 648.5 ps. Inside a partition 172.7 to 198.5 ps from its pin.
-     - Top registers 366.1 to 440.2 ps (mean 391.8), SRAMs 385.1 to 410.0 ps, partition pins 273.9 to 300.9 ps,
-       partition registers 369.6 to 417.6 ps. Inside a partition 99.3 to 120.5 ps.
+     - Top registers 599.7 to 651.2 ps (mean 621.1), SRAMs 623.8 to 634.3 ps, partition pins 415.9 to 457.8 ps,
+       partition registers 591.1 to 647.3 ps. Inside a partition 172.7 to 198.5 ps from its pin.
+     - Top registers 382.1 to 424.0 ps (mean 400.8), SRAMs 399.4 to 415.6 ps, partition pins 276.7 to 300.9 ps,
+       partition registers 377.8 to 417.5 ps. Inside a partition 99.3 to 120.5 ps.
    * - ``pP_rx_clk[L]``
      - 1.428 ns
      - 40 ps
@@ -131,22 +131,23 @@ of run 034 (top) and run 031 (partition), read by ``make handoff-clock`` (excerp
    * - ``fab_clk``
      - 2.0 ns
      - 60 ps
-     - 590.0 to 602.2 ps (mean 591.0).
-     - 365.2 to 378.4 ps (mean 367.3).
+     - 636.7 to 638.3 ps (mean 637.7).
+     - 387.6 to 393.0 ps (mean 389.6).
    * - ``test_clk``
      - 4.0 ns
      - 120 ps
      - Shift mode only. ``test_clk`` enters the core and the fabric clock muxes at the roots and then runs on the
        core and fabric trees, and each partition's ``test_clk`` pin is fed from the core mux output. The fabric
-       tree is delayed by six buffers so that its registers' mean arrival (639.0 ps) meets the core registers'
-       (628.2 ps), estimates of the tree stage of run 032, whose tree run 034 keeps.
+       tree is delayed by nine buffers so that its registers' mean arrival (609.3 ps) meets the core registers'
+       (602.9 ps), estimates of run 036's tree stage; the route stage's second balance then gives the figures
+       above.
      -
 
 Hold uncertainty is 8 ps on every clock, and all clocks are asynchronous to each other. The lane clock's period is
 that of 700 MHz plus 300 ppm. The specification asks for at most 646 ps of core insertion and 60 ps of skew among
-the top's registers, and 120 ps across the hierarchy. Run 034 meets the hierarchy (115.6 ps at SS) but not the
-top's own skew (115.6 ps at SS, 74.1 ps at FF) or the insertion at SS (691.7 ps, at the replicator's slot
-registers behind their stream gate delays).
+the top's registers, and 120 ps across the hierarchy. Run 036 meets both skews (51.5 ps at SS and 42.0 ps at FF
+among the top's registers, 60.1 ps at SS across the hierarchy) but not the insertion at SS (651.2 ps, at the
+replicator's slot registers behind their stream gate delays).
 
 Port budgets
 ------------
@@ -193,8 +194,8 @@ Port budgets
 
 Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output loaded with 4 fF. Apart from the lane inputs, a
 budget counts from the mean clock arrival at the block's port registers, so the chip must balance its own
-registers at these interfaces to that arrival (for ``core_clk`` in run 034, 610.9 ps at SS and 391.8 ps at FF
-over the top's own registers; 591.0 and 367.3 ps for ``fab_clk``).
+registers at these interfaces to that arrival (for ``core_clk`` in run 036, 621.1 ps at SS and 400.8 ps at FF
+over the top's own registers; 637.7 and 389.6 ps for ``fab_clk``).
 The lane inputs are timed against the lane clock at the pin, so the PHY launches a lane's words and its clock
 together.
 
@@ -246,8 +247,8 @@ holds for every partition.
 
 Inside the partition, ``tx_ready`` drives only the enables of eight clock gates, one for each 32-bit lane of the
 PHY word register. At the partition pin the slow view of run 031 asks for 48.6 ps of setup and 6.9 ps of hold at
-the sharpest input slew, and up to 109.3 ps of setup at the slowest. In the ECO stage of run 033, on extracted
-wires, ``pP_tx_ready`` meets setup by 23.3 ps at SS (port 3) and hold by 49.6 ps at FF (port 4).
+the sharpest input slew, and up to 109.3 ps of setup at the slowest. In the ECO stage of run 036, on extracted
+wires, ``pP_tx_ready`` meets setup by 16.5 ps at SS (port 0) and hold by 58.2 ps at FF (port 2).
 
 Reset sequencing
 ----------------

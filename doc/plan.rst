@@ -583,6 +583,13 @@ All eight partitions are the same hardened block, so their insertion is the same
 partition clock pin as a sink carrying that insertion, and balances the top leaves to the partition leaves. Each
 level then meets its own skew limit, and the skew across the hierarchy is at most the sum of the two.
 
+As built, the top's core tree has no trunk (run 017's was not merged). The tree stage builds it from the mux
+without regard to the data paths, on wire estimates that the layout tool takes from the kit's extraction rules.
+The route stage balances it again on global routes, before any repair, and then brings the eight partition pins
+together with delay buffers, since the tree builder counts a partition by its view's insertion and leaves its pin
+anywhere within the skew limit. Run 036 gives 51.5 ps of skew among the top's registers and 60.1 ps across the
+hierarchy at SS.
+
 Each lane tree is local to its lane region, with the clock mux at its root. The lane inputs are timed against the clock at the pin, so the hold slack
 of a capture flop is its 100 ps minimum input delay minus its clock insertion, less the 8 ps uncertainty and its
 hold time. We aim at about 100 ps of lane insertion, with the 36 capture flops of each lane nearest the root, so

@@ -10,54 +10,52 @@ hardened as two levels: the port partition `rob_port`, placed eight times along 
 
 ![Routed rob_top](doc/images/rob_top_final.png)
 
-*The routed `rob_top` (1,500 x 250 um) of run 034, drawn by `make rob_top-finish` and scaled to 1,600 pixels by
+*The routed `rob_top` (1,500 x 250 um) of run 036, drawn by `make rob_top-finish` and scaled to 1,600 pixels by
 `make images`: the eight partitions on the PHY strip at the south edge, the 16 SRAMs above them in pairs around
 their bank channels, the logic band on top with the scheduler in the middle and the register block at the east
-end. Run 034 is run 032's placement and routing after the ECO stage of run 033 and the near-miss stage. The
-routed partition (run 031) is in
-`doc/images/rob_port_final.png`, and run 032's top placement and global-route congestion in
-`doc/images/rob_top_place.png` and `doc/images/rob_top_congestion.png`. The full-size pictures stay in
-`build/*/reports/`.*
+end. The routed partition (run 031) is in `doc/images/rob_port_final.png`, and run 036's top placement and
+global-route congestion in `doc/images/rob_top_place.png` and `doc/images/rob_top_congestion.png`. The full-size
+pictures stay in `build/*/reports/`.*
 
 **Status: not signed off.** The partition is signed off: run 031, at commit `0381caf`, gives SIGNOFF PASS on all 27
-checks, with its figures in `runs/signoff.csv`. The top is not signed off. Its delivered layout is run 034, on the
-partition of run 031: run 033's layout, built through its routing rules stage at commit `89ef086`, then the
-near-miss stage and finish at commit `d1d6fd9`. On run 034, sign-off's slack, electrical and parasitics checks pass
-in both modes at every corner (functional setup +4.1 ps at SS, hold +9.9 ps at FF, every port buffered), and its
-crossings check passed on run 033, whose netlist differs only in the threshold flavor of 61 buffers. The top is
-still open: no whole sign-off run has been made, sign-off has not read its clocks, ir, drc and lvs, and the
-project's clock check fails on the top's core skew and insertion (section Closed and open).
+checks, with its figures in `runs/signoff.csv`. The top is not signed off. Its delivered layout is run 036, on the
+partition of run 031: placement and clock trees at commit `7ba305d`, the route stage to finish at commit
+`3fead3b`. On run 036, sign-off's slack, electrical, parasitics and crossings checks pass in both modes at every
+corner (functional setup 0.0 ps at SS on a scan lockup latch that borrows and +2.0 ps on the nearest register,
+hold +7.2 ps at FF, worst slew 0.3121 ns, every port buffered). The top is still open: no whole sign-off run has
+been made, sign-off has not read its clocks, ir, drc and lvs, and the project's clock check fails on the top's
+core insertion, by 5.2 ps (section Closed and open).
 
 ## Targets and results
 
 | Target (the specification's) | Limit | Result | Run |
 |---|---|---|---|
 | Elastic-buffer depth | accepted from 4 to 16 | **not met**: 4, 8 and 16 only, because the buffer's pointers need a power of two; any other depth stops elaboration (`make test-buffer-depths`) | commit `6a9cb39` |
-| Placed setup of each level, slow corner, with scan, gates, 5% OCV and uncertainty | no worse than -34 ps | partition met; top -109.9 ps in run 032 (TNS -12,517 ps), -32.9 ps in run 028 | flow placement stage, runs 031, 032 and 028 |
+| Placed setup of each level, slow corner, with scan, gates, 5% OCV and uncertainty | no worse than -34 ps | partition met; **not met** at the top: -181.6 ps (TNS -4,488 ps) in runs 035 and 036; run 030's placement, made again at its commit, reads -188.3 ps, and run 028's -32.9 ps came before the PHY strip | flow placement stage, runs 031, 035 and 036 |
 | Core clock setup and hold, partition, both modes | met at SS and FF | met: setup +19.9 ps, hold +10.2 ps | sign-off slack, run 031 |
-| Core clock setup and hold, top, after routing | met at SS and FF | met in both modes at every corner: functional setup +4.1 ps (SS, `ing_tdata[214]` into a replicator slot register), hold +9.9 ps (FF); shift setup +814.1 ps, hold +9.9 ps | sign-off slack, run 034 |
+| Core clock setup and hold, top, after routing | met at SS and FF | met in both modes at every corner: functional setup 0.0 ps (SS, a scan lockup latch that borrows; +2.0 ps into `u_replicator/txf_data[709]`), hold +7.2 ps (FF); shift setup +106.5 ps, hold +7.2 ps | sign-off slack, run 036 |
 | Router violations, partition | none | 0 after the route stage's repair and at finish | `make check-stage_slack-rob_port`, run 031; sign-off routing, run 031 |
-| Router violations, top | none | router's own check: 0 after the route stage's repair and at finish (the open checker reads 109 markers after the rules stage); sign-off routing: 0 violations, 0 opens, 0 shorts on run 020 | `make check-stage_slack-rob_top`, run 034; sign-off routing, run 021 |
+| Router violations, top | none | router's own check: 0 after the route stage's repair and at finish (the open checker reads 47 markers after the rules stage's last round); sign-off routing: 0 violations, 0 opens, 0 shorts on run 020 | `make check-stage_slack-rob_top`, run 036; sign-off routing, run 021 |
 | Ingress throughput | at least 1.0 flit per cycle | 1.000 | bench `test=workload`, sign-off bench, run 031 |
 | Egress throughput | at least 2.0 flits per cycle | 2.000 | bench `test=workload`, sign-off bench, run 031 |
-| Read latency, bank request register to egress register | at most 5 cycles | 5 for all 8 banks and both egresses | `make handoff-latency`, run 034 |
+| Read latency, bank request register to egress register | at most 5 cycles | 5 for all 8 banks and both egresses | `make handoff-latency`, run 036 |
 | Core clock skew within the partition | at most 60 ps | 25.8 ps (SS), 21.1 ps (FF) on extracted wires; sign-off clocks pass | `make check-clock_tree-rob_port`, run 031 |
-| Core clock skew within the top | at most 60 ps | **not met**: 115.6 ps (SS), 74.1 ps (FF) on extracted wires; 110.9 ps (SS) in run 032 | `make check-clock_tree-rob_top`, run 034 |
-| Core clock skew across the hierarchy | at most 120 ps | 115.6 ps (SS), 91,994 registers | `make check-clock_tree-rob_top`, run 034 |
-| Core insertion from the top root | at most 646 ps | **not met**: 691.7 ps to the latest register (SS, extracted), the replicator's slot registers behind their stream gate delays; partitions' registers up to 648.5 ps | `make check-clock_tree-rob_top`, run 034 |
+| Core clock skew within the top | at most 60 ps | 51.5 ps (SS), 42.0 ps (FF) on extracted wires | `make check-clock_tree-rob_top`, run 036 |
+| Core clock skew across the hierarchy | at most 120 ps | 60.1 ps (SS), 46.3 ps (FF), 91,994 registers | `make check-clock_tree-rob_top`, run 036 |
+| Core insertion from the top root | at most 646 ps | **not met**: 651.2 ps to the latest register (SS, extracted), the replicator's slot registers behind their stream gate delays; partitions' registers up to 647.3 ps | `make check-clock_tree-rob_top`, run 036 |
 | Lane clock skew | at most 60 ps | 40.6 to 44.1 ps (SS), 31.7 to 34.0 ps (FF) on extracted wires; sign-off clocks pass | `make check-clock_tree-rob_port`, run 031 |
 | Lane clock insertion from the partition pin | at most 380 ps | 126.4 ps at most (SS) | `make check-clock_tree-rob_port`, run 031 |
-| Gray pointer bits, each | at most 600 ps | 123.7 to 211.0 ps (SS), 56.1 to 93.9 ps (FF), flat top | `make handoff-gray_bus`, run 034 |
-| Gray bus arrival spread | at most 120 ps | 19.6 to 80.1 ps (SS), flat top | `make handoff-gray_bus`, run 034 |
-| SLVT share | at most 32% of cells | partition 5.8%; top 23.1% of 184,226 cells | `make check-vt_share`, runs 031 and 034 |
+| Gray pointer bits, each | at most 600 ps | 123.7 to 211.0 ps (SS), 56.1 to 93.9 ps (FF), flat top | `make handoff-gray_bus`, run 036 |
+| Gray bus arrival spread | at most 120 ps | 19.6 to 80.1 ps (SS), flat top | `make handoff-gray_bus`, run 036 |
+| SLVT share | at most 32% of cells | partition 5.8%; top 28.5% of 171,491 cells | `make check-vt_share`, runs 031 and 036 |
 | Partition utilization | 68% | 66.3% | sign-off placement, run 031 |
-| Top bank channels | at most 12 um | 11.88 um | `make check-floorplan-rob_top`, run 033 (run 034 has its floorplan) |
+| Top bank channels | at most 12 um | 11.88 um | `make check-floorplan-rob_top`, run 036 |
 | Static IR drop | partition 1.0%, top 2.0% | partition 0.53%; top not read (see the sign-off table) | sign-off ir, runs 031 and 033 |
 | DRC and LVS | clean | partition clean; top not read | sign-off drc and lvs, run 031 |
 | Coverage | 90% of lines and branches | partition 100% and 100% (run 031); top 99.0% and 98.5% (the design's own bench alone: 98.9% and 98.3%) | sign-off coverage, run 031 and commit `d1d6fd9` |
 | Mutants | 85% of 30, 70% of 20 in control | partition 100.0% and 100.0% (the design's own bench alone: 100.0% and 90.0%), run 031; top 100.0% and 100.0% with the survivor benches (the design's own bench alone: 93.3% and 95.0%) | sign-off mutants, run 031 and commit `4d70f4d` |
-| Scan chains shift | every chain of both levels | 24 top chains through 8 partitions, 131,967 flops | `make check-scan_shift-rob_top`, run 034 |
-| Cells at the top | about 110,000 placed, without taps and fill | **not met**: 184,226 (77,566 synthesized, 53,285 design repair, 34,500 setup repair, 10,950 hold, 1,901 tree, 4,752 PHY strip buffers, 1,272 scan, ties and other); 26,860 taps and 6.53 million fillers besides | `make check-cell_count-rob_top`, run 034 |
+| Scan chains shift | every chain of both levels | 24 top chains through 8 partitions, 131,967 flops | `make check-scan_shift-rob_top`, run 036 |
+| Cells at the top | about 110,000 placed, without taps and fill | **not met**: 171,491 (71,530 synthesized, 60,483 design repair, 23,360 setup repair, 7,396 hold, 2,214 tree, 4,752 PHY strip buffers, 1,756 scan, ties, clock delays and other); 26,860 taps and 6.56 million fillers besides | `make check-cell_count-rob_top`, run 036 |
 
 ## RTL freeze
 
@@ -112,17 +110,20 @@ Closed:
 - The partition: SIGNOFF PASS, 27 checks (run 031), and its hand-off views (`make handoff-rob_port`, every item
   passes).
 - Both levels through scan, clock trees, detailed routing, the timing ECO stage, routing rules and near misses
-  (top) and GDS (runs 031 and 034).
+  (top) and GDS (runs 031 and 036).
+- The top's core clock skew: 51.5 ps at SS and 42.0 ps at FF among its registers (limit 60), 60.1 ps across the
+  hierarchy (limit 120), on run 036. The layout tool's estimates now foretell extraction from the kit's
+  extraction rules, the route stage balances the trees again on global routes before any repair, and it brings
+  the eight partition clock pins together (runs 035 and 036).
 - Every switching port of the top but the PHY's has a buffer at its pin: the ECO stage adds one where repair had
   removed it (eight ports on run 032). Each PHY port has a buffer in a 2.16 um strip under its partition and a
   short wire to the die edge.
-- Sign-off's crossings check at the top passes on runs 032 and 033 (all ten items); parasitics pass on runs 032 and
-  034.
-- Hand-off views of the top (`make handoff-rob_top`): every item passes on run 034: 1,104 arcs at each corner within
-  3 ps of the layout's own timing (largest 0.83 ps), outline, size, pins, and a reason for each of the 17 functional
+- Sign-off's crossings check at the top passes on runs 032, 033 and 036 (all ten items).
+- Hand-off views of the top (`make handoff-rob_top`): every item passes on run 036: 1,104 arcs at each corner within
+  3 ps of the layout's own timing (largest 0.88 ps), outline, size, pins, and a reason for each of the 17 functional
   and 9 shift exceptions.
 - Hand-off reports (`make handoff-reports`, excerpts in `doc/reports/`): Gray buses and read latency pass on the
-  flat top of run 034; the clock report gives the figures of the integration notes.
+  flat top of run 036; the clock report gives the figures of the integration notes.
 - The CI gate on router violations reads the count of the last check in the flow's latest stage (after the
   route stage's repair, and after fill at finish), and requires the finish stage's printed count to agree with
   its markers. Self-test cases show it failing on a short left after the first route and on a missing count.
@@ -134,22 +135,24 @@ Closed:
 Open (each stands in `signoff/pending` where CI or a sign-off reading meets it):
 
 - The elastic-buffer depth: the requirement accepts 4 to 16, the design 4, 8 and 16 (finding D3).
-- The top's core clock tree has no trunk. On run 034 the skew among its registers is 115.6 ps at SS (limit 60) and
-  74.1 ps at FF, and the insertion to its latest register 691.7 ps (limit 646); across the hierarchy the skew, 115.6
-  ps, meets its limit of 120. The plan's trunk (run 017, not merged) took 67 to 83 ps a stage against 58.
-- Cells at the top: 184,226 in run 034, against a budget of about 110,000. Design and setup repair add about 87,000,
-  mostly slew buffers at placement and rebuffering at the tree stage.
-- Top placement: -109.9 ps at SS in run 032 against the -34 ps aim, where run 028 reached -32.9 ps; the route stage
-  met setup (+1.0 ps). Not traced.
+- Core insertion at the top: 651.2 ps at SS to its latest register (limit 646) on run 036, the replicator's slot
+  registers behind the two delay buffers of their stream gate; the core tree has no trunk. The plan's trunk (run
+  017, not merged) took 67 to 83 ps a stage against 58.
+- Cells at the top: 171,491 in run 036, against a budget of about 110,000. Design and setup repair add about
+  84,000, mostly slew buffers at placement and rebuffering at the tree stage.
+- Top placement: -181.6 ps at SS in runs 035 and 036 against the -34 ps aim; the route stage meets setup. Run
+  030's placement, made again at its commit on its own partition views, reads -188.3 ps, so the placement has read
+  about this since the PHY strip; run 028's -32.9 ps came before it. The cause inside the placement stage was not
+  traced.
 - One whole sign-off run of the top has not been made. Its groups take up to 30.5 GB (routing, run 021) and 86
   minutes (slack, electrical, parasitics and crossings, run 032) one at a time; the clocks group has never ended on
   the top. On the top, sign-off has not read clocks, ir, drc, lvs, power, levels and gatesim (table below); the ir
   reading of run 033 was stopped in its drop analysis at over 28 GB, to keep a timing reading alive beside it.
-- Flat timing (`make check-flat_timing`, run 034): functional mode passes at both corners (+3.6 ps of setup at
-  SS, +10.0 ps of hold at FF), but shift mode fails flat where sign-off's reading by the partition views passes:
-  setup -79.3 ps at SS on one `scan_out` path, and hold -245.6 ps at SS and -84.6 ps at FF on the receive inputs
-  into the lane capture flops (3,074 and 4,371 endpoints). The views are written in functional mode and lack
-  these shift arcs; not traced further.
+- Flat timing (`make check-flat_timing`, run 036): functional mode passes at both corners (no failing endpoint
+  at SS, +7.2 ps of hold at FF), but shift mode fails flat where sign-off's reading by the partition views passes:
+  setup -77.0 ps at SS on one endpoint, and hold -276.2 ps at SS and -111.1 ps at FF on the receive inputs into
+  the lane capture flops (2,304 and 2,544 endpoints). The views are written in functional mode and lack these
+  shift arcs; not traced further.
 - Gate-level runs: the partition's final netlist passes sign-off's gatesim, 24 of 24 (run 031); the top's final
   netlist was not run.
 
@@ -161,13 +164,13 @@ One whole sign-off of the top has not been run. The groups below were read one p
 | Check | Verdict | Reading |
 |---|---|---|
 | lock, design, bench, coverage, mutants | pass | CI steps `test-function-rob_top` and `test-mutants-rob_top` |
-| slack | pass | run 034: all 42 items, functional setup +4.1 ps at SS, hold +9.9 ps at FF, shift mode passes at every corner; 83 minutes alone at `-j 1`. Run 033 missed functional setup by 0.22 ps on `ing_tdata[421]`, which the near-miss stage mends |
-| electrical | pass | run 034: slew (worst 0.3034 ns against 0.32), capacitance and port buffers pass in both modes at every corner |
-| parasitics | pass | runs 033 and 034 |
-| crossings | pass | run 033: all ten items (32 minutes) |
-| sdc, constrained, exceptions | pass (early) | CI's early reading of the top's route stage (`test-early-rob_top`) passes them; an early reading of run 034's final layout passed lock and placement, and its timing audit was still running after an hour when this was written |
-| corners, placement, grid, size, structure, macros | pass | run 020 (corners also run 013); not read on run 034 |
-| routing, antenna | pass (routing) | run 020 read alone as run 021: 0 violations, opens or shorts, 77 minutes and 30.5 GB; antenna has no rules in the kit; not read on run 034 |
+| slack | pass | run 036: all 42 items, functional setup 0.0 ps at SS (a lockup latch that borrows; +2.0 ps on the nearest register), hold +7.2 ps at FF, shift mode passes at every corner; 70 minutes for slack, electrical, parasitics and crossings at `-j 1` |
+| electrical | pass | run 036: slew (worst 0.3121 ns against 0.32), capacitance and port buffers pass in both modes at every corner |
+| parasitics | pass | runs 033, 034 and 036 |
+| crossings | pass | run 036: all ten items (9 minutes); also runs 032 and 033 |
+| sdc, constrained, exceptions | pass (early) | CI's early reading of the top's route stage (`test-early-rob_top`) passes them; an early reading of run 034's final layout passed lock and placement, and its timing audit was still running after an hour when it was stopped; not read on run 036 |
+| corners, placement, grid, size, structure, macros | pass | run 020 (corners also run 013); not read on run 036 |
+| routing, antenna | pass (routing) | run 020 read alone as run 021: 0 violations, opens or shorts, 77 minutes and 30.5 GB; antenna has no rules in the kit; not read on run 036 |
 | clocks | not read | has not ended on the top in any reading; the project's clock check stands in (table above) |
 | ir | not read | run 033's reading was stopped in its VDD drop analysis, at over 28 GB with the sign-off process, to keep the timing reading beside it alive; the partition reads 0.53% (run 031) |
 | drc, lvs | not read | the partition's pass (run 031); at a top drc is most of a whole run |
@@ -196,10 +199,10 @@ make signoff         # every level from a clean checkout to GDS, then the sign-o
 
 `make test` runs the steps in `tests/tests.mk` and ends with a line of passed and failed steps. A step that fails
 and is listed in `signoff/pending` counts as open. `.ci/run` runs it on a clean checkout, at 8 threads, the count of
-the recorded runs, so that CI repeats their layouts exactly. The last CI pass on a clean checkout took 136 minutes
-(commit `17fae74`), over the 120 minutes that closure allows; this round adds the deskew bench, the buffer depth and
-interface figure benches (about 10 s together) and a router marker count after the top's route stage repair. The
-near-miss stage after the top's routing rules is outside CI, which routes the top only to its route stage. A whole
+the recorded runs, so that CI repeats their layouts exactly. The last CI pass on a clean checkout took 112 minutes
+(commit `d20abb7`); the top's route stage, which CI runs, now also balances the trees on global routes and the
+partition clock pins, about two minutes more. The near-miss stage after the top's routing rules is outside CI,
+which routes the top only to its route stage. A whole
 `make signoff` of the top needs more memory and time than this machine gives one session.
 
 ## Where things are
