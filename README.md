@@ -199,10 +199,9 @@ make signoff         # every level from a clean checkout to GDS, then the sign-o
 
 `make test` runs the steps in `tests/tests.mk` and ends with a line of passed and failed steps. A step that fails
 and is listed in `signoff/pending` counts as open. `.ci/run` runs it on a clean checkout, at 8 threads, the count of
-the recorded runs, so that CI repeats their layouts exactly. The last CI pass on a clean checkout took 112 minutes
-(commit `d20abb7`); the top's route stage, which CI runs, now also balances the trees on global routes and the
-partition clock pins, about two minutes more. The near-miss stage after the top's routing rules is outside CI,
-which routes the top only to its route stage. A whole
+the recorded runs, so that CI repeats their layouts exactly. `.ci/run` on a clean clone of commit `70a6c26`, with
+an empty HOME, passed all 29 steps in 89 minutes, 53 of them in the top's early sign-off reading. The near-miss
+stage after the top's routing rules is outside CI, which routes the top only to its route stage. A whole
 `make signoff` of the top needs more memory and time than this machine gives one session.
 
 ## Where things are
